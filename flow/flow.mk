@@ -171,7 +171,9 @@ $(addprefix global-route-,$(FLOW_LEVELS)): global-route-%: build/%/9_global_rout
 $(addprefix route-,$(FLOW_LEVELS)): route-%: build/%/10_route.odb
 $(addprefix final-,$(FLOW_LEVELS)): final-%: build/%/6_final.gds views-%
 
-$(addprefix views-,$(FLOW_LEVELS)): views-%: build/%/6_final.gds
+$(addprefix views-,$(FLOW_LEVELS)): views-%: build/%/views/%.gds
+
+build/%/views/%.gds: build/%/6_final.gds $(FLOW_ROOT)/flow/scripts/views.tcl $(FLOW_CORNERS)
 	for corner in SS TT FF; do $(call flow_view,$*,$$corner) > /dev/null || exit 1; \
 	  grep '^Wrote' build/$*/logs/final_views_$$corner.log; done
 	cp build/$*/6_final.gds build/$*/views/$*.gds

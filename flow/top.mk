@@ -10,29 +10,9 @@ TOP_PARTITIONS := expt_slice expt_update
 TOP_CORNERS := SS TT FF
 TOP_SCRIPTS := $(FLOW_SETUP) $(FLOW_ROOT)/flow/scripts/top_setup.tcl $(FLOW_ROOT)/flow/$(TOP)/settings.tcl
 
-# The views are written from the placed partitions until they are routed.
-TOP_VIEW_SOURCE ?= 6_detail_place
-
-.PHONY: synth-$(TOP) views-partitions floorplan-$(TOP) global-place-$(TOP) place-$(TOP) clean-place-$(TOP) \
-	scan-$(TOP) cts-$(TOP) global-route-$(TOP) route-$(TOP) final-$(TOP) eco-$(TOP) gds-$(TOP) signoff-$(TOP) clean-route-$(TOP)
-
-# Partition views, one corner a session
-views-partitions: $(foreach part,$(TOP_PARTITIONS),$(foreach corner,$(TOP_CORNERS),build/$(part)/views/$(part)_$(corner).lib))
-
-define top_view_rule
-build/$(1)/views/$(1)_$(2).lib: build/$(1)/$(TOP_VIEW_SOURCE).odb $(FLOW_ROOT)/flow/scripts/top_views.tcl
-	cd $(FLOW_ROOT) && mkdir -p build/$(1)/logs && \
-	FLOW_LEVEL=$(1) FLOW_ROOT=$(FLOW_ROOT) FLOW_SDC=$(call flow_sdc,$(1)) \
-	FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(2) VIEW_SOURCE=$(TOP_VIEW_SOURCE) \
-	openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
-	-log build/$(1)/logs/views_$(2).log flow/scripts/top_views.tcl
-endef
-$(foreach part,$(TOP_PARTITIONS),$(foreach corner,$(TOP_CORNERS),$(eval $(call top_view_rule,$(part),$(corner)))))
-
-# The abstract comes with the slow view
-$(foreach part,$(TOP_PARTITIONS),$(eval build/$(part)/views/$(part).lef: build/$(part)/views/$(part)_SS.lib ;))
-
-TOP_VIEWS := $(foreach part,$(TOP_PARTITIONS),build/$(part)/views/$(part).lef build/$(part)/views/$(part)_SS.lib)
+# The top reads only the routed partitions' views. Each partition's view
+# folder gets its GDS last, so that file marks a complete set.
+TOP_VIEWS := $(foreach part,$(TOP_PARTITIONS),build/$(part)/views/$(part).gds)
 
 # Synthesis with the partitions as black boxes
 # The black boxes carry the partitions' local parameters, which OpenSTA can't

@@ -40,3 +40,22 @@ set region_members {
 
 # clock tree
 set partition_clock_lead 150
+
+# supply bumps
+# 16 um pads on a 43.2 um grid for each rail, the VSS grid offset from the
+# VDD grid by half a pitch in both axes
+set bump_pitch 43.2
+set bump_pad 16.0
+set bump_first {VDD {9.86 9.86} VSS {31.46 31.46}}
+set bump_point_step 3.2
+
+# drop estimate
+# Sheet resistance in ohm per square and via resistance per cut, as ASAP7's
+# extraction gives them. M8 and M9 have none in the platform's LEF.
+set layer_resistance {
+  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+}
+# Partition power in mW, from the top's first sign-off run on routed
+# partitions (each slice's four SRAMs at 6 mW included)
+set partition_power_mw {expt_slice 48.1 expt_update 4.4}

@@ -75,3 +75,43 @@ proc constrain_top_pins {} {
     -pin_names [port_names {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 }
+
+# Return the feed points of one rail's bumps, {x y} in um on its M9 straps.
+# Each pad feeds every strap of its rail that runs under it, at points
+# bump_point_step apart along the strap.
+proc bump_points {net_name} {
+  global bump_pitch bump_pad bump_first bump_point_step
+
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set die_width [ord::dbu_to_microns [$die dx]]
+  set die_height [ord::dbu_to_microns [$die dy]]
+
+  # collect the rail's M9 strap centre lines
+  set straps {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      lappend straps [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  set straps [lsort -real -unique $straps]
+
+  set points {}
+  lassign [dict get $bump_first $net_name] first_x first_y
+  for {set pad_x $first_x} {$pad_x + $bump_pad / 2 <= $die_width} {set pad_x [expr {$pad_x + $bump_pitch}]} {
+    for {set pad_y $first_y} {$pad_y + $bump_pad / 2 <= $die_height} {set pad_y [expr {$pad_y + $bump_pitch}]} {
+      foreach strap_x $straps {
+        if {abs($strap_x - $pad_x) > $bump_pad / 2} {
+          continue
+        }
+        for {set step -2} {$step <= 2} {incr step} {
+          lappend points [list $strap_x [expr {$pad_y + $step * $bump_point_step}]]
+        }
+      }
+    }
+  }
+  return $points
+}

@@ -42,3 +42,41 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   puts "Wrote $view_dir/$level.lef"
 }
+
+# Split the M6 supply pins of the abstract into short overlapping pieces.
+# The drop analysis draws a pin shape's current at the shape's centre, so a
+# strap written as one rectangle carries the whole row's current along M6 to
+# the middle of the block. Pieces one strap pitch long spread the draw over
+# the block as the cells do.
+if {$corner eq "SS"} {
+  set piece 5.4
+  set overlap 0.3
+  set input [open $view_dir/$level.lef]
+  set lines [split [read $input] \n]
+  close $input
+  set output [open $view_dir/$level.lef w]
+  set supply 0
+  set layer ""
+  set pieces 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+      set supply 0
+    }
+    if {[regexp {^\s*USE (POWER|GROUND)} $line]} {
+      set supply 1
+    }
+    regexp {^\s*LAYER (\S+)} $line -> layer
+    if {$supply && $layer eq "M6" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      for {set start $x1} {$start < $x2 - 1e-6} {set start [expr {$start + $piece}]} {
+        set left [expr {max($x1, $start - $overlap)}]
+        set right [expr {min($x2, $start + $piece + $overlap)}]
+        puts $output [format "%sRECT %.3f %s %.3f %s ;" $indent $left $y1 $right $y2]
+        incr pieces
+      }
+      continue
+    }
+    puts $output $line
+  }
+  close $output
+  puts "Wrote the supply pins of $view_dir/$level.lef as $pieces pieces"
+}
