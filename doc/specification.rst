@@ -150,6 +150,22 @@ Power
 
 Static IR drop is limited to 2% of the supply on each rail, with each SRAM taken at 6 mW. The drops of the levels add, so the budget is shared as 1.6% for the top grid and 0.4% inside each partition. The slices' own density is about 2 W/mm2 (four SRAMs at 6 mW on 0.0153 mm2 are 1.57 W/mm2 before the logic), so the top feeds each bump as points along its M9 straps under the pad, and sizes its M8 and M9 straps from an early static IR run.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Top grid
+   * - M1, M2
+     - Rails on every row, with via stacks up to M7 where an M7 strap crosses
+   * - M7
+     - A VDD and VSS pair every 10.8 um, 0.544 um straps, one pair centred on the channel between the slices
+   * - M8, M9
+     - A VDD and VSS pair every 10.8 um, 1.6 um straps
+   * - Bumps
+     - 16 um pads, each rail on a 43.2 um grid, VSS offset by half a pitch in both axes, fed at points 3.2 um apart along every strap of the rail under the pad
+
+The partitions' M6 supply pins join the M7 straps wherever they cross. The M8 and M9 pitch was halved from 21.6 um, because the top's own flops at the west end of the spine, beside the command-link port flops, drew their current along the 0.544 um M7 straps from M8 straps 21.6 um apart.
+
 Test
 ----
 

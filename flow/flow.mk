@@ -2,7 +2,7 @@
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 6
 FLOW_LEVELS := expt_slice expt_update
 
 # The platform overwrites DONT_USE_CELLS unless it comes from the command line.

@@ -14,6 +14,10 @@ TOP_SCRIPTS := $(FLOW_SETUP) $(FLOW_ROOT)/flow/scripts/top_setup.tcl $(FLOW_ROOT
 # folder gets its GDS last, so that file marks a complete set.
 TOP_VIEWS := $(foreach part,$(TOP_PARTITIONS),build/$(part)/views/$(part).gds)
 
+.PHONY: synth-$(TOP) floorplan-$(TOP) global-place-$(TOP) place-$(TOP) clean-place-$(TOP) \
+	scan-$(TOP) cts-$(TOP) global-route-$(TOP) route-$(TOP) preeco-$(TOP) final-$(TOP) eco-$(TOP) \
+	gds-$(TOP) signoff-$(TOP) clean-route-$(TOP)
+
 # Synthesis with the partitions as black boxes
 # The black boxes carry the partitions' local parameters, which OpenSTA can't
 # read, so they are stripped from the netlist.
@@ -72,7 +76,7 @@ $(TOP_BUILD)/10_route.odb: $(TOP_BUILD)/9_global_route.odb $(FLOW_ROOT)/flow/scr
 
 # The final stage's database, DEF, netlist and parasitics are kept as
 # 6_final_preeco.*, and the ECO writes 6_final.* from them, which is what
-# sign-off reads. The ECO also reads the parasitics of the last sign-off run.
+# sign-off reads.
 TOP_FINAL_FILES := odb def v spef
 
 $(TOP_BUILD)/6_final_preeco.odb: $(TOP_BUILD)/10_route.odb $(FLOW_ROOT)/flow/scripts/top_final.tcl
@@ -102,9 +106,10 @@ scan-$(TOP): $(TOP_BUILD)/7_scan_stitch.odb
 cts-$(TOP): $(TOP_BUILD)/8_cts.odb
 global-route-$(TOP): $(TOP_BUILD)/9_global_route.odb
 route-$(TOP): $(TOP_BUILD)/10_route.odb
-final-$(TOP): $(TOP_BUILD)/6_final_preeco.odb
+preeco-$(TOP): $(TOP_BUILD)/6_final_preeco.odb
 eco-$(TOP): $(TOP_BUILD)/6_final.odb
 gds-$(TOP): $(TOP_BUILD)/6_final.gds
+final-$(TOP): $(TOP_BUILD)/6_final.gds
 
 # Sign-off of the whole top, a run of several minutes
 signoff-$(TOP): $(TOP_BUILD)/6_final.gds

@@ -38,9 +38,6 @@ set region_members {
   merge_strip {u_merge.* res_*}
 }
 
-# clock tree
-set partition_clock_lead 150
-
 # supply bumps
 # 16 um pads on a 43.2 um grid for each rail, the VSS grid offset from the
 # VDD grid by half a pitch in both axes

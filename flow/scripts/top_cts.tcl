@@ -27,11 +27,10 @@ foreach port {clk ring_clk} {
   }
 }
 
-# Delay each partition's clk pin until it leads the top's registers by
-# partition_clock_lead at SS. The tree builder aligns the pins to the mean
-# insertion delay of the partitions' views (about 290 ps in a slice), but
-# their port registers are clocked far earlier than that mean (63 ps from
-# clk to op_data at FF), and that left 1,405 hold misses of up to 155 ps.
+# Delay each partition's clk pin until its flops, at the pin's arrival plus
+# the insertion delay of its view, are clocked no earlier than the top's
+# registers at SS. That keeps the flat skew across the levels small, while
+# the partitions' port registers sit at or after their own mean.
 estimate_parasitics -placement
 set top_registers {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -53,8 +52,9 @@ foreach name [concat $north_row $south_row] {
   set pin_box [[[$block findInst $name] findITerm clk] getBBox]
   set pin_x [ord::dbu_to_microns [$pin_box xMin]]
   set pin_y [ord::dbu_to_microns [$pin_box yMin]]
+  set lead [partition_insertion [get_property [get_cells $name] ref_name] SS]
   set buffers 0
-  while {$mean - [get_property $pin arrival_max_rise] > $partition_clock_lead && $buffers < 16} {
+  while {$mean - [get_property $pin arrival_max_rise] > $lead && $buffers < 16} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list $pin_x $pin_y] \
       -buffer_name ${name}_clock_delay$buffers -net_name ${name}_clock_delay_net$buffers
     incr buffers

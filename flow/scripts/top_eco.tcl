@@ -13,14 +13,9 @@ set_flow_layers
 set_flow_dont_use
 set block [ord::get_db_block]
 
-# Read the sign-off run's parasitics, so that repair sees the slews and
-# hold slacks that sign-off judged rather than the flow's own estimate.
-set spef_dir $root/build/signoff/$level/parasitics
+# read the final stage's parasitics
 foreach corner $corner_names {
-  if {![file exists $spef_dir/$corner.spef]} {
-    error "No sign-off parasitics at $spef_dir/$corner.spef"
-  }
-  read_spef -corner $corner $spef_dir/$corner.spef
+  read_spef -corner $corner $build_dir/6_final_preeco.spef
 }
 
 # Read the SDC again, because its port budgets count from the mean clock

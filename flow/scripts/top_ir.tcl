@@ -52,5 +52,6 @@ foreach net_name {VDD VSS} {
 # analyze both rails
 file mkdir $report_dir/ir
 foreach net_name {VDD VSS} {
-  analyze_power_grid -net $net_name -voltage_file $report_dir/ir/$net_name.voltage.csv
+  analyze_power_grid -net $net_name -voltage_file $report_dir/ir/$net_name.voltage.csv \
+    -enable_em -em_outfile $report_dir/ir/$net_name.current.csv
 }
