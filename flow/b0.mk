@@ -1,0 +1,84 @@
+# B0 interface ECO targets
+
+ifndef TOP_BUILD
+include $(dir $(lastword $(MAKEFILE_LIST)))top.mk
+endif
+
+B0 := expt_top_b0
+B0_BUILD := build/$(B0)
+
+# The ECO starts from the routed A0 top. For development, B0_SOURCE can
+# name another folder with 6_final.odb and 6_final.spef, and the view
+# folders can point at other partition views.
+B0_SOURCE ?= $(TOP_BUILD)
+B0_SLICE_VIEWS ?= build/expt_slice/views
+B0_UPDATE_VIEWS ?= build/expt_update/views
+B0_SIGNOFF_VARS ?=
+
+B0_PARTITION_LEFS := $(FLOW_ROOT)/$(B0_SLICE_VIEWS)/expt_slice.lef $(FLOW_ROOT)/$(B0_UPDATE_VIEWS)/expt_update.lef
+B0_PARTITION_GDS := $(FLOW_ROOT)/$(B0_SLICE_VIEWS)/expt_slice.gds $(FLOW_ROOT)/$(B0_UPDATE_VIEWS)/expt_update.gds
+
+.PHONY: b0 signoff-b0 handoff-b0 clean-b0
+
+b0: $(B0_BUILD)/6_final.gds
+
+# ECO steps on the routed A0 database: the route step moves and routes the
+# command link, the final step repairs its hold, fills and extracts.
+b0_stage = cd $(FLOW_ROOT) && mkdir -p $(B0_BUILD)/logs $(B0_BUILD)/reports && \
+	FLOW_LEVEL=$(TOP) FLOW_ROOT=$(FLOW_ROOT) FLOW_SDC=$(call flow_sdc,$(TOP)) \
+	FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	B0_STEP=$(1) B0_SOURCE=$(B0_SOURCE) B0_VIEWS='expt_slice $(B0_SLICE_VIEWS) expt_update $(B0_UPDATE_VIEWS)' \
+	openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	-log $(B0_BUILD)/logs/top_b0_$(1).log flow/scripts/top_b0.tcl
+
+$(B0_BUILD)/b0_route.odb: $(B0_SOURCE)/6_final.odb $(FLOW_ROOT)/flow/scripts/top_b0.tcl $(TOP_CORNER_SCRIPTS) $(TOP_SCRIPTS)
+	$(call b0_stage,route)
+
+$(B0_BUILD)/6_final.odb: $(B0_BUILD)/b0_route.odb
+	$(call b0_stage,final)
+
+# GDS with the partitions merged, as for A0
+$(B0_BUILD)/6_final.gds: $(B0_BUILD)/6_final.odb $(B0_PARTITION_GDS)
+	cd $(FLOW_ROOT)/$(B0_BUILD) && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output klayout.lyt \
+	  --lef-files $(FLOW_LEFS) $(B0_PARTITION_LEFS) --reference-dir .
+	cd $(FLOW_ROOT)/$(B0_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd design_name=$(TOP) -rd in_def=6_final.def -rd in_files="$(FLOW_GDS) $(B0_PARTITION_GDS)" -rd seal_file= \
+	  -rd out_file=6_final.tmp.gds -rd tech_file=klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -n 20 logs/gds.log; exit 1; }
+	grep -E '^\[(INFO|WARNING|ERROR)\]' $(FLOW_ROOT)/$(B0_BUILD)/logs/gds.log | grep -v "^\[INFO\] '" | sort | uniq -c
+	mv $(FLOW_ROOT)/$(B0_BUILD)/6_final.tmp.gds $(FLOW_ROOT)/$(B0_BUILD)/6_final.gds
+
+# Sign-off under B0's own configuration
+signoff-b0: $(B0_BUILD)/6_final.gds
+	cd $(FLOW_ROOT) && signoff run signoff/$(B0).toml -j 4 $(B0_SIGNOFF_VARS) --out build/signoff/$(B0)
+
+# Views of B0 for chip integration, as for A0
+# The hand-off script reads the top from build/expt_top under its root, so
+# it runs on a folder of links that puts B0 and the partition views there.
+B0_HANDOFF_DIR := build/handoff/B0
+B0_LINK_ROOT := $(B0_BUILD)/handoff_root
+
+handoff-b0: $(B0_BUILD)/6_final.gds
+	rm -rf $(FLOW_ROOT)/$(B0_LINK_ROOT)
+	mkdir -p $(FLOW_ROOT)/$(B0_LINK_ROOT)/build/expt_slice $(FLOW_ROOT)/$(B0_LINK_ROOT)/build/expt_update $(FLOW_ROOT)/$(B0_HANDOFF_DIR)
+	ln -s $(FLOW_ROOT)/flow $(FLOW_ROOT)/$(B0_LINK_ROOT)/flow
+	ln -s $(FLOW_ROOT)/$(B0_BUILD) $(FLOW_ROOT)/$(B0_LINK_ROOT)/build/$(TOP)
+	ln -s $(FLOW_ROOT)/$(B0_SLICE_VIEWS) $(FLOW_ROOT)/$(B0_LINK_ROOT)/build/expt_slice/views
+	ln -s $(FLOW_ROOT)/$(B0_UPDATE_VIEWS) $(FLOW_ROOT)/$(B0_LINK_ROOT)/build/expt_update/views
+	cd $(FLOW_ROOT) && for corner in SS TT FF; do \
+	  FLOW_LEVEL=$(TOP) FLOW_ROOT=$(FLOW_ROOT)/$(B0_LINK_ROOT) FLOW_SDC=$(FLOW_ROOT)/constraints/$(TOP)_func.sdc \
+	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner HANDOFF_DIR=$(FLOW_ROOT)/$(B0_HANDOFF_DIR) \
+	  openroad -exit -no_init -no_splash -threads 4 -log $(B0_BUILD)/logs/handoff_$$corner.log \
+	    scripts/handoff.tcl > /dev/null || exit 1; \
+	  grep '^Wrote' $(B0_BUILD)/logs/handoff_$$corner.log; \
+	done
+	cd $(FLOW_ROOT) && cp $(B0_BUILD)/6_final.gds $(B0_HANDOFF_DIR)/$(TOP).gds
+	cd $(FLOW_ROOT) && cp $(B0_BUILD)/6_final.v $(B0_HANDOFF_DIR)/$(TOP).v
+	cd $(FLOW_ROOT) && cp $(B0_BUILD)/6_final.spef $(B0_HANDOFF_DIR)/$(TOP).spef
+	cd $(FLOW_ROOT) && cp constraints/$(TOP)_common.sdc constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(B0_HANDOFF_DIR)/
+	@echo "Views of B0 in $(B0_HANDOFF_DIR)"
+
+clean-b0:
+	rm -rf $(FLOW_ROOT)/$(B0_BUILD)/6_final.* $(FLOW_ROOT)/$(B0_BUILD)/b0_route.* $(FLOW_ROOT)/$(B0_BUILD)/a0_cells.txt \
+	  $(FLOW_ROOT)/$(B0_BUILD)/reports $(FLOW_ROOT)/$(B0_LINK_ROOT)
