@@ -14,6 +14,7 @@ help:
 
 include flow/flow.mk
 -include flow/top.mk
+-include flow/b0.mk
 -include scripts/checks.mk
 
 # Testbench and models

@@ -14,6 +14,7 @@ B0_SOURCE ?= $(TOP_BUILD)
 B0_SLICE_VIEWS ?= build/expt_slice/views
 B0_UPDATE_VIEWS ?= build/expt_update/views
 B0_SIGNOFF_VARS ?=
+B0_THREADS ?= 4
 
 B0_PARTITION_LEFS := $(FLOW_ROOT)/$(B0_SLICE_VIEWS)/expt_slice.lef $(FLOW_ROOT)/$(B0_UPDATE_VIEWS)/expt_update.lef
 B0_PARTITION_GDS := $(FLOW_ROOT)/$(B0_SLICE_VIEWS)/expt_slice.gds $(FLOW_ROOT)/$(B0_UPDATE_VIEWS)/expt_update.gds
@@ -28,7 +29,7 @@ b0_stage = cd $(FLOW_ROOT) && mkdir -p $(B0_BUILD)/logs $(B0_BUILD)/reports && \
 	FLOW_LEVEL=$(TOP) FLOW_ROOT=$(FLOW_ROOT) FLOW_SDC=$(call flow_sdc,$(TOP)) \
 	FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	B0_STEP=$(1) B0_SOURCE=$(B0_SOURCE) B0_VIEWS='expt_slice $(B0_SLICE_VIEWS) expt_update $(B0_UPDATE_VIEWS)' \
-	openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	openroad -exit -no_init -no_splash -threads $(B0_THREADS) \
 	-log $(B0_BUILD)/logs/top_b0_$(1).log flow/scripts/top_b0.tcl
 
 $(B0_BUILD)/b0_route.odb: $(B0_SOURCE)/6_final.odb $(FLOW_ROOT)/flow/scripts/top_b0.tcl $(TOP_CORNER_SCRIPTS) $(TOP_SCRIPTS)
@@ -51,7 +52,7 @@ $(B0_BUILD)/6_final.gds: $(B0_BUILD)/6_final.odb $(B0_PARTITION_GDS)
 
 # Sign-off under B0's own configuration
 signoff-b0: $(B0_BUILD)/6_final.gds
-	cd $(FLOW_ROOT) && signoff run signoff/$(B0).toml -j 4 $(B0_SIGNOFF_VARS) --out build/signoff/$(B0)
+	cd $(FLOW_ROOT) && signoff run signoff/$(B0).toml -j $(B0_THREADS) $(B0_SIGNOFF_VARS) --out build/signoff/$(B0)
 
 # Views of B0 for chip integration, as for A0
 # The hand-off script reads the top from build/expt_top under its root, so
@@ -69,7 +70,7 @@ handoff-b0: $(B0_BUILD)/6_final.gds
 	cd $(FLOW_ROOT) && for corner in SS TT FF; do \
 	  FLOW_LEVEL=$(TOP) FLOW_ROOT=$(FLOW_ROOT)/$(B0_LINK_ROOT) FLOW_SDC=$(FLOW_ROOT)/constraints/$(TOP)_func.sdc \
 	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner HANDOFF_DIR=$(FLOW_ROOT)/$(B0_HANDOFF_DIR) \
-	  openroad -exit -no_init -no_splash -threads 4 -log $(B0_BUILD)/logs/handoff_$$corner.log \
+	  openroad -exit -no_init -no_splash -threads $(B0_THREADS) -log $(B0_BUILD)/logs/handoff_$$corner.log \
 	    scripts/handoff.tcl > /dev/null || exit 1; \
 	  grep '^Wrote' $(B0_BUILD)/logs/handoff_$$corner.log; \
 	done

@@ -13,7 +13,9 @@ synth = "$a0/1_synth.v"
 odb = "$b0/6_final.odb"
 gds = "$b0/6_final.gds"
 
-# B0 uses the A0 constraints, which already time key_ and res_ at 520 ps
+# B0 uses the A0 constraints, which already time key_ and res_ at the B0
+# budget of 520 ps. The limits file's entries for these ports bind first,
+# so a tighter entry here would never be reached.
 [[mode]]
 name = "func"
 sdc = ["constraints/expt_top_func.sdc"]
@@ -21,17 +23,6 @@ sdc = ["constraints/expt_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/expt_top_shift.sdc"]
-
-# B0 budgets of the west and east pins
-[[timing.port]]
-name = ["key_*"]
-modes = ["func"]
-input_ns = [0.0, 0.520]
-
-[[timing.port]]
-name = ["res_*"]
-modes = ["func"]
-output_ns = [0.0, 0.520]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -353,7 +353,7 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -from $link_inputs -group_path_count 500 \
         -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
       set pin [get_property $path endpoint]
-      set slack [sta::time_sta_ui [get_property $path slack]]
+      set slack [get_property $path slack]
       set name [get_full_name $pin]
       if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
         dict set endpoints $name $slack
@@ -373,10 +373,17 @@ for {set round 1} {$round <= 6} {incr round} {
     set count [expr {[llength $hold_buffers] + 1}]
     insert_buffer -buffer_cell $hold_cell -load_pins [dict get $pins $name] \
       -buffer_name b0_hold_$count -net_name b0_hold_net_$count
-    lappend hold_buffers [$block findInst b0_hold_$count]
+    lappend hold_buffers $name
     puts [format "  b0_hold_%d before %s (%.1f ps)" $count $name $slack]
   }
 }
+
+# The buffer names carry a number that insert_buffer appends, so the new
+# cells are found by their prefix.
+set hold_buffers [lmap inst [$block getInsts] {
+  if {![string match b0_hold_* [$inst getName]]} continue
+  set inst
+}]
 set hold_nets {}
 set hold_cleared 0
 if {[llength $hold_buffers] > 0} {
@@ -428,15 +435,14 @@ foreach {corner kind name} {SS max setup FF min hold} {
 }
 report_check_types -max_slew -max_capacitance -violators > $report_dir/b0_electrical.txt
 
+# Take each slack at once, since the next search frees the paths.
 proc link_slack {kind corner} {
   global link_inputs link_outputs
 
   set worst 1e9
-  foreach paths [list \
-      [find_timing_paths -path_delay $kind -scenes $corner -from $link_inputs -sort_by_slack] \
-      [find_timing_paths -path_delay $kind -scenes $corner -to $link_outputs -sort_by_slack]] {
-    foreach path $paths {
-      set worst [expr {min($worst, [sta::time_sta_ui [get_property $path slack]])}]
+  foreach {side ports} [list -from $link_inputs -to $link_outputs] {
+    foreach path [find_timing_paths -path_delay $kind -scenes $corner $side $ports -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
     }
   }
   return $worst
@@ -513,6 +519,14 @@ foreach {corner kind} {SS max SS min FF min} {
     [sta::time_sta_ui [sta::worst_slack_scene $scene $kind]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $kind]]]
 }
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isFiller]} {
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+note [format "cells          %.0f um2 without partitions and fill" $cell_area]
 foreach {corner kind} {SS max SS min FF min} {
   note [format "link %-5s at %-2s worst slack %7.1f ps" \
     [expr {$kind eq "max" ? "setup" : "hold"}] $corner [link_slack $kind $corner]]
