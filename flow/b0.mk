@@ -69,7 +69,7 @@ handoff-b0: $(B0_BUILD)/6_final.gds
 	ln -s $(FLOW_ROOT)/$(B0_UPDATE_VIEWS) $(FLOW_ROOT)/$(B0_LINK_ROOT)/build/expt_update/views
 	cd $(FLOW_ROOT) && for corner in SS TT FF; do \
 	  FLOW_LEVEL=$(TOP) FLOW_ROOT=$(FLOW_ROOT)/$(B0_LINK_ROOT) FLOW_SDC=$(FLOW_ROOT)/constraints/$(TOP)_func.sdc \
-	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner HANDOFF_DIR=$(FLOW_ROOT)/$(B0_HANDOFF_DIR) \
+	  FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner HANDOFF_DIR=$(FLOW_ROOT)/$(B0_HANDOFF_DIR) \
 	  openroad -exit -no_init -no_splash -threads $(B0_THREADS) -log $(B0_BUILD)/logs/handoff_$$corner.log \
 	    scripts/handoff.tcl > /dev/null || exit 1; \
 	  grep '^Wrote' $(B0_BUILD)/logs/handoff_$$corner.log; \

@@ -49,8 +49,8 @@ model = ["rtl/expt_pkg.sv", "rtl/expt_sync.sv", "rtl/expt_clock_gate.sv", "rtl/e
 [frozen]
 start = "$a0/6_final.odb"
 keep = ["ports", "logic", "netlist", "clock_tree", "placement", "pins", "outline"]
-except = ["cmd_*", "cpl_*", "hold*", "wire*"]
-reason = "the command-link pins move from the north edge to the south edge, and the buffers that served their north route (the cmd_data hold buffers and a repeater, hold* and wire*) move onto the south route"
+except = ["cmd_*", "cpl_*", "hold*", "wire*", "b0_hold_*"]
+reason = "the command-link pins move from the north edge to the south edge, the buffers that served their north route (the cmd_data hold buffers and a repeater, hold* and wire*) move onto the south route, and the ECO adds hold buffers (b0_hold_*) before the cmd_data port flops that the shorter route made too quick"
 
 [[goal]]
 figure = "cells_added_or_moved"
