@@ -1,0 +1,112 @@
+B0 interface ECO
+================
+
+The B0 stage moves the 164 command-link pins of the routed top from the north edge to the south edge and routes them again, as described in *B0 interface ECO* (``eco/README.rst``). This run started from an earlier routed A0 top, the database of the A0 ECO record (*Top ECO on the routed database*), with the partition views of that time. Every tool run used four threads. The picture beside this record (``expt_top_b0.png``) is written by the final step of ``flow/scripts/top_b0.tcl``; the command-link pins are the cluster on the south edge west of slice 2.
+
+Running the stage
+-----------------
+
+.. code-block:: text
+
+   make b0
+   make signoff-b0
+   make handoff-b0
+
+The route step took 16.5 minutes and the final step 14.5 minutes, of which detailed routing took 12.5 minutes each. The GDS merge took one minute and the hand-off views one more.
+
+What changed
+------------
+
+.. code-block:: text
+
+   Command link: 164 ports, 304 port buffers, 136 north of the spine
+   Command-link pins on M5 from 29.052 to 60.348 um
+   pins moved     164 command-link pins to the south edge, M5 29.052 to 60.348 um
+   route step     136 buffers moved, 300 nets rerouted, 0 more cleared for pin access
+   Hold round 1: 122 link endpoints under 10 ps
+   Hold round 2: 13 link endpoints under 10 ps
+   final step     135 hold buffers added, 257 nets rerouted, 0 more cleared for pin access
+   against A0     135 cells added, 136 moved, 0 resized, 0 removed
+   clock tree     0 clock-tree cells changed
+
+The pins stand on every fourth M5 track, in the order of the input and output buffers that they feed, between the south-west scan pins and 1 um short of slice 2. The 135 ``cmd_data`` hold buffers and one repeater (``wire4849``) that A0 had placed in the north channel were moved onto the new routes. The detailed router went from 857 markers after its first pass to none in the route step, and from 115 to none in the final step. The router did not stop on a pin without access in either step.
+
+The first try kept the buffers where A0 had them apart from those in the north channel, and moved them to the midpoint of each new route. The ``cmd_data`` hold paths then came out 17 ps quicker than in A0 (worst -5.8 ps at FF, ``cmd_data_1[28]``), because the route from the south edge is shorter than the A0 route down the channel. The stage now times the routed result after extraction in a second session and buffers each command-link endpoint under 10 ps at SS or FF, as the A0 ECO did for its endpoints. That took 135 ``BUFx2_ASAP7_75t_R`` in two rounds, placed beside the port flops. Of the 1,500 cells that the ECO may add or move, it uses 271. A first threshold for the buffers to move (anything north of the spine's lower edge) also moved four input buffers in the spine's lowest rows, which the sign-off's ``frozen`` check caught; the stage now moves only buffers north of the spine.
+
+Results
+-------
+
+The link rows are OpenSTA on the flow's own extraction, before (A0) and after (B0), worst over all command-link paths. The other rows are sign-off figures, for A0 from the A0 ECO record and for B0 from this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B0
+   * - Link inputs, setup at SS
+     - +181.0 ps (``cpl_credit_1``)
+     - +223.5 ps (``u_cmd_data_gate.u_icg/ENA``)
+   * - Link outputs, setup at SS
+     - +171.5 ps (``cpl_data[3]``)
+     - +311.1 ps (``cpl_data[22]``)
+   * - Link inputs, hold at FF
+     - +11.8 ps
+     - +10.5 ps
+   * - Link inputs, hold at SS
+     - +18.9 ps
+     - +16.0 ps
+   * - Link outputs, hold at FF
+     - +81.0 ps
+     - +58.1 ps
+   * - Setup at SS, functional mode
+     - not valid (partition views)
+     - +134.3 ps
+   * - Hold at FF
+     - -18.8 ps, 4 endpoints
+     - -19.4 ps, 5 endpoints
+   * - Hold at TT
+     - -15.0 ps, 2 endpoints
+     - -15.9 ps, 2 endpoints
+   * - Slew over 320 ps at SS, TT, FF
+     - 76, 10 and 7 pins
+     - 49, 8 and 5 pins
+   * - Static IR drop, VDD and VSS
+     - 5.32% and 4.31%
+     - 5.32% and 4.31%
+   * - Cells without partitions and fill
+     - 1,447 um2
+     - 1,457 um2
+   * - Router markers
+     - 0
+     - 0
+
+The slew misses of 21 output buffers of ``cpl_data`` and ``cmd_credit`` (``output321`` to ``output345``) and of the input buffer of ``cpl_credit`` are gone, since these nets no longer climb to the north edge. Five input buffers of ring pins (``input264`` and four more) also came under the limit, most likely because the command-link wires that ran beside theirs in the north channel are gone. No new pin is over the limit. The hold misses at FF and TT are A0's (``bus_fields[17]`` and ``bus_fields[18]`` to ``bus_in`` of slices 0 and 2). The fifth endpoint at FF is new, ``u_slice0/bus_in[2]`` at -0.1 ps, on a spine net that the router touched beside the new routes.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 54 s
+   PASS  frozen       8 of 8 items passed, 52 s
+           note: netlist: frozen.except allows 257 changes
+           note: placement: frozen.except allows 136 changes
+           note: pins: frozen.except allows 164 changes
+   PASS  rtl          6 of 6 items passed, 342 s
+   PASS  gatesim      24 of 24 items passed, 353 s
+   fail hold/func/FF: -0.019423 ns (at least 0), bus_fields[17]$_DFF_P_/QN to u_slice0/bus_in[17]; 5 of 4465 endpoints miss
+   figures: cells_added=135 cells_removed=0 cells_resized=0 cells_moved=136 nets_rerouted=566 cells_added_or_moved=271
+
+The sign-off counts 566 rerouted nets against the 557 that the stage cleared, because the router also moved some wires of neighbouring nets.
+
+Sign-off
+--------
+
+The run covered the groups logic, timing, layout and project and the gate simulation. Passed: lock, size, structure, equiv, rtl, crossings, frozen, placement, grid, routing, power, parasitics, clocks, exceptions, sdc and gatesim. The failures are those of the A0 top on the same database, listed in its pending rows: hold at FF and TT as above, hold at SS (-115.5 ps on 243 endpoints) and ``corners``, ``macros`` and ``constrained`` because the partitions' slow views and abstracts were written again from their new placement, slew at SS on the ``scan_en`` buffers, and IR drop. ``levels`` fails because the partitions have no passing run of their own. ``goals`` could not read ``bench_lookups_per_kcycle``, since the bench was not part of this run, and ``record`` has no row for B0.
+
+The B0 configuration holds the ``key_`` and ``res_`` ports through the A0 constraints, which set them to 520 ps, and its ``sdc`` check passed. A tighter ``[[timing.port]]`` entry in the B0 configuration would come after the locked entries for these ports, which bind first, so it is not given.
+
+``make handoff-b0`` wrote the abstract, the three timing views, the GDS, netlist, parasitics and constraints under ``build/handoff/B0/``. In the abstract the command-link pins are on M5 at the south edge (``cmd_data[0]`` at x = 35.952 um).
+
+Not checked
+-----------
+
+The ``drc`` and ``lvs`` checks of the decks group were still running when this record was written. The bench, coverage and mutant checks were not run for B0, since its RTL is A0's. The figures above come from the earlier A0 top and its partition views, so every figure across a partition pin at SS is not valid, and the stage must be run again on the rebuilt A0 top before B0 is signed off.
