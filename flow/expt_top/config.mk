@@ -5,6 +5,11 @@ export DESIGN_NICKNAME = expt_top
 
 include $(dir $(DESIGN_CONFIG))/../synth.mk
 
+# Keep the RTL's state encodings. Yosys recodes enumerated state registers
+# one-hot (the engine's 17 states), and sign-off's register comparison with
+# the RTL then finds no partner for them.
+export SYNTH_ARGS = -nofsm
+
 # The partitions' RTL is read for their ports only, since both are black boxes
 export SYNTH_BLACKBOXES = expt_slice expt_update
 
