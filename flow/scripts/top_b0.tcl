@@ -3,11 +3,9 @@
 source [file join [file dirname [info script]] top_corners.tcl]
 set ::clock_tree_built 1
 
-# The ECO runs in two sessions. The route step moves the pins and buffers
-# and routes them. The final step times the extracted result, adds hold
-# buffers where the new route is too quick, fills and writes 6_final. The
-# steps are apart because extraction drops the router's patches from the
-# database that it runs on.
+# Run as two sessions, B0_STEP route and then final, because extraction
+# drops the router's patches from the database that it runs on and the
+# hold repair needs extracted parasitics of the new routes.
 set step $::env(B0_STEP)
 set source_dir $build_dir
 if {[info exists ::env(B0_SOURCE)]} {
