@@ -75,7 +75,7 @@ Building B0
 
 The script is ``flow/scripts/top_b0.tcl``, run in two sessions. The route step reads A0's ``6_final.odb`` with the parasitics extracted from it (``6_final.spef``), moves the pins and buffers, routes and writes ``b0_route.odb`` with its parasitics. The final step times that database at SS and FF, adds the hold buffers, fills and writes ``6_final.*``. The steps are kept apart because extraction drops the router's patches from the database that it runs on. The reports go to ``build/expt_top_b0/reports/``. ``b0_summary.txt`` gives the counts of pins, cells and nets that changed and the timing after extraction, and ``b0_cells.txt`` lists every cell that was added, removed, resized or moved against A0. The final step stops with an error if a clock-tree cell changes, if a cell is removed or resized, if a cell other than a command-link buffer moves or if more than 1,500 cells are added or moved. Every tool run uses four threads (``B0_THREADS``).
 
-To work on the script without the A0 build, you can point it at a copy of the routed top (with its ``1_synth.v``) and of the partition views:
+To work on the script without the A0 build, you can point it at a copy of the routed top (with its ``1_synth.v``) and of the partition views. ``B0_BUILD`` can name another output folder, so that a trial run leaves the B0 build as it is.
 
 .. code-block:: text
 

@@ -28,7 +28,7 @@ b0: $(B0_BUILD)/6_final.gds
 b0_stage = cd $(FLOW_ROOT) && mkdir -p $(B0_BUILD)/logs $(B0_BUILD)/reports && \
 	FLOW_LEVEL=$(TOP) FLOW_ROOT=$(FLOW_ROOT) FLOW_SDC=$(call flow_sdc,$(TOP)) \
 	FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	B0_STEP=$(1) B0_SOURCE=$(B0_SOURCE) B0_VIEWS='expt_slice $(B0_SLICE_VIEWS) expt_update $(B0_UPDATE_VIEWS)' \
+	B0_STEP=$(1) B0_SOURCE=$(B0_SOURCE) B0_BUILD=$(B0_BUILD) B0_VIEWS='expt_slice $(B0_SLICE_VIEWS) expt_update $(B0_UPDATE_VIEWS)' \
 	openroad -exit -no_init -no_splash -threads $(B0_THREADS) \
 	-log $(B0_BUILD)/logs/top_b0_$(1).log flow/scripts/top_b0.tcl
 

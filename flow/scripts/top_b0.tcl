@@ -12,6 +12,9 @@ if {[info exists ::env(B0_SOURCE)]} {
   set source_dir [file normalize $::env(B0_SOURCE)]
 }
 set out_dir $root/build/expt_top_b0
+if {[info exists ::env(B0_BUILD)]} {
+  set out_dir [file normalize $::env(B0_BUILD)]
+}
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
