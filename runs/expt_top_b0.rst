@@ -31,8 +31,6 @@ What changed
 
 The pins stand on every fourth M5 track, in the order of the input and output buffers that they feed, between the south-west scan pins and 1 um short of slice 2. The 135 ``cmd_data`` hold buffers and one repeater (``wire4849``) that A0 had placed in the north channel were moved onto the new routes. The detailed router went from 857 markers after its first pass to none in the route step, and from 115 to none in the final step. The router did not stop on a pin without access in either step.
 
-The first try kept the buffers where A0 had them apart from those in the north channel, and moved them to the midpoint of each new route. The ``cmd_data`` hold paths then came out 17 ps quicker than in A0 (worst -5.8 ps at FF, ``cmd_data_1[28]``), because the route from the south edge is shorter than the A0 route down the channel. The stage now times the routed result after extraction in a second session and buffers each command-link endpoint under 10 ps at SS or FF, as the A0 ECO did for its endpoints. That took 135 ``BUFx2_ASAP7_75t_R`` in two rounds, placed beside the port flops. Of the 1,500 cells that the ECO may add or move, it uses 271. A first threshold for the buffers to move (anything north of the spine's lower edge) also moved four input buffers in the spine's lowest rows, which the sign-off's ``frozen`` check caught; the stage now moves only buffers north of the spine.
-
 Results
 -------
 
@@ -59,9 +57,12 @@ The link rows are OpenSTA on the flow's own extraction, before (A0) and after (B
    * - Link outputs, hold at FF
      - +81.0 ps
      - +58.1 ps
-   * - Setup at SS, functional mode
-     - not valid (partition views)
-     - +134.3 ps
+   * - Setup at SS, functional mode, on the flow's extraction
+     - +135.2 ps
+     - +136.2 ps
+   * - Setup at SS, functional mode, sign-off
+     - not recorded
+     - +134.3 ps (``key_data[93]`` at the B0 budget of 520 ps)
    * - Hold at FF
      - -18.8 ps, 4 endpoints
      - -19.4 ps, 5 endpoints
@@ -97,6 +98,15 @@ The slew misses of 21 output buffers of ``cpl_data`` and ``cmd_credit`` (``outpu
 
 The sign-off counts 566 rerouted nets against the 557 that the stage cleared, because the router also moved some wires of neighbouring nets.
 
+Problems met
+------------
+
+The first try kept the buffers where A0 had them apart from those in the north channel, and moved them to the midpoint of each new route. The ``cmd_data`` hold paths then came out 17 ps quicker than in A0 (worst -5.8 ps at FF, ``cmd_data_1[28]``), because the route from the south edge is shorter than the A0 route down the channel. The stage now times the routed result after extraction in a second session and buffers each command-link endpoint under 10 ps at SS or FF, as the A0 ECO did for its endpoints. That took 135 ``BUFx2_ASAP7_75t_R`` in two rounds, placed beside the port flops. Of the 1,500 cells that the ECO may add or move, it uses 271. A first threshold for the buffers to move (anything north of the spine's lower edge) also moved four input buffers in the spine's lowest rows, which the sign-off's ``frozen`` check caught; the stage now moves only buffers north of the spine.
+
+The first final step stopped with a segmentation fault in its summary, after the database was written. It read the slack of a path after the next search had freed it. The summary now takes each slack at once. A clean run of the committed stage from the same A0 database then gave a DEF equal to this one byte for byte, and the same summary.
+
+The hand-off script reads ``FLOW_DONT_USE`` through the common setup, which the A0 ``handoff`` target does not pass, so it stops at once there. ``handoff-b0`` passes it.
+
 Sign-off
 --------
 
@@ -106,7 +116,36 @@ The B0 configuration holds the ``key_`` and ``res_`` ports through the A0 constr
 
 ``make handoff-b0`` wrote the abstract, the three timing views, the GDS, netlist, parasitics and constraints under ``build/handoff/B0/``. In the abstract the command-link pins are on M5 at the south edge (``cmd_data[0]`` at x = 35.952 um).
 
+Decks
+-----
+
+``lvs`` passed (7 of 7 items). ``drc`` read 194 of the die's 968 windows and failed on one rule:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3868 s
+           fail rule/V6.S.1-2-3: 14249 of 'Min. spacing between V6 : 45nm' at (54.61, 95.31) in expt_top, (54.81, 95.85) in expt_top, (54.61, 96.93) in expt_top and 14246 more
+           note: 145638 markers lie in 20 rules that stock blocks break too, and are not judged
+
+The V6 markers are at the top grid's via stacks from M2 to M7, which ``add_pdn_connect`` builds without a cut pitch, so they belong to A0. To see what the ECO itself changed, the same deck was run on two clips of the A0 and B0 GDS, the south strip under the new pins (x from 28 to 62 um, y up to 30 um) and the north channel that the old pins left (x from 49 to 62 um, y above 101 um). The V6 count is the same in both. The other rules differ only among those that the sign-off does not judge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clip
+     - A0 markers
+     - B0 markers
+     - Rules that differ
+   * - South strip
+     - 17,254
+     - 17,367
+     - M4.S.5 (0 to 8, at three new pins just inside the die edge), V5.M6.AUX.2 (324 to 429)
+   * - North channel
+     - 23,269
+     - 21,682
+     - V5.M6.AUX.2 (5,377 to 3,949), M4.S.5 (238 to 128), M5.S.5 (154 to 106) and a few single markers
+
 Not checked
 -----------
 
-The ``drc`` and ``lvs`` checks of the decks group were still running when this record was written. The bench, coverage and mutant checks were not run for B0, since its RTL is A0's. The figures above come from the earlier A0 top and its partition views, so every figure across a partition pin at SS is not valid, and the stage must be run again on the rebuilt A0 top before B0 is signed off.
+The deck read 194 of the 968 windows that the sign-off draws. The bench, coverage and mutant checks were not run for B0, since its RTL is A0's. The figures above come from the earlier A0 top and its partition views, so every figure across a partition pin at SS is not valid, and the stage must be run again on the rebuilt A0 top before B0 is signed off.
