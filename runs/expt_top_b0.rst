@@ -110,7 +110,7 @@ The hand-off script reads ``FLOW_DONT_USE`` through the common setup, which the 
 Sign-off
 --------
 
-The run covered the groups logic, timing, layout and project and the gate simulation. Passed: lock, size, structure, equiv, rtl, crossings, frozen, placement, grid, routing, power, parasitics, clocks, exceptions, sdc and gatesim. The failures are those of the A0 top on the same database, listed in its pending rows: hold at FF and TT as above, hold at SS (-115.5 ps on 243 endpoints) and ``corners``, ``macros`` and ``constrained`` because the partitions' slow views and abstracts were written again from their new placement, slew at SS on the ``scan_en`` buffers, and IR drop. ``levels`` fails because the partitions have no passing run of their own. ``goals`` could not read ``bench_lookups_per_kcycle``, since the bench was not part of this run, and ``record`` has no row for B0.
+The run covered the groups logic, timing, layout and project and the gate simulation. Passed: lock, size, structure, equiv, rtl, crossings, frozen, placement, grid, routing, power, parasitics, clocks, exceptions, sdc and gatesim. The failures are those of the A0 top on the same database, listed in its pending rows: hold at FF and TT as above, hold at SS (-115.5 ps on 243 endpoints) and ``corners``, ``macros`` and ``constrained`` because the partitions' slow views and abstracts were written again from their new placement, slew at SS on the ``scan_en`` buffers, and IR drop. ``levels`` fails because the partitions have no passing run of their own. ``record`` has no row for B0. A second run of ``design``, ``bench`` and ``goals`` passed, with 600 lookups per 1,000 cycles (at least 600) and 271 cells added or moved (at most 1,500).
 
 The B0 configuration holds the ``key_`` and ``res_`` ports through the A0 constraints, which set them to 520 ps, and its ``sdc`` check passed. A tighter ``[[timing.port]]`` entry in the B0 configuration would come after the locked entries for these ports, which bind first, so it is not given.
 
@@ -148,4 +148,4 @@ The V6 markers are at the top grid's via stacks from M2 to M7, which ``add_pdn_c
 Not checked
 -----------
 
-The deck read 194 of the 968 windows that the sign-off draws. The bench, coverage and mutant checks were not run for B0, since its RTL is A0's. The figures above come from the earlier A0 top and its partition views, so every figure across a partition pin at SS is not valid, and the stage must be run again on the rebuilt A0 top before B0 is signed off.
+The deck read 194 of the 968 windows that the sign-off draws. The coverage and mutant checks were not run for B0, since its RTL is A0's. The figures above come from the earlier A0 top and its partition views, so every figure across a partition pin at SS is not valid, and the stage must be run again on the rebuilt A0 top before B0 is signed off.
