@@ -107,7 +107,8 @@ reason = "every flit that the node sends is a response, type 2 or 3, so the type
 # strap pair), with the VSS grid offset from the VDD grid by half a pitch in
 # both axes. Each bump feeds its own rail's strap at five points across the
 # pad, 3.2 um apart, because a pad joins the strap over the 16 um that it
-# covers and a single point would overstate the drop.
+# covers and a single point would overstate the drop. The ECO leaves the
+# grid as it is, so these points must stay equal to those of A0.
 [power]
 sources.VDD = [
   ["M9", 5.48, 3.46], ["M9", 5.48, 6.66], ["M9", 5.48, 9.86], ["M9", 5.48, 13.06], ["M9", 5.48, 16.26],
