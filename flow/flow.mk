@@ -64,7 +64,7 @@ build/%/1_synth.v: build/%/synth.hash
 # the chained databases as intermediates, so they are kept.
 .PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_scan.odb build/%/4_grid.odb \
 	build/%/5_global_place.odb build/%/6_detail_place.odb build/%/7_scan_stitch.odb \
-	build/%/8_cts.odb build/%/9_global_route.odb build/%/10_route.odb build/%/slew_swaps.tcl build/%/6_final.odb
+	build/%/8_cts.odb build/%/9_global_route.odb build/%/10_route.odb build/%/slew_swaps.tcl build/%/6_final_preeco.odb build/%/6_final.odb
 
 build/%/2_floorplan.odb: build/%/1_synth.v $(FLOW_ROOT)/flow/scripts/floorplan.tcl $(FLOW_ROOT)/flow/%/settings.tcl \
 		$(wildcard $(FLOW_ROOT)/flow/*/macros.tcl) $(FLOW_SETUP)
@@ -100,10 +100,17 @@ build/%/10_route.odb: build/%/9_global_route.odb $(FLOW_ROOT)/flow/scripts/route
 build/%/slew_swaps.tcl: build/%/10_route.odb $(FLOW_ROOT)/flow/scripts/slew.tcl
 	$(call flow_stage,$*,slew)
 
-# The final database keeps the name that sign-off reads. The DEF, netlist
-# and parasitics come with it.
-build/%/6_final.odb: build/%/10_route.odb build/%/slew_swaps.tcl $(FLOW_ROOT)/flow/scripts/final.tcl
+# The final stage's database, DEF, netlist and parasitics are kept as
+# 6_final_preeco.*, and the ECO writes 6_final.* from them, which is what
+# sign-off reads.
+FLOW_FINAL_FILES := odb def v spef
+
+build/%/6_final_preeco.odb: build/%/10_route.odb build/%/slew_swaps.tcl $(FLOW_ROOT)/flow/scripts/final.tcl
 	$(call flow_stage,$*,final)
+	cd $(FLOW_ROOT)/build/$* && for ext in $(FLOW_FINAL_FILES); do mv 6_final.$$ext 6_final_preeco.$$ext; done
+
+build/%/6_final.odb: build/%/6_final_preeco.odb $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_CORNERS)
+	$(call flow_stage,$*,eco)
 
 # KLayout reads the LEF paths of the .lyt relative to the DEF, so both are
 # in the level's build folder.

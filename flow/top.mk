@@ -83,8 +83,8 @@ $(TOP_BUILD)/6_final_preeco.odb: $(TOP_BUILD)/10_route.odb $(FLOW_ROOT)/flow/scr
 	$(call flow_stage,$(TOP),top_final)
 	cd $(TOP_BUILD) && for ext in $(TOP_FINAL_FILES); do mv 6_final.$$ext 6_final_preeco.$$ext; done
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final_preeco.odb $(FLOW_ROOT)/flow/scripts/top_eco.tcl $(TOP_CORNER_SCRIPTS)
-	$(call flow_stage,$(TOP),top_eco)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final_preeco.odb $(FLOW_ROOT)/flow/scripts/eco.tcl $(TOP_CORNER_SCRIPTS)
+	$(call flow_stage,$(TOP),eco)
 
 # GDS with the partitions' own GDS merged in. The partitions write theirs
 # into their view folders with their final views.

@@ -30,7 +30,9 @@ add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing -
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The default V6 arrays in the rail stacks break the via spacing rule
+# (V6.S.1-2-3), hence the cut pitch.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -1,13 +1,12 @@
-# Top ECO on the routed database
+# ECO on the routed database
 
-source [file join [file dirname [info script]] top_corners.tcl]
+# the top times its partitions through their views
+if {$::env(FLOW_LEVEL) eq "expt_top"} {
+  source [file join [file dirname [info script]] top_corners.tcl]
+} else {
+  source [file join [file dirname [info script]] corners.tcl]
+}
 set ::clock_tree_built 1
-
-# Read the fast views first, so that the partitions' arcs are those of the
-# fast view. A slow view written from the placed partition has no arcs on
-# its scan pins, and its arcs would then hide the scan inputs' hold paths
-# at FF as well.
-set corner_names {FF SS}
 load_corners 6_final_preeco
 set_flow_layers
 set_flow_dont_use
@@ -40,12 +39,18 @@ global_route -start_incremental
 # only estimated here and are longer once routed.
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
 
+# repair setup at SS by sizing only
+# New buffers would move neighbours and reroute far more than the resized
+# cells' own nets.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -max_utilization 90
+
 # delay short paths at FF
 # The endpoints are buffered one at a time and timed again, since a buffer
 # takes 6 to 10 ps at FF and the worst path needs about 35. Repair can
 # speed up a net into a partition pin, whose view asks for up to 115 ps of
 # hold, so every endpoint is checked after it and not only the scan inputs.
-set hold_margin 12
+set hold_margin $eco_hold_margin
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_count 0
 for {set round 1} {$round <= 8} {incr round} {
@@ -109,14 +114,18 @@ dict for {name net} $touched {
 puts "Rerouting [dict size $touched] nets"
 
 # route the changed nets
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-detailed_route \
-  -output_drc $report_dir/eco_route_drc.rpt \
-  -output_maze $report_dir/eco_route_maze.log \
-  -drc_report_iter_step 5 \
-  -verbose 1
-if {![design_is_routed]} {
-  error "Some nets are not routed"
+if {[dict size $touched] > 0} {
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  detailed_route \
+    -output_drc $report_dir/eco_route_drc.rpt \
+    -output_maze $report_dir/eco_route_maze.log \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  if {![design_is_routed]} {
+    error "Some nets are not routed"
+  }
+} else {
+  global_route -end_incremental
 }
 
 # fill and connect supplies
