@@ -56,9 +56,3 @@ set layer_resistance {
 # Partition power in mW, from the top's first sign-off run on routed
 # partitions (each slice's four SRAMs at 6 mW included)
 set partition_power_mw {expt_slice 48.1 expt_update 4.4}
-
-# routed ECO
-# Hold gets 12 ps, since the scan inputs and the partition pins moved by
-# up to 10 ps between the flow's extraction and sign-off's.
-set eco_setup_margin 5
-set eco_hold_margin 12

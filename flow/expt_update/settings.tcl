@@ -15,9 +15,3 @@ set pin_sides {
 # routing and placement
 set max_routing_layer M6
 set place_density 0.75
-
-# routed ECO
-# Setup is repaired with 5 ps in hand, and hold only where it misses,
-# because sign-off passes hold on the routed block.
-set eco_setup_margin 5
-set eco_hold_margin 0

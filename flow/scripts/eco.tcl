@@ -7,6 +7,13 @@ if {$::env(FLOW_LEVEL) eq "expt_top"} {
   source [file join [file dirname [info script]] corners.tcl]
 }
 set ::clock_tree_built 1
+
+# Setup is repaired with 5 ps in hand everywhere. The partitions pass hold
+# in sign-off and get hold buffers only where it misses, while the top gets
+# 12 ps, since its scan inputs and partition pins moved by up to 10 ps
+# between the flow's extraction and sign-off's.
+set eco_setup_margin 5
+set eco_hold_margin [expr {$level eq "expt_top" ? 12 : 0}]
 load_corners 6_final_preeco
 set_flow_layers
 set_flow_dont_use
@@ -114,18 +121,43 @@ dict for {name net} $touched {
 puts "Rerouting [dict size $touched] nets"
 
 # route the changed nets
-if {[dict size $touched] > 0} {
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-  detailed_route \
-    -output_drc $report_dir/eco_route_drc.rpt \
-    -output_maze $report_dir/eco_route_maze.log \
-    -drc_report_iter_step 5 \
-    -verbose 1
-  if {![design_is_routed]} {
-    error "Some nets are not routed"
+# The router can stop on a pin without access (DRT-1231) on a net that the
+# ECO did not touch. The wires of that pin's cell are then cleared too, and
+# the route is run again.
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+for {set attempt 1} {[dict size $touched] > 0} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $report_dir/eco_route_drc.rpt \
+      -output_maze $report_dir/eco_route_maze.log \
+      -drc_report_iter_step 5 \
+      -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
   }
-} else {
+  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[llength $blocked] == 0 || $attempt == 3} {
+    error "Detailed route failed: $message"
+  }
+  global_route -start_incremental
+  foreach {match pin} $blocked {
+    set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "Route attempt $attempt stopped at [expr {[llength $blocked] / 2}] pins without access, clearing their cells' nets"
   global_route -end_incremental
+}
+if {![design_is_routed]} {
+  error "Some nets are not routed"
 }
 
 # fill and connect supplies
