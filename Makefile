@@ -86,7 +86,7 @@ handoff:
 	mkdir -p $(HANDOFF_DIR)
 	for corner in SS TT FF; do \
 	  FLOW_LEVEL=expt_top FLOW_ROOT=$(CURDIR) FLOW_SDC=$(CURDIR)/constraints/expt_top_func.sdc \
-	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+	  FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
 	  openroad -exit -no_init -no_splash -threads 4 -log build/expt_top/logs/handoff_$$corner.log \
 	    scripts/handoff.tcl > /dev/null || exit 1; \
 	  grep '^Wrote' build/expt_top/logs/handoff_$$corner.log; \
