@@ -59,6 +59,42 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_
 # hold, so every endpoint is checked after it and not only the scan inputs.
 set hold_margin $eco_hold_margin
 set hold_cell BUFx2_ASAP7_75t_R
+
+# slow short paths at FF by Vt first
+# A slower twin keeps the footprint, pins and wires, so nothing is rerouted
+# for it. A swap that takes setup at SS below its margin is undone.
+set vt_swaps {}
+foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 100 \
+    -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne $master
+        || [dict exists $vt_swaps [$inst getName]]} {
+      continue
+    }
+    if {![regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L twin] && ![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R twin]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] < $eco_setup_margin} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      continue
+    }
+    dict set vt_swaps [$inst getName] $twin
+    set slack [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes FF] 0] slack]
+    puts [format "  %s %s to %s, %s at %.1f ps" [$inst getName] $master $twin $endpoint $slack]
+    if {$slack >= $hold_margin} {
+      break
+    }
+  }
+}
+puts "Swapped [dict size $vt_swaps] cells to a slower Vt"
 set hold_count 0
 for {set round 1} {$round <= 8} {incr round} {
   set paths [find_timing_paths -path_delay min -scenes FF -group_path_count 200 \
@@ -84,7 +120,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     lappend changed $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName] && ![dict exists $vt_swaps $name]} {
     lappend changed $inst
     incr resized
   } elseif {[$inst getPlacementStatus] ne "FIRM"} {
