@@ -21,3 +21,5 @@ expt_update,partitions_rebuild,9_global_route,18.5,0.0,6.0,0,,
 expt_slice,partitions_rebuild (M5 pairs across the width),8_cts,55.9,0.0,4.9,,,
 expt_slice,partitions_rebuild (M5 pairs across the width),9_global_route,4.9,0.0,4.0,0,,
 expt_top_b0,expt_top_b0,6_final,136.2,0.0,-19.4,,0,1457
+expt_slice,partitions_routed,10_route,-1.8,-3.2,0.8,0,0,
+expt_slice,partitions_routed (ECO),6_final,9.5,0.0,0.5,0,0,4204.6
