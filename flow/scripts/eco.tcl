@@ -64,15 +64,25 @@ set hold_cell BUFx2_ASAP7_75t_R
 # A slower twin keeps the footprint, pins and wires, so nothing is rerouted
 # for it. A swap that takes setup at SS below its margin is undone.
 set vt_swaps {}
+set endpoints {}
 foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 100 \
     -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
-  set endpoint [get_full_name [get_property $path endpoint]]
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+
+# Timing paths are rebuilt after every swap, so each path is read into pin
+# names before its first swap.
+foreach endpoint $endpoints {
+  set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes FF] 0]
+  set drivers {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers [get_full_name $pin]
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+  foreach driver $drivers {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
     set master [[$inst getMaster] getName]
     if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne $master
         || [dict exists $vt_swaps [$inst getName]]} {
