@@ -14,6 +14,11 @@ set ::clock_tree_built 1
 # between the flow's extraction and sign-off's.
 set eco_setup_margin 5
 set eco_hold_margin [expr {$level eq "expt_top" ? 12 : 0}]
+
+# A partition's hold is mended by Vt alone. Its incremental route stopped
+# on a pin without access point (DRT-1231), and the retry rerouted the
+# whole block.
+set eco_hold_rounds [expr {$level eq "expt_top" ? 8 : 0}]
 load_corners 6_final_preeco
 set_flow_layers
 set_flow_dont_use
@@ -38,35 +43,15 @@ foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
 }
 
-remove_fillers
-global_route -start_incremental
-
-# repair slew at SS
-# The margin keeps a few percent below the limit, because the new wires are
-# only estimated here and are longer once routed.
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
-
-# repair setup at SS by sizing only
-# New buffers would move neighbours and reroute far more than the resized
-# cells' own nets.
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -max_utilization 90
-
-# delay short paths at FF
-# The endpoints are buffered one at a time and timed again, since a buffer
-# takes 6 to 10 ps at FF and the worst path needs about 35. Repair can
-# speed up a net into a partition pin, whose view asks for up to 115 ps of
-# hold, so every endpoint is checked after it and not only the scan inputs.
-set hold_margin $eco_hold_margin
-set hold_cell BUFx2_ASAP7_75t_R
-
 # slow short paths at FF by Vt first
 # A slower twin keeps the footprint, pins and wires, so nothing is rerouted
-# for it. A swap that takes setup at SS below its margin is undone.
+# for it. A swap that takes setup at SS below its margin is undone. The
+# swaps come before the incremental global route, which would otherwise
+# take the swapped cells' nets as changed and drop their wires.
 set vt_swaps {}
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 100 \
-    -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
+    -endpoint_path_count 1 -slack_max $eco_hold_margin -sort_by_slack] {
   lappend endpoints [get_full_name [get_property $path endpoint]]
 }
 
@@ -99,14 +84,37 @@ foreach endpoint $endpoints {
     dict set vt_swaps [$inst getName] $twin
     set slack [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes FF] 0] slack]
     puts [format "  %s %s to %s, %s at %.1f ps" [$inst getName] $master $twin $endpoint $slack]
-    if {$slack >= $hold_margin} {
+    if {$slack >= $eco_hold_margin} {
       break
     }
   }
 }
 puts "Swapped [dict size $vt_swaps] cells to a slower Vt"
+
+remove_fillers
+global_route -start_incremental
+
+# repair slew at SS
+# The margin keeps a few percent below the limit, because the new wires are
+# only estimated here and are longer once routed.
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
+
+# repair setup at SS by sizing only
+# New buffers would move neighbours and reroute far more than the resized
+# cells' own nets.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -max_utilization 90
+
+# delay short paths at FF
+# The endpoints are buffered one at a time and timed again, since a buffer
+# takes 6 to 10 ps at FF and the worst path needs about 35. Repair can
+# speed up a net into a partition pin, whose view asks for up to 115 ps of
+# hold, so every endpoint is checked after it and not only the scan inputs.
+set hold_margin $eco_hold_margin
+set hold_cell BUFx2_ASAP7_75t_R
+
 set hold_count 0
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   set paths [find_timing_paths -path_delay min -scenes FF -group_path_count 200 \
     -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]
   if {[llength $paths] == 0} {
