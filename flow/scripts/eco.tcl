@@ -95,9 +95,11 @@ remove_fillers
 global_route -start_incremental
 
 # repair slew at SS
-# The margin keeps a few percent below the limit, because the new wires are
-# only estimated here and are longer once routed.
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
+# The margin keeps below the limit, because new wires are only estimated
+# here and longer once routed. The top's sign-off read its long placement
+# buffers up to 22% slower than the flow's extraction, so it takes 25%.
+set slew_margin [expr {$level eq "expt_top" ? 25 : 10}]
+repair_design -slew_margin $slew_margin -cap_margin 10 -max_utilization 90
 
 # repair setup at SS by sizing only
 # New buffers would move neighbours and reroute far more than the resized

@@ -251,7 +251,7 @@ if {$step eq "route"} {
   global_route -start_incremental
 
   # move the pins to the south edge
-  # The pins go on every fourth M5 track, centred on the port flops. They
+  # The pins go on every third M5 track, centred on the port flops. They
   # stay clear of the scan pins on either side by 1 um and end 1 um short
   # of slice 2, because M7 over a partition is blocked.
   set pin_layer M5
@@ -259,7 +259,7 @@ if {$step eq "route"} {
   set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
   set track_origin [ord::dbu_to_microns [lindex [$track_grid getGridX] 0]]
   set track_pitch 0.048
-  set pin_step [expr {4 * $track_pitch}]
+  set pin_step [expr {3 * $track_pitch}]
   set west_limit [dict get [floorplan_marks] core_left]
   set east_limit [expr {[lindex [inst_box u_slice2] 0] - 1.0}]
   foreach bterm [$block getBTerms] {
