@@ -1,0 +1,70 @@
+Top routed on the rebuilt partitions
+====================================
+
+The top was taken from floorplan to GDS on the abstracts and views of the routed partitions (``runs/partitions_routed.rst``), with eight threads. The update partition is 0.43 um narrower after its second synthesis, so the die is now 433.458 x 214.110 um (2.02:1). The grid is the one of ``runs/expt_top_power_grid.rst``, with the rail stacks at an 80 nm cut pitch, since the default V6 arrays broke V6.S.1-2-3 in the earlier top's DRC.
+
+Clock tree
+----------
+
+Each partition's ``clk`` pin is now delayed only until its flops, at the pin's arrival plus the insertion delay of its view, are clocked no earlier than the top's registers. Before, the pins were held 150 ps ahead of the top's registers, which put the partitions' flops 72 to 175 ps after them. On the final stage's extraction at SS:
+
+.. code-block:: text
+
+   Top clk registers: 1163, arrival at SS 585.4 to 640.1 ps, mean 618.8 ps
+   u_update  clk pin 359.6 ps, insertion 252.1 ps, flops at 611.7 ps (-7.1 ps from the top mean)
+   u_slice0  clk pin 355.4 ps, insertion 279.2 ps, flops at 634.6 ps (+15.8 ps from the top mean)
+   u_slice1  clk pin 310.8 ps, insertion 279.2 ps, flops at 590.0 ps (-28.7 ps from the top mean)
+   u_slice2  clk pin 355.2 ps, insertion 279.2 ps, flops at 634.4 ps (+15.6 ps from the top mean)
+   u_slice3  clk pin 388.5 ps, insertion 279.2 ps, flops at 667.7 ps (+49.0 ps from the top mean)
+
+These are mean figures from the views. The flat skew over every register pair is measured by ``make flat-timing``, which has not been run on this set.
+
+Routing and ECO
+---------------
+
+Global routing had no overflow, and detailed routing ended with no marker after 16 minutes (3,524 markers after the first pass). The final stage read setup at +81.4 ps at SS and hold at -3.5 ps at FF (14.3 ps in all). The ECO stage swapped 136 cells on short paths to their slower Vt twin, resized 53 and added 180 hold buffers for a 12 ps margin. Its route stopped once on a pin without access point and routed clean after the stage cleared that cell's nets.
+
+.. code-block:: text
+
+   eco_after SS setup: worst slack 77.1 ps, TNS 0.0 ps
+   eco_after SS hold: worst slack 12.8 ps, TNS 0.0 ps
+   eco_after FF hold: worst slack 9.9 ps, TNS 0.0 ps
+   242 cells new or resized (53 resized, 180 hold buffers), 487 nets rerouted
+
+Sign-off
+--------
+
+The whole sign-off run passed slack, IR, clocks, corners, macros, constrained, crossings, rtl, equiv, lvs, routing, bench, coverage and gatesim. The drop is 1.25% on VDD and 0.85% on VSS against 1.6%, down from 5.32% and 4.31%. Slew fails on 22 pins:
+
+.. code-block:: text
+
+   fail slew/func/SS: 22 pins over; worst place2622/Y 0.3896 ns (at most 0.32), place2572/Y 0.3867 ns (at most 0.32)
+
+They are placement buffers on long top nets, which the ECO's ``repair_design`` with a 10% margin on the flow's own extraction did not see. The ECO now repairs the top with a 25% margin, and that run had not been through sign-off when this was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Earlier top
+     - This top
+   * - Setup at SS
+     - +57.1 ps before its ECO
+     - +81.4 ps before its ECO, passes after it
+   * - Hold at FF
+     - -18.8 ps on 4 endpoints
+     - passes
+   * - Slew over 320 ps at SS
+     - 76 pins
+     - 22 pins
+   * - Worst drop, VDD and VSS
+     - 5.32% and 4.31%
+     - 1.25% and 0.85%
+   * - Router markers
+     - 0
+     - 0
+
+Not checked
+-----------
+
+The top was placed and routed on the update partition's views from its database before its ECO. The sign-off run read the views written after it, which differ by two cells swapped to their slower Vt twin inside the partition. The ECO that this run records swapped Vt after the incremental global route had started, so the swapped cells' nets were rerouted too. The committed stage swaps before it, so a rebuild reroutes fewer nets. The top's DRC deck, ``levels`` (which needs a passing run of every partition) and the recorded run had not finished when this was written.

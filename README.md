@@ -4,27 +4,29 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level](runs/expt_top_final.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off.** Every level is routed to GDS with no router or DRC marker and has had a whole sign-off run, but setup-and-hold, slew and IR items remain open. The routed partitions were synthesized from RTL older than the freeze, and their rebuild from the frozen RTL had reached global and detailed routing when this landed, so the top's last runs used partition views in two states. Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it.
+**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off as a whole.** Every level was rebuilt from the frozen RTL and routed to GDS with no router or DRC marker. The slice passes every sign-off check. The update partition misses hold by 0.3 ps on one input path, and the top misses the slew limit on 22 pins, with every other check passing at both levels except the top's DRC, which had not been read when this landed. The B0 ECO runs from the routed A0 top by its own script. Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it.
 
 ## Targets and results
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | slice +30.9 ps, update +5.4 ps, top +57.1 ps (routed, before the top's ECO) | runs/partitions_signoff.rst, runs/expt_top_final.rst |
-| Hold at FF | no negative slack | update +2.6 ps; slice -11.8 ps and top -18.8 ps (open) | runs/partitions_signoff.rst, runs/expt_top_eco.rst |
-| Static IR drop | 0.4% per partition, 1.6% top | update 0.243%; slice 0.421% and top 5.32% (open) | runs/partitions_signoff.rst, runs/expt_top_eco.rst |
-| DRC and router markers | none beyond a stock block's | router markers 0 at every level; DRC deck 0 on both partitions, not finished on the top | runs/partitions_signoff.rst, runs/expt_top_eco.rst |
-| Core skew, flat across levels | 100 ps | not measured yet (`make flat-timing` needs one consistent set of routed levels) | |
+| Core clock, setup at SS | 1.0 GHz | slice +9.5 ps, update +32.8 ps, top +81.4 ps before its ECO | runs/partitions_routed.rst, runs/expt_top_routed.rst |
+| Hold at FF | no negative slack | slice +0.5 ps, top passes; update -0.3 ps on `bus_in[33]` (open) | runs/partitions_routed.rst, runs/expt_top_routed.rst |
+| Slew at SS | 320 ps | slice and update pass; top 22 pins over, worst 389.6 ps (open) | runs/expt_top_routed.rst |
+| Static IR drop | 0.4% per partition, 1.6% top | slice 0.383%, update passes, top 1.25% on VDD and 0.85% on VSS | runs/partitions_routed.rst, runs/expt_top_power_grid.rst |
+| Port register skew | 50 ps | slice 40.8 ps, update and top pass | runs/partitions_routed.rst |
+| DRC and router markers | none beyond a stock block's | router markers 0 at every level; DRC deck passes on both partitions | runs/partitions_routed.rst |
+| Core skew, flat across levels | 100 ps | partitions' flops -28.7 to +49.0 ps from the top's mean arrival at SS on the views; `make flat-timing` not yet run on this set | runs/expt_top_routed.rst |
 | Key-to-result latency | at most 15 cycles | 11 cycles on every result | bench, every run |
 | Lookup rate | 600 results per 1,000 cycles at 3 keys in 5 | 600 | bench run `test=workload` |
-| Slice cells | about 22,000 | 28,652 at synthesis | runs/partitions_placement.rst |
-| Update partition cells | about 19,000 | 18,863 at synthesis, `STASH_DEPTH` = 8 | runs/partitions_placement.rst |
+| Slice cells | about 22,000 | 28,716 at synthesis | runs/signoff.csv |
+| Update partition cells | about 19,000 | 18,863 at first synthesis, `STASH_DEPTH` = 8 | runs/partitions_placement.rst |
 | Top's own cells | about 10,000 | 6,567 placed | runs/expt_top_placed.txt |
 | Slice utilization at start | 54% | 54% (55.7% placed) | runs/partitions_placement.rst |
 | Update partition utilization at start | 58% | 58% (65.6% placed) | runs/partitions_placement.rst |
-| SLVT share | at most 28% of cells | slice 19.6%, update 8.2%, top 13.8% | `make measure` on the placed databases |
-| Die aspect | about 2:1 | 433.9 x 214.1 um, 2.03:1 | `make measure` |
-| Channels between partitions | at most 12 um | 12.0 um largest | `make measure` |
+| SLVT share | at most 28% of cells | slice 19.6%, update 8.2%, top 13.8% | `make measure` on the first placed databases |
+| Die aspect | about 2:1 | 433.5 x 214.1 um, 2.02:1 | runs/expt_top_routed.rst |
+| Channels between partitions | at most 12 um | 12.0 um largest | `make measure` on the first placed databases |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 26/30 and 19/20, update 26/30 and 18/20, top 29/30 and 19/20 | `signoff run --only mutants`, doc/verification.rst |
 | Coverage | 90% of lines and branches | at least 98.7% at every level | `signoff run --only coverage`, doc/verification.rst |
 
