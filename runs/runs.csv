@@ -23,3 +23,7 @@ expt_slice,partitions_rebuild (M5 pairs across the width),9_global_route,4.9,0.0
 expt_top_b0,expt_top_b0,6_final,136.2,0.0,-19.4,,0,1457
 expt_slice,partitions_routed,10_route,-1.8,-3.2,0.8,0,0,
 expt_slice,partitions_routed (ECO),6_final,9.5,0.0,0.5,0,0,4204.6
+expt_update,partitions_routed,10_route,32.8,0.0,-2.3,0,0,
+expt_update,partitions_routed (ECO, Vt only),6_final,32.8,0.0,-0.3,0,0,
+expt_top,expt_top_routed,10_route,81.4,0.0,-3.5,0,0,
+expt_top,expt_top_routed (ECO),6_final,77.1,0.0,9.9,0,0,
