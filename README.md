@@ -16,7 +16,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 | Static IR drop | 0.4% per partition, 1.6% top | slice 0.383%, update passes, top 1.25% on VDD and 0.85% on VSS | runs/partitions_routed.rst, runs/expt_top_power_grid.rst |
 | Port register skew | 50 ps | slice 40.8 ps, update and top pass | runs/partitions_routed.rst |
 | DRC and router markers | none beyond a stock block's | router markers 0 at every level; DRC deck passes on both partitions | runs/partitions_routed.rst |
-| Core skew, flat across levels | 100 ps | partitions' flops -28.7 to +49.0 ps from the top's mean arrival at SS on the views; `make flat-timing` not yet run on this set | runs/expt_top_routed.rst |
+| Core skew, flat across levels | 100 ps | 242.1 ps at SS, most of it inside the slices' own trees; flat setup -2.6 ps and hold -5.1 ps (open) | runs/flat_timing.rst |
 | Key-to-result latency | at most 15 cycles | 11 cycles on every result | bench, every run |
 | Lookup rate | 600 results per 1,000 cycles at 3 keys in 5 | 600 | bench run `test=workload` |
 | Slice cells | about 22,000 | 28,716 at synthesis | runs/signoff.csv |
