@@ -4,7 +4,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level](runs/expt_top_final.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off as a whole.** Every level was rebuilt from the frozen RTL and routed to GDS with no router or DRC marker. The slice passes every sign-off check. The update partition misses hold by 0.3 ps on one input path, and the top misses the slew limit on 22 pins, with every other check passing at both levels except the top's DRC, which had not been read when this landed. The B0 ECO runs from the routed A0 top by its own script. Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it.
+**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off as a whole.** Every level was rebuilt from the frozen RTL and routed to GDS with no router or DRC marker. The slice is signed off (SIGNOFF PASS, runs/expt_slice_signoff.txt). The update partition misses hold by 0.3 ps on one input path, and the top misses the slew limit on 22 pins, with every other check passing at both levels except the top's DRC, which had not been read when this landed. The B0 ECO runs from the routed A0 top by its own script. Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it.
 
 ## Targets and results
 
@@ -22,11 +22,11 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 | Slice cells | about 22,000 | 28,716 at synthesis | runs/signoff.csv |
 | Update partition cells | about 19,000 | 18,863 at first synthesis, `STASH_DEPTH` = 8 | runs/partitions_placement.rst |
 | Top's own cells | about 10,000 | 6,567 placed | runs/expt_top_placed.txt |
-| Slice utilization at start | 54% | 54% (55.7% placed) | runs/partitions_placement.rst |
-| Update partition utilization at start | 58% | 58% (65.6% placed) | runs/partitions_placement.rst |
-| SLVT share | at most 28% of cells | slice 19.6%, update 8.2%, top 13.8% | `make measure` on the first placed databases |
-| Die aspect | about 2:1 | 433.5 x 214.1 um, 2.02:1 | runs/expt_top_routed.rst |
-| Channels between partitions | at most 12 um | 12.0 um largest | `make measure` on the first placed databases |
+| Slice utilization | 54% at start | 54% at start, 57.7% routed | runs/partitions_placement.rst, runs/measure_final.txt |
+| Update partition utilization | 58% at start | 58% at start, 73.5% routed | runs/partitions_placement.rst, runs/measure_final.txt |
+| SLVT share | at most 28% of cells | slice 17.1%, update 7.6%, top 6.6% | `make measure MEASURE_STAGE=6_final`, runs/measure_final.txt |
+| Die aspect | about 2:1 | 433.5 x 214.1 um, 2.02:1 | runs/measure_final.txt |
+| Channels between partitions | at most 12 um | 12.0 um largest | runs/measure_final.txt |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 26/30 and 19/20, update 26/30 and 18/20, top 29/30 and 19/20 | `signoff run --only mutants`, doc/verification.rst |
 | Coverage | 90% of lines and branches | at least 98.7% at every level | `signoff run --only coverage`, doc/verification.rst |
 
