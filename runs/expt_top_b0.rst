@@ -149,3 +149,20 @@ Not checked
 -----------
 
 The deck read 194 of the 968 windows that the sign-off draws. The coverage and mutant checks were not run for B0, since its RTL is A0's. The figures above come from the earlier A0 top and its partition views, so every figure across a partition pin at SS is not valid, and the stage must be run again on the rebuilt A0 top before B0 is signed off.
+
+Run on the rebuilt A0 top
+-------------------------
+
+The stage was run again on the A0 top routed on the rebuilt partitions (``runs/expt_top_routed.rst``), from a copy of that top after its first ECO (``make b0 B0_SOURCE=build/b0src``), with sign-off's ``[frozen]`` comparison pointed at the same copy (``-D a0=build/b0src``). The rebuilt A0 places its south-west scan pins so that 24.0 um of the south edge is left between them, and 164 pins on every fourth M5 track needed 31.3 um, so the pins now stand on every third track (36.9 to 60.3 um).
+
+.. code-block:: text
+
+   pins moved     164 command-link pins to the south edge, M5 36.876 to 60.348 um
+   route step     153 buffers moved, 317 nets rerouted, 0 more cleared for pin access
+   final step     122 hold buffers added, 222 nets rerouted, 0 more cleared for pin access
+   against A0     122 cells added, 153 moved, 0 resized, 0 removed
+   clock tree     0 clock-tree cells changed
+   setup at SS    worst slack    76.8 ps  TNS      0.0 ps
+   hold  at FF    worst slack    10.0 ps  TNS      0.0 ps
+
+In sign-off, slack, IR (1.30% and 0.90% on the A0 grid), frozen, rtl, equiv, lvs, routing, clocks, corners, constrained and macros passed. Slew fails on the 22 pins that the A0 top had after its first ECO. The A0 top's second ECO took those to 4, and B0 has not been run again from it. The DRC deck and the recorded run had not finished when this was written.

@@ -40,7 +40,13 @@ The whole sign-off run passed slack, IR, clocks, corners, macros, constrained, c
 
    fail slew/func/SS: 22 pins over; worst place2622/Y 0.3896 ns (at most 0.32), place2572/Y 0.3867 ns (at most 0.32)
 
-They are placement buffers on long top nets, which the ECO's ``repair_design`` with a 10% margin on the flow's own extraction did not see. The ECO now repairs the top with a 25% margin, and that run had not been through sign-off when this was written.
+They are placement buffers on long top nets, which the ECO's ``repair_design`` with a 10% margin on the flow's own extraction did not see. The ECO was run again from ``6_final_preeco`` with a 25% margin for the top and with the Vt swaps ahead of the incremental global route. It swapped 132 cells, resized 137, added 180 hold buffers and rerouted 690 nets, again after one stop on a pin without access point. The second sign-off run passed every check that the first passed, with the drop at 1.30% on VDD and 0.90% on VSS, and slew failing on 4 pins:
+
+.. code-block:: text
+
+   eco_after SS setup: worst slack 75.1 ps, TNS 0.0 ps
+   eco_after FF hold: worst slack 9.0 ps, TNS 0.0 ps
+   fail slew/func/SS: 4 pins over; worst place2678/Y 0.3504 ns (at most 0.32), place2624/Y 0.3386 ns (at most 0.32)
 
 .. list-table::
    :header-rows: 1
@@ -56,10 +62,10 @@ They are placement buffers on long top nets, which the ECO's ``repair_design`` w
      - passes
    * - Slew over 320 ps at SS
      - 76 pins
-     - 22 pins
+     - 22 pins after the first ECO, 4 after the second
    * - Worst drop, VDD and VSS
      - 5.32% and 4.31%
-     - 1.25% and 0.85%
+     - 1.25% and 0.85% (first ECO), 1.30% and 0.90% (second)
    * - Router markers
      - 0
      - 0
@@ -67,4 +73,4 @@ They are placement buffers on long top nets, which the ECO's ``repair_design`` w
 Not checked
 -----------
 
-The top was placed and routed on the update partition's views from its database before its ECO. The sign-off run read the views written after it, which differ by two cells swapped to their slower Vt twin inside the partition. The ECO that this run records swapped Vt after the incremental global route had started, so the swapped cells' nets were rerouted too. The committed stage swaps before it, so a rebuild reroutes fewer nets. The top's DRC deck, ``levels`` (which needs a passing run of every partition) and the recorded run had not finished when this was written.
+The top was placed and routed on the update partition's views from its database before its ECO. The sign-off run read the views written after it, which differ by two cells swapped to their slower Vt twin inside the partition. The top's DRC deck, ``levels`` (which needs a passing run of every partition) and the recorded run had not finished when this was written.

@@ -27,3 +27,5 @@ expt_update,partitions_routed,10_route,32.8,0.0,-2.3,0,0,
 expt_update,partitions_routed (ECO, Vt only),6_final,32.8,0.0,-0.3,0,0,
 expt_top,expt_top_routed,10_route,81.4,0.0,-3.5,0,0,
 expt_top,expt_top_routed (ECO),6_final,77.1,0.0,9.9,0,0,
+expt_top,expt_top_routed (second ECO),6_final,75.1,0.0,9.0,0,0,
+expt_top_b0,expt_top_b0 (rebuilt A0),6_final,76.8,0.0,10.0,0,0,1459
