@@ -56,7 +56,7 @@ Eight wildcard classes group the expectations by mask, two in each slice. Each c
      - 5,609
      - 1,804 flip-flops, 6,567 cells once placed
 
-No level was padded or cut to meet its estimate. With the slice wider than planned, the die grows from about 405 um to 433.9 um while keeping its aspect near 2:1 (section Floorplan).
+No level was padded or cut to meet its estimate. With the slice wider than planned, the die grows from about 405 um to 433.5 um while keeping its aspect near 2:1 (section Floorplan).
 
 Throughput and latency
 ----------------------
@@ -93,7 +93,7 @@ The minimum low time of ``rst_n`` is 16 ``clk`` cycles. The core needs four of t
 Floorplan
 ---------
 
-The die is a rectangle of 433.9 x 214.1 um, long from west to east, and is fixed at RTL freeze. The plan's estimate was about 405 x 215 um; the synthesized slice came out 173.7 um wide instead of 153 um, and the die is derived from the partitions' abstracts as below. Two rows of partitions face a central spine channel, 12 um high, which carries the broadcast bus from west to east, the results east and the responses west. The top routes signals up to M7, whose preferred direction is vertical, so east-west top signals use the spine and no partition is crossed from east to west.
+The die is a rectangle of 433.5 x 214.1 um, long from west to east. The plan's estimate was about 405 x 215 um. The synthesized slice came out 173.4 um wide instead of 153 um, and the die is derived from the partitions' abstracts as below, so it follows the partitions' synthesized areas. Two rows of partitions face a central spine channel, 12 um high, which carries the broadcast bus from west to east, the results east and the responses west. The top routes signals up to M7, whose preferred direction is vertical, so east-west top signals use the spine and no partition is crossed from east to west.
 
 .. code-block:: text
 
@@ -115,7 +115,7 @@ The die is a rectangle of 433.9 x 214.1 um, long from west to east, and is fixed
      - Size
      - Contents
    * - Slice
-     - 173.7 x 100 um, 54% utilization
+     - 173.4 x 100 um, 54% utilization
      - A 16 um interface strip along the spine edge, then the SRAM columns and the two class logic columns
    * - Update partition
      - 48.4 x 100 um, 58% utilization, from its synthesized area
@@ -130,7 +130,7 @@ The die is a rectangle of 433.9 x 214.1 um, long from west to east, and is fixed
      - at most 12 um
      - Spine and the vertical channels between columns
 
-The width adds up as 48.4 (update partition column) + 12 (channel) + 2 x 173.7 (slices) + 6 (channel between the slices) + 6 (channel before the merge strip) + 12 (merge strip) = 431.7 um of core, and 433.9 um with the margins. The two channels beside the slices are 6 um, since no signal leaves a slice there. The height is 2 x 100 (partition rows) + 12 (spine) = 212 um of core, 214.1 um of die, which gives an aspect of 2.03.
+The width adds up as 48.4 (update partition column) + 12 (channel) + 2 x 173.4 (slices) + 6 (channel between the slices) + 6 (channel before the merge strip) + 12 (merge strip) = 431.3 um of core, and 433.5 um with the margins. The two channels beside the slices are 6 um, since no signal leaves a slice there. The height is 2 x 100 (partition rows) + 12 (spine) = 212 um of core, 214.1 um of die, which gives an aspect of 2.02.
 
 Utilization is (standard cells + tap cells + macros) / core area, measured by the project's own floorplan check. In a slice the four SRAMs take 4 x 16.72 x 84 = 5,618 um2. With 3,640 um2 of standard cells and the tap cells, 54% gives a core of 172.6 x 99.4 um.
 
