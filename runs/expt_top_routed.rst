@@ -73,4 +73,4 @@ They are placement buffers on long top nets, which the ECO's ``repair_design`` w
 Not checked
 -----------
 
-The top was placed and routed on the update partition's views from its database before its ECO. The sign-off run read the views written after it, which differ by two cells swapped to their slower Vt twin inside the partition. The top's DRC deck, ``levels`` (which needs a passing run of every partition) and the recorded run had not finished when this was written.
+The top was placed and routed on the update partition's views from its database before its ECO. The sign-off run read the views written after it, which differ by two cells swapped to their slower Vt twin inside the partition. In the second sign-off run the DRC deck passed on 194 of the die's 968 windows, with none of the V6 markers that the earlier top's rail stacks had. ``levels`` fails because the update partition's own run fails, and the run is not recorded yet (``runs/expt_top_signoff.txt``).
