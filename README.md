@@ -4,7 +4,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level](runs/expt_top_final.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off as a whole.** Every level was rebuilt from the frozen RTL and routed to GDS with no router marker. The slice is signed off (SIGNOFF PASS, runs/expt_slice_signoff.txt). The update partition misses hold by 0.3 ps on one input path. The top passes slack, IR, clocks and every structural check, and misses the slew limit on 4 pins after its second ECO. B0 is rebuilt by its script from the routed A0 top and passes its frozen, equivalence, slack and IR checks, with the slew misses of the A0 database that it started from. Flat timing across the levels fails on core skew (242 ps, mostly inside the slices' trees). The top passes the DRC deck (194 of 968 windows, the rail-stack V6 markers gone); B0's DRC run had not finished when this landed. Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it.
+**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off as a whole.** Every level was rebuilt from the frozen RTL and routed to GDS with no router marker. The slice is signed off (SIGNOFF PASS, runs/expt_slice_signoff.txt). The update partition misses hold by 0.3 ps on one input path. The top passes slack, IR, clocks and every structural check, and misses the slew limit on 4 pins after its second ECO. B0 is rebuilt by its script from the routed A0 top and passes its frozen, equivalence, rtl, slack, IR and DRC checks, with the slew misses of the A0 database that it started from (runs/expt_top_b0.rst). Flat timing across the levels fails on core skew (242 ps, mostly inside the slices' trees). The top passes the DRC deck (194 of 968 windows, the rail-stack V6 markers gone); Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it.
 
 ## Targets and results
 
