@@ -19,7 +19,7 @@ Levels
    * - Lookup slice
      - ``expt_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 22,000
+     - 28,700
      - four ``fakeram_256x128``
    * - Update partition
      - ``expt_update``
@@ -44,9 +44,9 @@ Eight wildcard classes group the expectations by mask, two in each slice. Each c
      - First synthesis
      - Note
    * - Slice
-     - 22,000
+     - 22,000, corrected to 28,700
      - 28,652
-     - 3,646 flip-flops. Its standard cells take 3,640 um2 against 2,600 planned, so the slice is 173.7 um wide at 54%.
+     - 3,646 flip-flops. Its standard cells take 3,640 um2 against 2,600 planned, so the slice is 173.4 um wide at 54%.
    * - Update partition
      - 19,000
      - 18,863
@@ -56,7 +56,7 @@ Eight wildcard classes group the expectations by mask, two in each slice. Each c
      - 5,609
      - 1,804 flip-flops, 6,567 cells once placed
 
-No level was padded or cut to meet its estimate. With the slice wider than planned, the die grows from about 405 um to 433.5 um while keeping its aspect near 2:1 (section Floorplan).
+No level was padded or cut to meet its estimate. The slice's plan of 22,000 cells was an estimate made before synthesis. ASAP7 maps every flop, mux bit and XOR of the key hashes to a cell of its own, and the first synthesis gave 28,652 cells, so the slice's planned size is corrected to its synthesized 28.7k cells. The size limits in the sign-off configuration (1.5 times a ceiling of 44,000 cells) are unchanged. With the slice wider than planned, the die grows from about 405 um to 433.5 um while keeping its aspect near 2:1 (section Floorplan).
 
 Throughput and latency
 ----------------------
@@ -118,7 +118,7 @@ The die is a rectangle of 433.5 x 214.1 um, long from west to east. The plan's e
      - 173.4 x 100 um, 54% utilization
      - A 16 um interface strip along the spine edge, then the SRAM columns and the two class logic columns
    * - Update partition
-     - 48.4 x 100 um, 58% utilization, from its synthesized area
+     - 48.82 x 100 um, frozen at RTL freeze (57% utilization after the resynthesis that keeps the engine's state encoding)
      - Stash, command and sweep engines, lock table, command queue
    * - South-west top region
      - 60.4 x 100 um
@@ -130,7 +130,7 @@ The die is a rectangle of 433.5 x 214.1 um, long from west to east. The plan's e
      - at most 12 um
      - Spine and the vertical channels between columns
 
-The width adds up as 48.4 (update partition column) + 12 (channel) + 2 x 173.4 (slices) + 6 (channel between the slices) + 6 (channel before the merge strip) + 12 (merge strip) = 431.3 um of core, and 433.5 um with the margins. The two channels beside the slices are 6 um, since no signal leaves a slice there. The height is 2 x 100 (partition rows) + 12 (spine) = 212 um of core, 214.1 um of die, which gives an aspect of 2.02.
+The outlines are frozen with the RTL: 433.46 x 214.11 um for the top, 173.45 x 100 um for a slice and 48.82 x 100 um for the update partition. The width adds up as 48.82 (update partition column) + 11.59 (channel) + 2 x 173.45 (slices) + 6 (channel between the slices) + 6 (channel before the merge strip) + 12 (merge strip) = 431.3 um of core, and 433.46 um with the margins. The channel west of the slices takes up what the partitions' widths leave of the frozen outline. The two channels beside the slices are 6 um, since no signal leaves a slice there. The height is 2 x 100 (partition rows) + 12 (spine) = 212 um of core, 214.1 um of die, which gives an aspect of 2.02.
 
 Utilization is (standard cells + tap cells + macros) / core area, measured by the project's own floorplan check. In a slice the four SRAMs take 4 x 16.72 x 84 = 5,618 um2. With 3,640 um2 of standard cells and the tap cells, 54% gives a core of 172.6 x 99.4 um.
 

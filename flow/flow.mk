@@ -87,7 +87,7 @@ build/%/7_scan_stitch.odb: build/%/6_detail_place.odb $(FLOW_ROOT)/flow/scripts/
 
 FLOW_CORNERS := $(FLOW_ROOT)/flow/scripts/corners.tcl
 
-build/%/8_cts.odb: build/%/7_scan_stitch.odb $(FLOW_ROOT)/flow/scripts/cts.tcl $(FLOW_CORNERS)
+build/%/8_cts.odb: build/%/7_scan_stitch.odb $(FLOW_ROOT)/flow/scripts/cts.tcl $(FLOW_ROOT)/flow/scripts/clock_balance.tcl $(FLOW_CORNERS)
 	$(call flow_stage,$*,cts)
 
 build/%/9_global_route.odb: build/%/8_cts.odb $(FLOW_ROOT)/flow/scripts/global_route.tcl

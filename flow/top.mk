@@ -65,7 +65,7 @@ TOP_CORNER_SCRIPTS := $(FLOW_ROOT)/flow/scripts/top_corners.tcl
 $(TOP_BUILD)/7_scan_stitch.odb: $(TOP_BUILD)/6_detail_place.odb $(FLOW_ROOT)/flow/scripts/top_scan_stitch.tcl
 	$(call flow_stage,$(TOP),top_scan_stitch)
 
-$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_scan_stitch.odb $(FLOW_ROOT)/flow/scripts/top_cts.tcl $(TOP_CORNER_SCRIPTS)
+$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_scan_stitch.odb $(FLOW_ROOT)/flow/scripts/top_cts.tcl $(FLOW_ROOT)/flow/scripts/clock_balance.tcl $(TOP_CORNER_SCRIPTS)
 	$(call flow_stage,$(TOP),top_cts)
 
 $(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/8_cts.odb $(FLOW_ROOT)/flow/scripts/top_global_route.tcl

@@ -5,7 +5,8 @@ set partition_levels {expt_slice expt_update}
 set block_lefs [lmap part $partition_levels {format %s/build/%s/views/%s.lef $root $part $part}]
 set block_libraries [lmap part $partition_levels {format %s/build/%s/views/%s_SS.lib $root $part $part}]
 
-# outline, in um
+# outline, in um, frozen with the RTL at 433.46 x 214.11
+set frozen_die_width 433.458
 set core_margin 1.08
 set spine_height 12.0
 set west_channel 12.0

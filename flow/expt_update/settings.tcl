@@ -2,6 +2,8 @@
 
 # outline
 set die_height 100.0
+# the outline frozen with the RTL, 48.82 x 100 um
+set frozen_die_width 48.82
 set core_margin {0.27 0.27 0.54}
 set target_utilization 0.58
 set macro_halo 2.0

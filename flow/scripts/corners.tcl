@@ -64,12 +64,13 @@ proc report_corner_timing {tag} {
 }
 
 # Registers fed from an input port of the slice get this much more hold
-# margin before routing, because routing took 16 ps of hold from its bus_in
-# registers. The update partition keeps none, since there the extra hold
-# buffers cost 121 ps of setup on the bus inputs at SS. The SDC gives every
+# margin before routing, because routing took up to 16 ps of hold from its
+# bus_in registers; the routed ECO mends what is left by Vt. The update
+# partition keeps none, since 16 ps of hold buffers there cost 121 ps of
+# setup on the bus inputs at SS, and 6 ps cost 40 ps. The SDC gives every
 # register 8 ps of hold uncertainty.
 set sdc_hold_uncertainty 8.0
-set port_hold_margin [expr {$level eq "expt_slice" ? 16.0 : 0.0}]
+set port_hold_margin [expr {$level eq "expt_slice" ? 8.0 : 0.0}]
 
 # Registers that a port reaches or that reach a port, each named with the
 # direction of its port. Scan enable and clock fan out to every flop, so

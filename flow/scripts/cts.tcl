@@ -100,124 +100,59 @@ report_corner_timing cts_built
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
-# find port registers
-set port_registers [find_port_registers]
-puts "Found [dict size $port_registers] port registers"
-
-proc port_register_arrivals {} {
-  global port_registers
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[dict exists $port_registers [$inst getName]]} {
-      dict set arrivals $inst [get_property $pin arrival_max_rise]
-    }
-  }
-  return $arrivals
-}
-
-proc clock_driver {inst} {
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    set input [$inst findITerm CLK]
-  }
-  set driver [[$input getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return NULL
-  }
-  return [$driver getInst]
-}
-
-proc subtree_arrivals {buffer arrivals} {
-  set result {}
-  set nets [list [[$buffer findITerm Y] getNet]]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set inst [$iterm getInst]
-      if {[dict exists $arrivals $inst]} {
-        lappend result [dict get $arrivals $inst]
-      } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      }
-    }
-  }
-  return $result
-}
-
-# The tree is balanced around the block centre, while the port registers sit
-# at the pin edge, and they came out up to 69 ps after the mean, against the
-# 50 ps allowed. Move the buffer above each late leaf one level up the tree,
-# so that its whole subtree is clocked one stage earlier, and undo a move
-# that makes a port register early or gains nothing.
-set skew_target 40.0
-for {set round 1} {$round <= 3} {incr round} {
-  set mean [mean_clock_arrival clk SS]
-  set arrivals [port_register_arrivals]
-  set buffers {}
-  dict for {inst arrival} $arrivals {
-    if {$arrival <= $mean + $skew_target} {
-      continue
-    }
-    set leaf [clock_driver $inst]
-    if {$leaf eq "NULL"} {
-      continue
-    }
-    set parent [clock_driver $leaf]
-    if {$parent ne "NULL" && [clock_driver $parent] ne "NULL"} {
-      dict set buffers [$parent getName] $parent
-    }
-  }
-  puts [format "Balance round %d: mean %.1f ps, %d port registers, %d buffers above late leaves" \
-    $round $mean [dict size $arrivals] [dict size $buffers]]
-  if {[dict size $buffers] == 0} {
-    break
-  }
-
-  set moves {}
-  dict for {name buffer} $buffers {
-    set before [subtree_arrivals $buffer $arrivals]
-    set input [$buffer findITerm A]
-    set old_net [$input getNet]
-    set upper [[[clock_driver $buffer] findITerm A] getNet]
-    lappend moves [list $buffer $old_net $upper [tcl::mathfunc::max {*}$before]]
-    $input disconnect
-    $input connect $upper
-  }
-  estimate_parasitics -placement
-
-  set arrivals [port_register_arrivals]
-  set undone 0
-  foreach move $moves {
-    lassign $move buffer old_net upper latest_before
-    set after [subtree_arrivals $buffer $arrivals]
-    set earliest [tcl::mathfunc::min {*}$after]
-    set latest [tcl::mathfunc::max {*}$after]
-    if {$earliest < $mean - $skew_target || $latest > $latest_before - 5.0} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $old_net
-      incr undone
-      puts [format "Kept %s on %s (port registers %.1f to %.1f ps after the move)" \
-        [$buffer getName] [$old_net getName] $earliest $latest]
-    } else {
-      puts [format "Moved %s up to %s, port registers %.1f to %.1f ps, latest was %.1f ps" \
-        [$buffer getName] [$upper getName] $earliest $latest $latest_before]
-    }
-  }
-  estimate_parasitics -placement
-  if {$undone == [llength $moves]} {
-    break
-  }
-}
+# Balance the leaves of the tree. The tree builder left the registers of
+# the slice spread over about 80 ps at SS (long wires to some leaf buffers
+# on the far side of the SRAM columns), while the core skew through the
+# hierarchy is 100 ps in all. Registers fed from an input port aim 20 ps
+# early: their hold buffers cost three times at SS what they give at FF,
+# so an early capture clock gains setup on the bus inputs.
+source [file join [file dirname [info script]] clock_balance.tcl]
+set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
-set arrivals [port_register_arrivals]
+set port_registers [find_port_registers]
+puts "Found [dict size $port_registers] port registers"
+set register_pins [all_registers -clock_pins]
+set input_pins [input_register_clock_pins $port_registers]
+lassign [arrival_range $register_pins] earliest latest
+set target [leaf_percentile $register_pins 0.95]
+puts [format "Register clock arrivals at SS before balancing: %.1f to %.1f ps, target %.1f ps" \
+  $earliest $latest $target]
+
+# late leaves: a stronger driver, once
+set strong_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set strengthened 0
+dict for {name leaf} [leaf_arrivals $register_pins] {
+  lassign $leaf inst arrival
+  if {$arrival > $target + 6.0 && [regexp {^BUFx(4|8)_} [[$inst getMaster] getName]]} {
+    $inst swapMaster $strong_master
+    incr strengthened
+  }
+}
+puts "Late leaves given a BUFx12: $strengthened"
+estimate_parasitics -placement
+
+# early leaves: delay buffers in front of their drivers
+set pads [pad_clock_leaves $register_pins $target 6.0 12 clock_pad {estimate_parasitics -placement} $input_pins 20.0]
+puts "Delay buffers in the tree: $pads"
+detailed_placement
+estimate_parasitics -placement
+lassign [arrival_range $register_pins] earliest latest
+puts [format "Register clock arrivals at SS after balancing: %.1f to %.1f ps (%.1f ps)" \
+  $earliest $latest [expr {$latest - $earliest}]]
+lassign [arrival_range $input_pins] earliest latest
+puts [format "Input port registers at SS: %.1f to %.1f ps" $earliest $latest]
+
+# port registers against the mean, as the sign-off judges them
+read_flow_sdc
+estimate_parasitics -placement
 set mean [mean_clock_arrival clk SS]
 set spread 0
-dict for {inst arrival} $arrivals {
-  set spread [expr {max($spread, abs($arrival - $mean))}]
+foreach pin [all_registers -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[dict exists $port_registers [$inst getName]]} {
+    set spread [expr {max($spread, abs([get_property $pin arrival_max_rise] - $mean))}]
+  }
 }
 puts [format "Port register skew at SS: %.1f ps from the mean of %.1f ps" $spread $mean]
 

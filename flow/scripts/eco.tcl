@@ -8,12 +8,13 @@ if {$::env(FLOW_LEVEL) eq "expt_top"} {
 }
 set ::clock_tree_built 1
 
-# Setup is repaired with 5 ps in hand everywhere. The partitions pass hold
-# in sign-off and get hold buffers only where it misses, while the top gets
-# 12 ps, since its scan inputs and partition pins moved by up to 10 ps
-# between the flow's extraction and sign-off's.
+# Setup is repaired with 5 ps in hand everywhere. The partitions keep 5 ps
+# of hold, since flat timing read their inner hold paths 4 to 6 ps worse
+# than their own runs, while the top gets 12 ps, since its scan inputs and
+# partition pins moved by up to 10 ps between the flow's extraction and
+# sign-off's.
 set eco_setup_margin 5
-set eco_hold_margin [expr {$level eq "expt_top" ? 12 : 0}]
+set eco_hold_margin [expr {$level eq "expt_top" ? 12 : 5}]
 
 # A partition's hold is mended by Vt alone. Its incremental route stopped
 # on a pin without access point (DRT-1231), and the retry rerouted the

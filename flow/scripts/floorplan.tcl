@@ -26,11 +26,18 @@ lassign $core_margin margin_bottom margin_top margin_side
 set row_height 0.27
 set site_width 0.054
 set core_height [expr {floor(($die_height - $margin_bottom - $margin_top) / $row_height) * $row_height}]
-set core_width [expr {($cell_area + $macro_area) / ($target_utilization * $core_height)}]
-set core_width [expr {ceil($core_width / $site_width / 4) * 4 * $site_width}]
+# A level whose outline is frozen gives its die width; otherwise the width
+# follows from the cell area and the starting utilization.
+if {[info exists frozen_die_width]} {
+  set core_width [expr {floor(($frozen_die_width - 2 * $margin_side) / $site_width / 4 + 1e-6) * 4 * $site_width}]
+} else {
+  set core_width [expr {($cell_area + $macro_area) / ($target_utilization * $core_height)}]
+  set core_width [expr {ceil($core_width / $site_width / 4) * 4 * $site_width}]
+}
 set die_width [expr {$core_width + 2 * $margin_side}]
 puts [format "Cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
-puts [format "Core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
   -site asap7sc7p5t \

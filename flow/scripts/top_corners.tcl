@@ -61,18 +61,19 @@ proc report_corner_timing {tag} {
   report_checks -path_delay min -scenes FF -fields {fanout cap slew} -digits 1 > $report_dir/${tag}_hold_path.txt
 }
 
-# Return a partition's clock insertion delay from its view (in ps), the
-# rise value of the max_clock_tree_path arc of its clk pin.
+# Return the mean clock arrival at a partition's registers from its pin
+# (in ps), as its view session measured it.
 proc partition_insertion {part corner} {
   global root
 
-  set view [open $root/build/$part/views/${part}_$corner.lib]
-  set text [read $view]
-  close $view
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> value]} {
-    error "No clock tree path in the $corner view of $part"
+  set file $root/build/$part/views/${part}_${corner}_clock.txt
+  if {![file exists $file]} {
+    error "No clock arrivals for the $corner view of $part"
   }
-  return $value
+  set input [open $file]
+  lassign [read $input] earliest mean latest
+  close $input
+  return $mean
 }
 
 # Print the slow clock arrival at the top's flops and at each partition's

@@ -27,42 +27,78 @@ foreach port {clk ring_clk} {
   }
 }
 
-# Delay each partition's clk pin until its flops, at the pin's arrival plus
-# the insertion delay of its view, are clocked no earlier than the top's
-# registers at SS. That keeps the flat skew across the levels small, while
-# the partitions' port registers sit at or after their own mean.
+# Balance the top's registers and the partitions' flops to one target at
+# SS. A partition's flops are clocked at its clk pin's arrival plus the
+# insertion delay of its view. The target is the later of the partitions'
+# flops and the top's late leaves; early top leaves get delay buffers in
+# front of their drivers, and early partitions get delay buffers at their
+# clk pins. The flat skew across the levels is then the partitions' own
+# spread plus what is left here.
+source [file join [file dirname [info script]] clock_balance.tcl]
 estimate_parasitics -placement
-set top_registers {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if {[lindex [split [get_full_name $pin] /] 0] ni [concat $north_row $south_row]} {
-    lappend top_registers $pin
+set partitions [concat $north_row $south_row]
+set balance_tolerance 6.0
+
+proc top_register_pins {} {
+  global partitions
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[lindex [split [get_full_name $pin] /] 0] ni $partitions} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc partition_flops {name} {
+  set part [get_property [get_cells $name] ref_name]
+  return [expr {[get_property [get_pins $name/clk] arrival_max_rise] + [partition_insertion $part SS]}]
+}
+
+proc balance_partitions {target tolerance} {
+  global partitions block
+  foreach name $partitions {
+    set pin [get_pins $name/clk]
+    set pin_box [[[$block findInst $name] findITerm clk] getBBox]
+    set pin_x [ord::dbu_to_microns [$pin_box xMin]]
+    set pin_y [ord::dbu_to_microns [$pin_box yMin]]
+
+    # place the delay buffers in the spine, just outside the pin's edge
+    lassign [inst_box $name] x1 y1 x2 y2
+    set pin_y [expr {abs($pin_y - $y1) < abs($pin_y - $y2) ? $y1 - 1.0 : $y2 + 1.0}]
+    set buffers 0
+    while {[partition_flops $name] < $target - $tolerance && $buffers < 16} {
+      set index 0
+      while {[$block findInst ${name}_clock_delay$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list $pin_x $pin_y] \
+        -buffer_name ${name}_clock_delay$index -net_name ${name}_clock_delay_net$index
+      incr buffers
+      estimate_parasitics -placement
+    }
+    puts [format "%s: %d delay buffers, flops at %.1f ps against a target of %.1f ps" \
+      $name $buffers [partition_flops $name] $target]
   }
 }
-proc top_mean_arrival {} {
-  global top_registers
-  set total 0.0
-  foreach pin $top_registers {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $top_registers]}]
+
+set target [leaf_percentile [top_register_pins] 0.95]
+foreach name $partitions {
+  set target [expr {max($target, [partition_flops $name])}]
 }
-set mean [top_mean_arrival]
-foreach name [concat $north_row $south_row] {
-  set pin [get_pins $name/clk]
-  set pin_box [[[$block findInst $name] findITerm clk] getBBox]
-  set pin_x [ord::dbu_to_microns [$pin_box xMin]]
-  set pin_y [ord::dbu_to_microns [$pin_box yMin]]
-  set lead [partition_insertion [get_property [get_cells $name] ref_name] SS]
-  set buffers 0
-  while {$mean - [get_property $pin arrival_max_rise] > $lead && $buffers < 16} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list $pin_x $pin_y] \
-      -buffer_name ${name}_clock_delay$buffers -net_name ${name}_clock_delay_net$buffers
-    incr buffers
-    estimate_parasitics -placement
-  }
-  puts [format "%s: %d delay buffers, clk pin at %.1f ps against a top mean of %.1f ps" \
-    $name $buffers [get_property $pin arrival_max_rise] $mean]
-}
+lassign [arrival_range [top_register_pins]] earliest latest
+puts [format "Top registers at SS %.1f to %.1f ps before balancing, target %.1f ps" $earliest $latest $target]
+report_partition_clocks
+set pads [pad_clock_leaves [top_register_pins] $target $balance_tolerance 12 clock_pad]
+puts "Delay buffers on the top's leaves: $pads"
+balance_partitions $target $balance_tolerance
+
+# Legalization moves the new buffers, so the balance is checked once more.
+detailed_placement
+estimate_parasitics -placement
+set pads [pad_clock_leaves [top_register_pins] $target $balance_tolerance 4 clock_pad]
+puts "Delay buffers on the top's leaves after legalization: $pads"
+balance_partitions $target $balance_tolerance
 
 # legalize the tree
 detailed_placement

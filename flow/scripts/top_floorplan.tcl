@@ -25,6 +25,14 @@ set row_height 0.27
 set site_width 0.054
 set core_width [expr {$width(expt_update) + $west_channel + 2 * $width(expt_slice) + 2 * $slice_channel + $strip_width}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+# With the outline frozen, the channel west of the slices takes up the
+# difference from the partitions' own widths.
+if {[info exists frozen_die_width]} {
+  set core_width [expr {floor(($frozen_die_width - 2 * $core_margin) / $site_width + 1e-6) * $site_width}]
+  set west_channel [expr {$core_width - $width(expt_update) - 2 * $width(expt_slice) - 2 * $slice_channel - $strip_width}]
+  puts [format "West channel %.3f um in the frozen outline" $west_channel]
+}
 set core_height [expr {2 * max($height(expt_slice), $height(expt_update)) + $spine_height}]
 set core_height [expr {floor($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -37,6 +37,22 @@ set lib_file $view_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $lib_file
 puts "Wrote $lib_file from 6_final"
 
+# Write the clock arrival at the registers and SRAMs, earliest, mean and
+# latest, for the top's balance. The view's clock tree arcs are not used
+# there, since its min_clock_tree_path reaches the clock gates' pins.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set clock_file $view_dir/${level}_${corner}_clock.txt
+set output [open $clock_file w]
+puts $output [format "%.1f %.1f %.1f" [lindex $arrivals 0] $mean [lindex $arrivals end]]
+close $output
+puts [format "Wrote %s: registers at %.1f to %.1f ps, mean %.1f ps" $clock_file \
+  [lindex $arrivals 0] [lindex $arrivals end] $mean]
+
 # write abstract once, from the slow session
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
