@@ -11,6 +11,7 @@ help:
 	@echo "make model       run the Murphi models of the protocols (needs rumur)"
 	@echo "make ci          what CI runs on every landing"
 	@echo "make signoff     rebuild every level and run the sign-off"
+	@echo "make stamps-test check which flow stages rerun, with a stand-in for the tools"
 
 include flow/flow.mk
 -include flow/top.mk
@@ -96,3 +97,18 @@ handoff:
 	cp build/expt_top/6_final.spef $(HANDOFF_DIR)/expt_top.spef
 	cp constraints/expt_top_common.sdc constraints/expt_top_func.sdc constraints/expt_top_shift.sdc $(HANDOFF_DIR)/
 	@echo "Views of A0 in $(HANDOFF_DIR)"
+
+# Stage stamps, tried with a stand-in for the tools
+.PHONY: stamps-test stamps-test-bad
+
+stamps-test:
+	bash tests/run_stamps.sh build/stamps_test
+
+# The test must fail on a copy whose stages leave their own script out of their stamps
+stamps-test-bad:
+	mkdir -p build/stamps_test_bad
+	bash tests/run_stamps.sh build/stamps_test_bad tests/cases/stamps_bad.patch > build/stamps_test_bad/result.txt; \
+	status=$$?; cat build/stamps_test_bad/result.txt; test $$status -eq 1
+	@grep -q '^FAIL cts-edit: ' build/stamps_test_bad/result.txt || \
+	  { echo "FAIL stamps-test-bad: the test did not fail on the cts.tcl edit"; exit 1; }
+	@echo "PASS stamps-test-bad: the test failed on the copy that leaves the stage scripts out"

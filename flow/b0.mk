@@ -29,26 +29,46 @@ b0_stage = cd $(FLOW_ROOT) && mkdir -p $(B0_BUILD)/logs $(B0_BUILD)/reports && \
 	FLOW_LEVEL=$(TOP) FLOW_ROOT=$(FLOW_ROOT) FLOW_SDC=$(call flow_sdc,$(TOP)) \
 	FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	B0_STEP=$(1) B0_SOURCE=$(B0_SOURCE) B0_BUILD=$(B0_BUILD) B0_VIEWS='expt_slice $(B0_SLICE_VIEWS) expt_update $(B0_UPDATE_VIEWS)' \
-	openroad -exit -no_init -no_splash -threads $(B0_THREADS) \
+	$(FLOW_RUN) openroad -exit -no_init -no_splash -threads $(B0_THREADS) \
 	-log $(B0_BUILD)/logs/top_b0_$(1).log flow/scripts/top_b0.tcl
 
-$(B0_BUILD)/b0_route.odb: $(B0_SOURCE)/6_final.odb $(FLOW_ROOT)/flow/scripts/top_b0.tcl $(TOP_CORNER_SCRIPTS) $(TOP_SCRIPTS)
-	$(call b0_stage,route)
+# B0 reads the timing views of its partitions and the A0 top's database
+# and parasitics. Its stamps carry its own thread count.
+B0_VIEW_FILES := $(foreach corner,SS FF,$(B0_SLICE_VIEWS)/expt_slice_$(corner).lib $(B0_UPDATE_VIEWS)/expt_update_$(corner).lib)
+B0_STAMP_SETTINGS = 'threads $(B0_THREADS)' 'dont_use $(FLOW_DONT_USE)' 'platform $(FLOW_HOME)'
+b0_stamp = $(call flow_stamp_files,$(B0_BUILD)/stamps/$(1).hash,$(2),$(call flow_reads,flow/scripts/top_b0.tcl,$(TOP)) \
+	$(B0_VIEW_FILES) $(3),$(B0_STAMP_SETTINGS))
 
-$(B0_BUILD)/6_final.odb: $(B0_BUILD)/b0_route.odb
+$(B0_BUILD)/stamps/route.hash: $(B0_SOURCE)/6_final.odb $(B0_SLICE_VIEWS)/expt_slice.gds $(B0_UPDATE_VIEWS)/expt_update.gds flow-always
+	$(call b0_stamp,route,$(B0_BUILD)/b0_route.odb,$(addprefix $(B0_SOURCE)/6_final,.odb .spef))
+
+$(B0_BUILD)/b0_route.odb: $(B0_BUILD)/stamps/route.hash
+	$(call b0_stage,route)
+	$(call flow_built,$<)
+
+$(B0_BUILD)/stamps/final.hash: $(B0_BUILD)/b0_route.odb flow-always
+	$(call b0_stamp,final,$(B0_BUILD)/6_final.odb,$(addprefix $(B0_BUILD)/,b0_route.odb b0_route.spef a0_cells.txt))
+
+$(B0_BUILD)/6_final.odb: $(B0_BUILD)/stamps/final.hash
 	$(call b0_stage,final)
+	$(call flow_built,$<)
 
 # GDS with the partitions merged, as for A0
-$(B0_BUILD)/6_final.gds: $(B0_BUILD)/6_final.odb $(B0_PARTITION_GDS)
-	cd $(FLOW_ROOT)/$(B0_BUILD) && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+$(B0_BUILD)/stamps/gds.hash: $(B0_BUILD)/6_final.odb flow-always
+	$(call flow_stamp_files,$@,$(B0_BUILD)/6_final.gds,$(B0_BUILD)/6_final.def \
+	  $(patsubst $(FLOW_ROOT)/%,%,$(B0_PARTITION_GDS) $(B0_PARTITION_LEFS)),'platform $(FLOW_HOME)')
+
+$(B0_BUILD)/6_final.gds: $(B0_BUILD)/stamps/gds.hash
+	cd $(FLOW_ROOT)/$(B0_BUILD) && $(FLOW_RUN) python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output klayout.lyt \
 	  --lef-files $(FLOW_LEFS) $(B0_PARTITION_LEFS) --reference-dir .
-	cd $(FLOW_ROOT)/$(B0_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	cd $(FLOW_ROOT)/$(B0_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen $(FLOW_RUN) klayout -zz \
 	  -rd design_name=$(TOP) -rd in_def=6_final.def -rd in_files="$(FLOW_GDS) $(B0_PARTITION_GDS)" -rd seal_file= \
 	  -rd out_file=6_final.tmp.gds -rd tech_file=klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -n 20 logs/gds.log; exit 1; }
 	grep -E '^\[(INFO|WARNING|ERROR)\]' $(FLOW_ROOT)/$(B0_BUILD)/logs/gds.log | grep -v "^\[INFO\] '" | sort | uniq -c
 	mv $(FLOW_ROOT)/$(B0_BUILD)/6_final.tmp.gds $(FLOW_ROOT)/$(B0_BUILD)/6_final.gds
+	$(call flow_built,$<)
 
 # Sign-off under B0's own configuration
 signoff-b0: $(B0_BUILD)/6_final.gds

@@ -8,7 +8,6 @@ TOP := expt_top
 TOP_BUILD := build/$(TOP)
 TOP_PARTITIONS := expt_slice expt_update
 TOP_CORNERS := SS TT FF
-TOP_SCRIPTS := $(FLOW_SETUP) $(FLOW_ROOT)/flow/scripts/top_setup.tcl $(FLOW_ROOT)/flow/$(TOP)/settings.tcl
 
 # The top reads only the routed partitions' views. Each partition's view
 # folder gets its GDS last, so that file marks a complete set.
@@ -33,21 +32,25 @@ synth-$(TOP):
 $(TOP_BUILD)/1_synth.v:
 	$(MAKE) -f $(FLOW_ROOT)/flow/top.mk synth-$(TOP)
 
-# Stages, each restartable from the database before it
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) $(FLOW_ROOT)/flow/scripts/top_floorplan.tcl $(TOP_SCRIPTS)
-	$(call flow_stage,$(TOP),top_floorplan)
+# Stages, each restartable from the database before it. Every stage reads
+# the partitions' timing views and the floorplan their abstracts, so all
+# of them are in each stamp.
+TOP_VIEW_FILES := $(foreach part,$(TOP_PARTITIONS),$(addprefix build/$(part)/views/$(part),.lef _SS.lib _FF.lib))
 
-$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/2_floorplan.odb $(FLOW_ROOT)/flow/scripts/scan.tcl
-	$(call flow_stage,$(TOP),scan)
+# Top stages: script, file read, file written
+TOP_STAGES := top_floorplan:1_synth.v:2_floorplan.odb \
+	scan:2_floorplan.odb:3_scan.odb \
+	top_grid:3_scan.odb:4_grid.odb \
+	top_global_place:4_grid.odb:5_global_place.odb \
+	detail_place:5_global_place.odb:6_detail_place.odb \
+	top_scan_stitch:6_detail_place.odb:7_scan_stitch.odb \
+	top_cts:7_scan_stitch.odb:8_cts.odb \
+	top_global_route:8_cts.odb:9_global_route.odb \
+	top_route:9_global_route.odb:10_route.odb
 
-$(TOP_BUILD)/4_grid.odb: $(TOP_BUILD)/3_scan.odb $(FLOW_ROOT)/flow/scripts/top_grid.tcl
-	$(call flow_stage,$(TOP),top_grid)
+$(call flow_stamped_stages,$(TOP),$(TOP_STAGES),$(TOP_VIEW_FILES))
 
-$(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/4_grid.odb $(FLOW_ROOT)/flow/scripts/top_global_place.tcl
-	$(call flow_stage,$(TOP),top_global_place)
-
-$(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/5_global_place.odb $(FLOW_ROOT)/flow/scripts/detail_place.tcl
-	$(call flow_stage,$(TOP),detail_place)
+$(TOP_BUILD)/stamps/top_floorplan.hash: $(TOP_VIEWS)
 
 floorplan-$(TOP): $(TOP_BUILD)/2_floorplan.odb
 global-place-$(TOP): $(TOP_BUILD)/5_global_place.odb
@@ -59,48 +62,46 @@ place-$(TOP): $(TOP_BUILD)/6_detail_place.odb
 clean-place-$(TOP):
 	rm -f $(TOP_BUILD)/[2-6]_*.odb
 
-# Scan chains, clock tree and routing
-TOP_CORNER_SCRIPTS := $(FLOW_ROOT)/flow/scripts/top_corners.tcl
-
-$(TOP_BUILD)/7_scan_stitch.odb: $(TOP_BUILD)/6_detail_place.odb $(FLOW_ROOT)/flow/scripts/top_scan_stitch.tcl
-	$(call flow_stage,$(TOP),top_scan_stitch)
-
-$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/7_scan_stitch.odb $(FLOW_ROOT)/flow/scripts/top_cts.tcl $(TOP_CORNER_SCRIPTS)
-	$(call flow_stage,$(TOP),top_cts)
-
-$(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/8_cts.odb $(FLOW_ROOT)/flow/scripts/top_global_route.tcl
-	$(call flow_stage,$(TOP),top_global_route)
-
-$(TOP_BUILD)/10_route.odb: $(TOP_BUILD)/9_global_route.odb $(FLOW_ROOT)/flow/scripts/top_route.tcl
-	$(call flow_stage,$(TOP),top_route)
-
 # The final stage's database, DEF, netlist and parasitics are kept as
 # 6_final_preeco.*, and the ECO writes 6_final.* from them, which is what
 # sign-off reads.
 TOP_FINAL_FILES := odb def v spef
 
-$(TOP_BUILD)/6_final_preeco.odb: $(TOP_BUILD)/10_route.odb $(FLOW_ROOT)/flow/scripts/top_final.tcl
+$(TOP_BUILD)/stamps/top_final.hash: $(TOP_BUILD)/10_route.odb flow-always
+	$(call flow_stamp,$(TOP),top_final,$(TOP_BUILD)/6_final_preeco.odb,$(TOP_BUILD)/10_route.odb $(TOP_VIEW_FILES))
+
+$(TOP_BUILD)/6_final_preeco.odb: $(TOP_BUILD)/stamps/top_final.hash
 	$(call flow_stage,$(TOP),top_final)
 	cd $(TOP_BUILD) && for ext in $(TOP_FINAL_FILES); do mv 6_final.$$ext 6_final_preeco.$$ext; done
+	$(call flow_built,$<)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final_preeco.odb $(FLOW_ROOT)/flow/scripts/eco.tcl $(TOP_CORNER_SCRIPTS)
+$(TOP_BUILD)/stamps/eco.hash: $(TOP_BUILD)/6_final_preeco.odb flow-always
+	$(call flow_stamp,$(TOP),eco,$(TOP_BUILD)/6_final.odb,$(addprefix $(TOP_BUILD)/6_final_preeco,.odb .spef) $(TOP_VIEW_FILES))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/eco.hash
 	$(call flow_stage,$(TOP),eco)
+	$(call flow_built,$<)
 
 # GDS with the partitions' own GDS merged in. The partitions write theirs
 # into their view folders with their final views.
 TOP_PARTITION_LEFS := $(foreach part,$(TOP_PARTITIONS),$(FLOW_ROOT)/build/$(part)/views/$(part).lef)
 TOP_PARTITION_GDS := $(foreach part,$(TOP_PARTITIONS),$(FLOW_ROOT)/build/$(part)/views/$(part).gds)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_PARTITION_GDS)
-	cd $(FLOW_ROOT)/$(TOP_BUILD) && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+$(TOP_BUILD)/stamps/gds.hash: $(TOP_BUILD)/6_final.odb $(TOP_VIEWS) flow-always
+	$(call flow_stamp_files,$@,$(TOP_BUILD)/6_final.gds,$(TOP_BUILD)/6_final.def $(TOP_VIEWS) \
+	  $(patsubst $(FLOW_ROOT)/%,%,$(TOP_PARTITION_LEFS)),'platform $(FLOW_HOME)')
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds.hash
+	cd $(FLOW_ROOT)/$(TOP_BUILD) && $(FLOW_RUN) python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output klayout.lyt \
 	  --lef-files $(FLOW_LEFS) $(TOP_PARTITION_LEFS) --reference-dir .
-	cd $(FLOW_ROOT)/$(TOP_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	cd $(FLOW_ROOT)/$(TOP_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen $(FLOW_RUN) klayout -zz \
 	  -rd design_name=$(TOP) -rd in_def=6_final.def -rd in_files="$(FLOW_GDS) $(TOP_PARTITION_GDS)" -rd seal_file= \
 	  -rd out_file=6_final.tmp.gds -rd tech_file=klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -n 20 logs/gds.log; exit 1; }
 	grep -E '^\[(INFO|WARNING|ERROR)\]' $(FLOW_ROOT)/$(TOP_BUILD)/logs/gds.log | grep -v "^\[INFO\] '" | sort | uniq -c
 	mv $(FLOW_ROOT)/$(TOP_BUILD)/6_final.tmp.gds $(FLOW_ROOT)/$(TOP_BUILD)/6_final.gds
+	$(call flow_built,$<)
 
 scan-$(TOP): $(TOP_BUILD)/7_scan_stitch.odb
 cts-$(TOP): $(TOP_BUILD)/8_cts.odb
