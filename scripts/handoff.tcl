@@ -13,14 +13,15 @@ read_corner_libraries [list $corner]
 read_db $build_dir/6_final.odb
 read_spef $build_dir/6_final.spef
 
-# Drop set_driving_cell, which write_timing_model would add to every arc
+# Drop set_driving_cell, which write_timing_model would add to every arc,
+# and set_load, which it would add to the chip's own load on the outputs
 set sdc_copy_dir $view_dir/sdc_$corner
 file mkdir $sdc_copy_dir
 foreach file [concat $sdc_file [glob [file dirname $sdc_file]/${level}_common.sdc]] {
   set input [open $file]
   set output [open $sdc_copy_dir/[file tail $file] w]
   foreach line [split [read $input] \n] {
-    if {![string match set_driving_cell* $line]} {
+    if {![string match set_driving_cell* $line] && ![string match set_load* $line]} {
       puts $output $line
     }
   }

@@ -11,15 +11,16 @@ read_corner_libraries [list $corner]
 read_db $build_dir/6_final.odb
 read_spef $build_dir/6_final.spef
 
-# Copy the constraints without set_driving_cell, because write_timing_model
-# would add the clock driver's delay to every arc of the view.
+# Copy the constraints without set_driving_cell and set_load, because
+# write_timing_model would add the clock driver's delay to every arc of the
+# view, and the outputs' 10 fF to the load that the top gives them.
 set view_sdc_dir $view_dir/sdc_$corner
 file mkdir $view_sdc_dir
 foreach file [concat $sdc_file [glob [file dirname $sdc_file]/${level}_common.sdc]] {
   set input [open $file]
   set output [open $view_sdc_dir/[file tail $file] w]
   foreach line [split [read $input] \n] {
-    if {![string match set_driving_cell* $line]} {
+    if {![string match set_driving_cell* $line] && ![string match set_load* $line]} {
       puts $output $line
     }
   }

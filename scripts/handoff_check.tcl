@@ -1,0 +1,439 @@
+# Hand-off timing views against the netlist
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+set revision [setting HANDOFF_CHECK_REVISION A0]
+set views [file normalize [setting HANDOFF_CHECK_VIEWS $root/build/handoff/$revision]]
+set slice_views [file normalize [setting HANDOFF_CHECK_SLICE_VIEWS $root/build/expt_slice/views]]
+set update_views [file normalize [setting HANDOFF_CHECK_UPDATE_VIEWS $root/build/expt_update/views]]
+set work [file normalize [setting HANDOFF_CHECK_WORK $root/build/checks/handoff/$revision]]
+set corners [setting HANDOFF_CHECK_CORNERS {SS TT FF}]
+set level expt_top
+set tolerance 10.0
+set kinds {setup hold clock_to_out clock_to_out_min}
+
+# The model writer keeps only the latest clock to out, which the chip's hold checks then read
+# as the earliest too. The earliest is listed beside it but not held to the tolerance.
+set unchecked {clock_to_out_min}
+
+# The model lists the supply pins as plain inputs without timing, and the netlist has no supply ports.
+set supplies {VDD VSS}
+
+proc model_library {corner} {
+  global views level
+  return $views/${level}_$corner.lib
+}
+
+proc partition_libraries {corner} {
+  global slice_views update_views
+  return [list $slice_views/expt_slice_$corner.lib $update_views/expt_update_$corner.lib]
+}
+
+proc cell_libraries {corner} {
+  global flow_home
+  set libraries {}
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach vt {LVT RVT SLVT} {
+      lappend libraries {*}[glob -nocomplain $flow_home/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2\[12\]*.lib*]
+    }
+  }
+  return $libraries
+}
+
+if {![info exists ::env(HANDOFF_CHECK_SESSION)]} {
+
+  # check inputs
+  puts "Hand-off check of $revision from $views"
+  set missing {}
+  set inputs [list $views/$level.v $views/$level.spef $views/${level}_func.sdc $views/${level}_common.sdc \
+    $flow_home/platforms/asap7/lib/NLDM/fakeram_256x128.lib]
+  foreach corner $corners {
+    lappend inputs [model_library $corner] {*}[partition_libraries $corner]
+    if {[llength [cell_libraries $corner]] != 15} {
+      lappend missing "ASAP7 $corner cell Liberty (found [llength [cell_libraries $corner]] of 15 files)"
+    }
+  }
+  foreach path $inputs {
+    if {![file exists $path]} {
+      lappend missing $path
+    }
+  }
+  if {[llength $missing] > 0} {
+    foreach path $missing {
+      puts "  missing $path"
+    }
+    puts "FAIL handoff_check: [llength $missing] inputs missing"
+    exit 1
+  }
+  file mkdir $work
+
+  # Copy the SDC without port delays, drive and derating, which the model was written without.
+  # The SDC sources the common file from its own folder, so both are copied.
+  file mkdir $work/sdc
+  foreach mode {func common} {
+    set input [open $views/${level}_$mode.sdc]
+    set output [open $work/sdc/${level}_$mode.sdc w]
+    foreach line [split [read $input] \n] {
+      if {![regexp {^\s*(set_input_delay|set_output_delay|set_driving_cell|set_timing_derate)\M} $line]} {
+        puts $output $line
+      }
+    }
+    close $input
+    close $output
+  }
+  puts "Conditions: func SDC with scan_en free and propagated clocks, no port delays, drive or derating"
+  puts "Tolerance: $tolerance ps on every figure but [join $unchecked {, }], which is listed only"
+
+  # time each corner and view in a session of its own
+  set failures {}
+  set results {}
+  set rows {}
+  foreach corner $corners {
+    set figures [dict create]
+    set ports [dict create]
+    set broken 0
+    foreach view {model netlist} {
+      set log $work/${corner}_$view.log
+      set table $work/${corner}_$view.txt
+      file delete -force $table
+      puts "Timing the $view at $corner, log in $log"
+      set ::env(HANDOFF_CHECK_SESSION) $view
+      set ::env(HANDOFF_CHECK_CORNER) $corner
+      set status [catch {exec timeout 3600 sta -exit -no_init -no_splash [info script] > $log 2>@1} message]
+      if {$status != 0 || ![file exists $table]} {
+        lappend failures "$corner $view: the session failed, see $log"
+        set broken 1
+        continue
+      }
+
+      # read the figures, every line of which must parse
+      set input [open $table]
+      set lines [split [string trimright [read $input] \n] \n]
+      close $input
+      set complete 0
+      foreach line $lines {
+        if {[regexp {^port (\S+) (input|output)$} $line -> port direction]} {
+          dict set ports $view $port $direction
+        } elseif {[regexp {^figure (\S+) (setup|hold|clock_to_out|clock_to_out_min) (\S+) (-?[0-9.]+)$} $line -> port kind clock value]} {
+          dict set figures $view "$port $kind $clock" $value
+        } elseif {[regexp {^parasitics (\d+) (\d+)$} $line -> unannotated instances]} {
+          puts "  $unannotated drivers without parasitics among $instances instances"
+        } elseif {$line eq "end"} {
+          set complete 1
+        } else {
+          lappend failures "$corner $view: unparsed line '$line' in $table"
+          set broken 1
+        }
+      }
+      if {!$complete} {
+        lappend failures "$corner $view: $table stops before its end line"
+        set broken 1
+      }
+    }
+    if {$broken} {
+      lappend results "$corner: no comparison, FAIL"
+      continue
+    }
+
+    # match the port lists
+    set ok 1
+    foreach {one other} {model netlist netlist model} {
+      dict for {port direction} [dict get $ports $one] {
+        if {![dict exists $ports $other $port]} {
+          lappend failures "$corner: port $port is in the $one and not in the $other"
+          set ok 0
+        } elseif {[dict get $ports $other $port] ne $direction} {
+          lappend failures "$corner: port $port is an $direction in the $one and not in the $other"
+          set ok 0
+        }
+      }
+    }
+
+    # compare every figure
+    set report [open $work/${corner}_compare.txt w]
+    puts $report [format "%-24s %-16s %-9s %11s %12s %10s" Port Figure Clock "Model (ps)" "Netlist (ps)" "Diff (ps)"]
+    foreach kind $kinds {
+      set worst($kind) 0.0
+      set worst_at($kind) -
+      set count($kind) 0
+      set over($kind) 0
+    }
+    foreach key [lsort -dictionary [lsort -unique [concat [dict keys [dict get $figures model]] [dict keys [dict get $figures netlist]]]]] {
+      lassign $key port kind clock
+      foreach view {model netlist} {
+        set shown($view) [expr {[dict exists $figures $view $key] ? [dict get $figures $view $key] : "-"}]
+      }
+      if {$shown(model) eq "-" || $shown(netlist) eq "-"} {
+        set absent [expr {$shown(model) eq "-" ? "model" : "netlist"}]
+        lappend failures "$corner: $port $kind to $clock is missing in the $absent"
+        puts $report [format "%-24s %-16s %-9s %11s %12s %10s  missing" $port $kind $clock $shown(model) $shown(netlist) -]
+        set ok 0
+        continue
+      }
+      incr count($kind)
+      set difference [expr {$shown(netlist) - $shown(model)}]
+      set flag ""
+      if {abs($difference) > $tolerance && $kind ni $unchecked} {
+        incr over($kind)
+        set flag "  over"
+        lappend failures [format "%s: %s %s to %s differs by %.1f ps (model %.1f ps, netlist %.1f ps)" \
+          $corner $port $kind $clock $difference $shown(model) $shown(netlist)]
+        set ok 0
+      }
+      if {$worst_at($kind) eq "-" || abs($difference) > abs($worst($kind))} {
+        set worst($kind) $difference
+        set worst_at($kind) "$port to $clock"
+      }
+      puts $report [format "%-24s %-16s %-9s %11.1f %12.1f %10.1f%s" $port $kind $clock $shown(model) $shown(netlist) $difference $flag]
+    }
+    close $report
+    foreach kind $kinds {
+      if {$count($kind) == 0 && $kind ni $unchecked} {
+        lappend failures "$corner: no $kind figure to compare"
+        set ok 0
+      }
+      lappend rows [list $corner $kind $count($kind) [format %.2f $worst($kind)] $worst_at($kind) \
+        [expr {$kind in $unchecked ? "-" : $over($kind)}]]
+    }
+    set timed [lsort -unique [lmap key [dict keys [dict get $figures netlist]] {lindex $key 0}]]
+    set untimed [lmap port [dict keys [dict get $ports netlist]] {expr {$port in $timed ? [continue] : $port}}]
+    lappend results [format "%s: %d ports, %d without timing in the netlist (%s), %s" $corner [dict size [dict get $ports netlist]] \
+      [llength $untimed] [join $untimed {, }] [expr {$ok ? "PASS" : "FAIL"}]]
+  }
+
+  # print the table
+  puts ""
+  set layout "%-6s %-16s %7s %16s  %-26s %5s"
+  puts [format $layout Corner Figure Count "Worst diff (ps)" At Over]
+  foreach row $rows {
+    puts [format $layout {*}$row]
+  }
+  puts ""
+  foreach result $results {
+    puts $result
+  }
+  puts ""
+  set output [open $work/failures.txt w]
+  foreach failure $failures {
+    puts $output "FAIL $failure"
+  }
+  close $output
+  foreach failure [lrange $failures 0 49] {
+    puts "FAIL $failure"
+  }
+  if {[llength $failures] > 50} {
+    puts "FAIL ... [expr {[llength $failures] - 50}] more in $work/failures.txt"
+  }
+  if {[llength $failures] > 0} {
+    puts "FAIL handoff_check: [llength $failures] [expr {[llength $failures] == 1 ? "problem" : "problems"}] in $revision"
+    exit 1
+  }
+  puts "PASS handoff_check: the $revision models match the netlist within $tolerance ps at [join $corners {, }]"
+  exit 0
+}
+
+# One corner and view from here on
+set corner $::env(HANDOFF_CHECK_CORNER)
+set view $::env(HANDOFF_CHECK_SESSION)
+sta::set_thread_count 2
+suppress_msg 1212
+set table [open $work/${corner}_$view.txt.tmp w]
+
+if {$view eq "model"} {
+
+  # Wrap the model in a top of the same ports
+  read_liberty [model_library $corner]
+  set cell [lindex [get_lib_cells */$level] 0]
+
+  # Stop on an arc that no figure below would cover, such as an input to output path
+  foreach arc_set [$cell timing_arc_sets] {
+    if {[$arc_set role] ni {setup hold "Reg Clk to Q" "min clock tree path" "max clock tree path"}} {
+      error "the model has a [$arc_set role] arc, which the check does not compare"
+    }
+  }
+  set declarations {}
+  set connections {}
+  set names {}
+  set ports [$cell liberty_port_iterator]
+  while {[$ports has_next]} {
+    set port [$ports next]
+    set name [$port name]
+    set range ""
+    if {[$port is_bus]} {
+      set members [$port member_iterator]
+      set indices {}
+      while {[$members has_next]} {
+        regexp {\[(\d+)\]$} [[$members next] name] -> index
+        lappend indices $index
+      }
+      $members finish
+      set range "\[[lindex $indices 0]:[lindex $indices end]\] "
+    }
+    lappend names $name
+    lappend declarations " [sta::liberty_port_direction $port] $range$name;"
+    lappend connections ".$name\($name\)"
+  }
+  $ports finish
+  set wrapper $work/${level}_model_$corner.v
+  set output [open $wrapper w]
+  puts $output "module ${level}_model ([join $names {, }]);"
+  puts $output [join $declarations \n]
+  puts $output " $level u_model ([join $connections {, }]);"
+  puts $output "endmodule"
+  close $output
+  read_verilog $wrapper
+  link_design ${level}_model
+} else {
+
+  # Drop the ICG when condition in a copy of the SEQ Liberty, so that clocks pass the gates
+  foreach library [cell_libraries $corner] {
+    if {[string match *_SEQ_* [file tail $library]]} {
+      set copy $work/liberty/[file tail $library]
+      if {![file exists $copy]} {
+        file mkdir $work/liberty
+        exec awk {/timing_type : combinational/ {arc = NR}
+                  /when : "\(ENA\) \+ \(!ENA \* SE\)";/ && NR == arc + 1 {next}
+                  {print}} $library > $copy.tmp
+        file rename -force $copy.tmp $copy
+      }
+      set library $copy
+    }
+    read_liberty $library
+  }
+  read_liberty $flow_home/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+  foreach library [partition_libraries $corner] {
+    read_liberty $library
+  }
+  read_verilog $views/$level.v
+  link_design $level
+  read_spef $views/$level.spef
+
+  # Stop on a SPEF that leaves more drivers without parasitics than one in a hundred instances
+  with_output_to_variable annotation {
+    report_parasitic_annotation
+  }
+  puts $annotation
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "no unannotated driver count in report_parasitic_annotation"
+  }
+  set instances [llength [get_cells -hierarchical *]]
+  if {$unannotated > 0.01 * $instances} {
+    error "$unannotated drivers among $instances instances have no parasitics in $views/$level.spef"
+  }
+  puts $table "parasitics $unannotated $instances"
+}
+
+# Read the hand-off constraints as the hand-off script does, with scan_en free
+set ::clock_tree_built 1
+read_sdc $work/sdc/${level}_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set clock_names {}
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_name $clock]
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+puts "Clocks $clock_names"
+
+# list the ports
+set inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $supplies} {
+    continue
+  }
+  puts $table "port $name input"
+  if {$name ni $clock_ports} {
+    lappend inputs $port
+  }
+}
+foreach port [all_outputs] {
+  puts $table "port [get_full_name $port] output"
+}
+
+# Take clock to out as the latest arrival at each output per launching clock, before any input delay.
+# The earliest arrival is listed as well, though the model has one table for both.
+sta::worst_slack_cmd max
+set outputs 0
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+  set arrivals [dict create]
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ [v^](max|min) (\S+) ([v^]) } [$path tag] -> - clock launch]} {
+          error "unparsed path tag '[$path tag]' at $name"
+        }
+        if {$launch ne "^"} {
+          error "$name is launched on a falling edge of $clock, which the check does not compare"
+        }
+        set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+        if {![dict exists $arrivals $side $clock] || [tcl::mathfunc::$side $time [dict get $arrivals $side $clock]] == $time} {
+          dict set arrivals $side $clock $time
+        }
+      }
+      $paths finish
+    }
+  }
+  foreach {side kind} {max clock_to_out min clock_to_out_min} {
+    if {[dict exists $arrivals $side]} {
+      dict for {clock time} [dict get $arrivals $side] {
+        puts $table [format "figure %s %s %s %.2f" $name $kind $clock $time]
+        incr outputs
+      }
+    }
+  }
+}
+puts "Clock to out: $outputs figures on [llength [all_outputs]] outputs"
+
+# Take setup and hold from each input to its registers, one capturing clock at a time
+# The model holds data arrival - clock latency + setup, and clock latency - data arrival + hold,
+# each the largest over the registers that the input reaches.
+foreach clock $clock_names {
+  set_input_delay 0 -clock $clock $inputs
+  set checks 0
+  foreach port $inputs {
+    set name [get_full_name $port]
+    set largest [dict create]
+    foreach end [find_timing_paths -from $port -to [get_clocks $clock] -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] {
+      if {[$end is_unconstrained] || [sta::get_name [$end target_clk]] ne $clock} {
+        continue
+      }
+      set arrival [sta::time_sta_ui [$end data_arrival_time]]
+      set latency [sta::time_sta_ui [$end target_clk_delay]]
+      set margin [sta::time_sta_ui [$end margin]]
+      if {[$end min_max] eq "max"} {
+        set kind setup
+        set value [expr {$arrival - $latency + $margin}]
+      } else {
+        set kind hold
+        set value [expr {$latency - $arrival + $margin}]
+      }
+      if {![dict exists $largest $kind] || $value > [dict get $largest $kind]} {
+        dict set largest $kind $value
+      }
+    }
+    dict for {kind value} $largest {
+      puts $table [format "figure %s %s %s %.2f" $name $kind $clock $value]
+      incr checks
+    }
+  }
+  unset_input_delay -clock $clock $inputs
+  puts "Inputs to $clock: $checks figures on [llength $inputs] inputs"
+}
+
+puts $table "end"
+close $table
+file rename -force $work/${corner}_$view.txt.tmp $work/${corner}_$view.txt
+puts "Wrote $work/${corner}_$view.txt"
