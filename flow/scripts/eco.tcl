@@ -97,9 +97,10 @@ global_route -start_incremental
 
 # repair slew at SS
 # The margin keeps below the limit, because new wires are only estimated
-# here and longer once routed. The top's sign-off read its long placement
-# buffers up to 22% slower than the flow's extraction, so it takes 25%.
-set slew_margin [expr {$level eq "expt_top" ? 25 : 10}]
+# here and longer once routed. At the top, rerouted neighbours added up to
+# 35% to the coupling of long nets that the ECO did not touch, so it takes
+# 35%.
+set slew_margin [expr {$level eq "expt_top" ? 35 : 10}]
 repair_design -slew_margin $slew_margin -cap_margin 10 -max_utilization 90
 
 # repair setup at SS by sizing only
