@@ -27,8 +27,9 @@ report_corner_timing global_route
 
 # Repair slew and capacitance on routed estimates. The long-wire buffers go
 # along the routes, some of them over a partition, so legalization may
-# move a cell as far as the spine.
-repair_design
+# move a cell as far as the spine. Sign-off read the slow nets' slew up to
+# 1.29 times this estimate (90th percentile), hence the margin.
+repair_design -slew_margin 25 -cap_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
