@@ -12,6 +12,7 @@ help:
 	@echo "make ci          what CI runs on every landing"
 	@echo "make signoff     rebuild every level and run the sign-off"
 	@echo "make stamps-test check which flow stages rerun, with a stand-in for the tools"
+	@echo "make stamps-adopt take the outputs in build/ as built from the current flow files (LEVELS=...)"
 
 include flow/flow.mk
 -include flow/top.mk
@@ -104,11 +105,16 @@ handoff:
 stamps-test:
 	bash tests/run_stamps.sh build/stamps_test
 
-# The test must fail on a copy whose stages leave their own script out of their stamps
+# The test must fail on a copy whose stages leave their own script out of
+# their stamps, and on an adoption made at another thread count than the build
 stamps-test-bad:
-	mkdir -p build/stamps_test_bad
+	mkdir -p build/stamps_test_bad/adopt
 	bash tests/run_stamps.sh build/stamps_test_bad tests/cases/stamps_bad.patch > build/stamps_test_bad/result.txt; \
 	status=$$?; cat build/stamps_test_bad/result.txt; test $$status -eq 1
 	@grep -q '^FAIL cts-edit: ' build/stamps_test_bad/result.txt || \
 	  { echo "FAIL stamps-test-bad: the test did not fail on the cts.tcl edit"; exit 1; }
-	@echo "PASS stamps-test-bad: the test failed on the copy that leaves the stage scripts out"
+	STAMPS_ADOPT_FLAGS=FLOW_THREADS=8 bash tests/run_stamps.sh build/stamps_test_bad/adopt > build/stamps_test_bad/adopt/result.txt; \
+	status=$$?; cat build/stamps_test_bad/adopt/result.txt; test $$status -eq 1
+	@grep -q '^FAIL adopt-all-run: ' build/stamps_test_bad/adopt/result.txt || \
+	  { echo "FAIL stamps-test-bad: the test did not fail on the adoption at 8 threads"; exit 1; }
+	@echo "PASS stamps-test-bad: the test failed on the copy that leaves the stage scripts out and on the adoption at 8 threads"

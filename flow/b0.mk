@@ -36,27 +36,28 @@ b0_stage = cd $(FLOW_ROOT) && mkdir -p $(B0_BUILD)/logs $(B0_BUILD)/reports && \
 # and parasitics. Its stamps carry its own thread count.
 B0_VIEW_FILES := $(foreach corner,SS FF,$(B0_SLICE_VIEWS)/expt_slice_$(corner).lib $(B0_UPDATE_VIEWS)/expt_update_$(corner).lib)
 B0_STAMP_SETTINGS = 'threads $(B0_THREADS)' 'dont_use $(FLOW_DONT_USE)' 'platform $(FLOW_HOME)'
-b0_stamp = $(call flow_stamp_files,$(B0_BUILD)/stamps/$(1).hash,$(2),$(call flow_reads,flow/scripts/top_b0.tcl,$(TOP)) \
-	$(B0_VIEW_FILES) $(3),$(B0_STAMP_SETTINGS))
+b0_reads = $(call flow_reads,flow/scripts/top_b0.tcl,$(TOP)) $(B0_VIEW_FILES) $(1)
 
-$(B0_BUILD)/stamps/route.hash: $(B0_SOURCE)/6_final.odb $(B0_SLICE_VIEWS)/expt_slice.gds $(B0_UPDATE_VIEWS)/expt_update.gds flow-always
-	$(call b0_stamp,route,$(B0_BUILD)/b0_route.odb,$(addprefix $(B0_SOURCE)/6_final,.odb .spef))
+$(eval $(call flow_stamp_rule,$(B0),$(B0_BUILD)/stamps/route.hash,$(B0_BUILD)/b0_route.odb,\
+	$$(call b0_reads,$(addprefix $(B0_SOURCE)/6_final,.odb .spef)),$$(B0_STAMP_SETTINGS),\
+	$(B0_SOURCE)/6_final.odb $(B0_SLICE_VIEWS)/expt_slice.gds $(B0_UPDATE_VIEWS)/expt_update.gds))
 
 $(B0_BUILD)/b0_route.odb: $(B0_BUILD)/stamps/route.hash
 	$(call b0_stage,route)
 	$(call flow_built,$<)
 
-$(B0_BUILD)/stamps/final.hash: $(B0_BUILD)/b0_route.odb flow-always
-	$(call b0_stamp,final,$(B0_BUILD)/6_final.odb,$(addprefix $(B0_BUILD)/,b0_route.odb b0_route.spef a0_cells.txt))
+$(eval $(call flow_stamp_rule,$(B0),$(B0_BUILD)/stamps/final.hash,$(B0_BUILD)/6_final.odb,\
+	$$(call b0_reads,$(addprefix $(B0_BUILD)/,b0_route.odb b0_route.spef a0_cells.txt)),$$(B0_STAMP_SETTINGS),\
+	$(B0_BUILD)/b0_route.odb))
 
 $(B0_BUILD)/6_final.odb: $(B0_BUILD)/stamps/final.hash
 	$(call b0_stage,final)
 	$(call flow_built,$<)
 
 # GDS with the partitions merged, as for A0
-$(B0_BUILD)/stamps/gds.hash: $(B0_BUILD)/6_final.odb flow-always
-	$(call flow_stamp_files,$@,$(B0_BUILD)/6_final.gds,$(B0_BUILD)/6_final.def \
-	  $(patsubst $(FLOW_ROOT)/%,%,$(B0_PARTITION_GDS) $(B0_PARTITION_LEFS)),'platform $(FLOW_HOME)')
+$(eval $(call flow_stamp_rule,$(B0),$(B0_BUILD)/stamps/gds.hash,$(B0_BUILD)/6_final.gds,\
+	$(B0_BUILD)/6_final.def $(patsubst $(FLOW_ROOT)/%,%,$(B0_PARTITION_GDS) $(B0_PARTITION_LEFS)),'platform $$(FLOW_HOME)',\
+	$(B0_BUILD)/6_final.odb))
 
 $(B0_BUILD)/6_final.gds: $(B0_BUILD)/stamps/gds.hash
 	cd $(FLOW_ROOT)/$(B0_BUILD) && $(FLOW_RUN) python3 $(FLOW_HOME)/util/generate_klayout_tech.py \

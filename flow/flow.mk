@@ -96,8 +96,66 @@ define flow_stamp_files
 	mv $(1).new $(1) && if test $$current = 1; then touch -r $(2) $(1); fi
 endef
 
-# Stamp of a stage run by flow/scripts/STAGE.tcl: level, stage, output, build files read
-flow_stamp = $(call flow_stamp_files,build/$(1)/stamps/$(2).hash,$(3),$(sort $(call flow_reads,flow/scripts/$(2).tcl,$(1)) $(4)),$(FLOW_STAMP_SETTINGS))
+# Files read by a stage run by flow/scripts/STAGE.tcl: level, stage, build files read
+flow_stage_reads = $(sort $(call flow_reads,flow/scripts/$(2).tcl,$(1)) $(3))
+
+# Adopt a stage: stamp, output, files read, settings.
+# The stamp and its record are written from the files as they are, so the
+# output counts as built from them. Nothing is run.
+define flow_adopt_files
+@cd $(FLOW_ROOT) && record=$(basename $(1)).built; \
+	missing=$$(for file in $(3); do test -e $$file || echo $$file; done | paste -sd ' ' -); \
+	if test ! -e $(2); then \
+	  echo "Skipped $(2), which is missing"; \
+	elif test -n "$$missing"; then \
+	  echo "Skipped $(2), missing input: $$missing"; \
+	else \
+	  mkdir -p $(dir $(1)) && { sha256sum $(3) && printf '%s\n' $(4); } > $(1).new || exit 1; \
+	  if cmp -s $(1).new $$record; then echo "$(2) is current"; \
+	  elif test -e $$record; then echo "Adopted $(2), replacing its record"; \
+	  else echo "Adopted $(2)"; fi; \
+	  cp $(1).new $$record && mv $(1).new $(1) && touch -r $(2) $(1); \
+	fi
+endef
+
+# Stamp rule of a stage: level, stamp, output, files read, settings, build
+# files that the stamp waits for. The same arguments adopt the stage, and
+# stamps-adopt takes a level's stages in the order of their rules.
+define flow_stamp_rule
+$(2): $(6) flow-always
+	$$(call flow_stamp_files,$(2),$(3),$(4),$(5))
+
+FLOW_ADOPT_$(1) += $(2)
+flow_output_$(2) := $(3)
+flow_adopt_$(2) = $$(call flow_adopt_files,$(2),$(3),$(4),$(5))
+endef
+
+# Adoption of a build
+# LEVELS from the command line picks the levels, because the Makefile's own
+# LEVELS leaves B0 out.
+.PHONY: stamps-adopt
+
+flow_adopt_order = $(FLOW_LEVELS) $(TOP) $(B0)
+flow_adopt_levels = $(if $(filter command line,$(origin LEVELS)),$(LEVELS),$(flow_adopt_order))
+flow_adopt_walk = $(foreach level,$(filter $(flow_adopt_levels),$(flow_adopt_order)),$(FLOW_ADOPT_$(level)))
+
+define flow_newline
+
+
+endef
+
+# An empty record marks a run that did not finish, and the stages after it
+# may have read its output. Adoption stops before it writes anything, so
+# that make reruns the stage and judges the ones after it as before.
+stamps-adopt:
+	$(foreach level,$(filter-out $(flow_adopt_order),$(flow_adopt_levels)),$(error No stamps for level $(level)))
+	$(if $(flow_adopt_walk),,$(error No level to adopt))
+	@cd $(FLOW_ROOT) && for stage in $(foreach stamp,$(flow_adopt_walk),$(basename $(stamp)).built:$(flow_output_$(stamp))); do \
+	  if test -e $${stage%%:*} && test ! -s $${stage%%:*}; then \
+	    echo "$${stage#*:} is from a run that did not finish, so nothing is adopted"; exit 1; \
+	  fi; \
+	done
+	$(foreach stamp,$(flow_adopt_walk),$(flow_adopt_$(stamp))$(flow_newline))
 
 # Record a finished stage
 flow_built = @cp $(1) $(basename $(1)).built
@@ -112,8 +170,8 @@ flow_synth_inputs = flow/synth.mk flow/$(1)/config.mk \
 	$(sort $(shell cd $(FLOW_ROOT) && grep -ho 'rtl/[A-Za-z0-9_]*\.s\?v' flow/synth.mk flow/$(1)/config.mk))
 
 # Yosys takes no thread count from ORFS, so the stamp leaves it out.
-$(call flow_each,synth.hash): build/%/synth.hash: flow-always
-	$(call flow_stamp_files,$@,build/$*/1_synth.v,$(call flow_synth_inputs,$*),'DONT_USE $(FLOW_DONT_USE)')
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stamp_rule,$(level),build/$(level)/synth.hash,build/$(level)/1_synth.v,\
+	$$(call flow_synth_inputs,$(level)),'DONT_USE $$(FLOW_DONT_USE)')))
 
 # ORFS judges its own results by date, so they are removed to force a rerun.
 $(call flow_each,1_synth.v): build/%/1_synth.v: build/%/synth.hash
@@ -133,8 +191,8 @@ $(call flow_each,1_synth.v): build/%/1_synth.v: build/%/synth.hash
 # Stamp and run of a stage that reads one build file and writes the next:
 # level, stage, file read, file written, other build files read
 define flow_stamped_stage
-build/$(1)/stamps/$(2).hash: build/$(1)/$(3) flow-always
-	$$(call flow_stamp,$(1),$(2),build/$(1)/$(4),build/$(1)/$(3) $(5))
+$(call flow_stamp_rule,$(1),build/$(1)/stamps/$(2).hash,build/$(1)/$(4),\
+	$$(call flow_stage_reads,$(1),$(2),build/$(1)/$(3) $(5)),$$(FLOW_STAMP_SETTINGS),build/$(1)/$(3))
 
 build/$(1)/$(4): build/$(1)/stamps/$(2).hash
 	$$(call flow_stage,$(1),$(2))
@@ -163,16 +221,18 @@ $(foreach level,$(FLOW_LEVELS),$(call flow_stamped_stages,$(level),$(FLOW_STAGES
 # sign-off reads.
 FLOW_FINAL_FILES := odb def v spef
 
-$(call flow_each,stamps/final.hash): build/%/stamps/final.hash: build/%/10_route.odb build/%/slew_swaps.tcl flow-always
-	$(call flow_stamp,$*,final,build/$*/6_final_preeco.odb,build/$*/10_route.odb build/$*/slew_swaps.tcl)
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stamp_rule,$(level),build/$(level)/stamps/final.hash,build/$(level)/6_final_preeco.odb,\
+	$$(call flow_stage_reads,$(level),final,build/$(level)/10_route.odb build/$(level)/slew_swaps.tcl),$$(FLOW_STAMP_SETTINGS),\
+	build/$(level)/10_route.odb build/$(level)/slew_swaps.tcl)))
 
 $(call flow_each,6_final_preeco.odb): build/%/6_final_preeco.odb: build/%/stamps/final.hash
 	$(call flow_stage,$*,final)
 	cd $(FLOW_ROOT)/build/$* && for ext in $(FLOW_FINAL_FILES); do mv 6_final.$$ext 6_final_preeco.$$ext; done
 	$(call flow_built,$<)
 
-$(call flow_each,stamps/eco.hash): build/%/stamps/eco.hash: build/%/6_final_preeco.odb flow-always
-	$(call flow_stamp,$*,eco,build/$*/6_final.odb,build/$*/6_final_preeco.odb build/$*/6_final_preeco.spef)
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stamp_rule,$(level),build/$(level)/stamps/eco.hash,build/$(level)/6_final.odb,\
+	$$(call flow_stage_reads,$(level),eco,build/$(level)/6_final_preeco.odb build/$(level)/6_final_preeco.spef),$$(FLOW_STAMP_SETTINGS),\
+	build/$(level)/6_final_preeco.odb)))
 
 $(call flow_each,6_final.odb): build/%/6_final.odb: build/%/stamps/eco.hash
 	$(call flow_stage,$*,eco)
@@ -186,8 +246,8 @@ FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_PLATFORM)/lef/fakeram_256x128.lef
 FLOW_GDS := $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(call flow_each,stamps/gds.hash): build/%/stamps/gds.hash: build/%/6_final.odb flow-always
-	$(call flow_stamp_files,$@,build/$*/6_final.gds,build/$*/6_final.def,'platform $(FLOW_HOME)')
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stamp_rule,$(level),build/$(level)/stamps/gds.hash,build/$(level)/6_final.gds,\
+	build/$(level)/6_final.def,'platform $$(FLOW_HOME)',build/$(level)/6_final.odb)))
 
 $(call flow_each,6_final.gds): build/%/6_final.gds: build/%/stamps/gds.hash
 	cd $(FLOW_ROOT)/build/$* && $(FLOW_RUN) python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -254,8 +314,9 @@ flow_views = for corner in SS TT FF; do $(call flow_view,$(1),$$corner) > /dev/n
 define flow_views_rules
 views-$(1): build/$(1)/views/$(1).gds
 
-build/$(1)/stamps/views.hash: build/$(1)/6_final.gds flow-always
-	$$(call flow_stamp,$(1),views,build/$(1)/views/$(1).gds,$(addprefix build/$(1)/,6_final.odb 6_final.spef 6_final.gds))
+$(call flow_stamp_rule,$(1),build/$(1)/stamps/views.hash,build/$(1)/views/$(1).gds,\
+	$$(call flow_stage_reads,$(1),views,$(addprefix build/$(1)/,6_final.odb 6_final.spef 6_final.gds)),$$(FLOW_STAMP_SETTINGS),\
+	build/$(1)/6_final.gds)
 
 build/$(1)/views/$(1).gds: build/$(1)/stamps/views.hash
 	$$(call flow_views,$(1))

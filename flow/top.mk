@@ -67,16 +67,18 @@ clean-place-$(TOP):
 # sign-off reads.
 TOP_FINAL_FILES := odb def v spef
 
-$(TOP_BUILD)/stamps/top_final.hash: $(TOP_BUILD)/10_route.odb flow-always
-	$(call flow_stamp,$(TOP),top_final,$(TOP_BUILD)/6_final_preeco.odb,$(TOP_BUILD)/10_route.odb $(TOP_VIEW_FILES))
+$(eval $(call flow_stamp_rule,$(TOP),$(TOP_BUILD)/stamps/top_final.hash,$(TOP_BUILD)/6_final_preeco.odb,\
+	$$(call flow_stage_reads,$(TOP),top_final,$(TOP_BUILD)/10_route.odb $(TOP_VIEW_FILES)),$$(FLOW_STAMP_SETTINGS),\
+	$(TOP_BUILD)/10_route.odb))
 
 $(TOP_BUILD)/6_final_preeco.odb: $(TOP_BUILD)/stamps/top_final.hash
 	$(call flow_stage,$(TOP),top_final)
 	cd $(TOP_BUILD) && for ext in $(TOP_FINAL_FILES); do mv 6_final.$$ext 6_final_preeco.$$ext; done
 	$(call flow_built,$<)
 
-$(TOP_BUILD)/stamps/eco.hash: $(TOP_BUILD)/6_final_preeco.odb flow-always
-	$(call flow_stamp,$(TOP),eco,$(TOP_BUILD)/6_final.odb,$(addprefix $(TOP_BUILD)/6_final_preeco,.odb .spef) $(TOP_VIEW_FILES))
+$(eval $(call flow_stamp_rule,$(TOP),$(TOP_BUILD)/stamps/eco.hash,$(TOP_BUILD)/6_final.odb,\
+	$$(call flow_stage_reads,$(TOP),eco,$(addprefix $(TOP_BUILD)/6_final_preeco,.odb .spef) $(TOP_VIEW_FILES)),$$(FLOW_STAMP_SETTINGS),\
+	$(TOP_BUILD)/6_final_preeco.odb))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/eco.hash
 	$(call flow_stage,$(TOP),eco)
@@ -87,9 +89,9 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/eco.hash
 TOP_PARTITION_LEFS := $(foreach part,$(TOP_PARTITIONS),$(FLOW_ROOT)/build/$(part)/views/$(part).lef)
 TOP_PARTITION_GDS := $(foreach part,$(TOP_PARTITIONS),$(FLOW_ROOT)/build/$(part)/views/$(part).gds)
 
-$(TOP_BUILD)/stamps/gds.hash: $(TOP_BUILD)/6_final.odb $(TOP_VIEWS) flow-always
-	$(call flow_stamp_files,$@,$(TOP_BUILD)/6_final.gds,$(TOP_BUILD)/6_final.def $(TOP_VIEWS) \
-	  $(patsubst $(FLOW_ROOT)/%,%,$(TOP_PARTITION_LEFS)),'platform $(FLOW_HOME)')
+$(eval $(call flow_stamp_rule,$(TOP),$(TOP_BUILD)/stamps/gds.hash,$(TOP_BUILD)/6_final.gds,\
+	$(TOP_BUILD)/6_final.def $(TOP_VIEWS) $(patsubst $(FLOW_ROOT)/%,%,$(TOP_PARTITION_LEFS)),'platform $$(FLOW_HOME)',\
+	$(TOP_BUILD)/6_final.odb $(TOP_VIEWS)))
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds.hash
 	cd $(FLOW_ROOT)/$(TOP_BUILD) && $(FLOW_RUN) python3 $(FLOW_HOME)/util/generate_klayout_tech.py \

@@ -83,6 +83,56 @@ date_files() {
   xargs -0 -r touch -d "@$(($(date +%s) - seconds))"
 }
 
+# Check that every stamp has a record that matches it
+check_records() {
+  local name=$1 stamp stamps records=0
+  stamps=$(find "$root/build" -name '*.hash' | wc -l)
+  for stamp in $(find "$root/build" -name '*.hash'); do
+    cmp -s "$stamp" "${stamp%.hash}.built" && records=$((records + 1))
+  done
+  if [ "$stamps" -gt 0 ] && [ "$records" -eq "$stamps" ]; then
+    pass "$name: each of the $stamps stamps has its record"
+  else
+    fail "$name: $records of $stamps stamps have a matching record"
+  fi
+}
+
+# Remove the stamps and records, and date the files as a fresh checkout
+# beside a build from before the stamps would leave them
+checkout_unstamped() {
+  rm -rf "$root"/build/*/stamps "$root"/build/*/synth.built
+  find "$root/build" -type f -print0 | date_files 30
+  find "$root" -path "$root/build" -prune -o -type f -print0 | date_files 10
+}
+
+# Adopt the build and check the number of stages adopted. No tool may run.
+# STAMPS_ADOPT_FLAGS adds make arguments to the adoption only.
+adopt() {
+  local name=$1 expected=$2 status count
+  shift 2
+  echo "== $name"
+  # shellcheck disable=SC2086
+  run_make "$name" stamps-adopt ${STAMPS_ADOPT_FLAGS:-} "$@"
+  status=$?
+  count=$(grep -c '^Adopted ' "$logs/$name.log")
+  if [ "$status" -ne 0 ]; then
+    tail -n 15 "$logs/$name.log"
+    fail "$name: make stopped with status $status"
+  elif [ -s "$calls" ]; then
+    fail "$name: stamps-adopt ran $(paste -sd ',' "$calls")"
+  elif [ "$count" -ne "$expected" ]; then
+    fail "$name: $count stages adopted, expected $expected"
+  else
+    pass "$name: $count stages adopted, no tool ran"
+  fi
+}
+
+# Print the name, date and content of every stamp and record
+stamp_state() {
+  find "$root/build" \( -name '*.hash' -o -name '*.built' \) -printf '%p %T@\n' | sort
+  find "$root/build" \( -name '*.hash' -o -name '*.built' \) -print0 | sort -z | xargs -0 -r sha256sum
+}
+
 # A missing tool is a failure, never a skip
 for tool in make sha256sum tar patch find xargs; do
   if ! command -v "$tool" > /dev/null; then
@@ -108,16 +158,7 @@ fi
 
 # (a) every stage once, from an empty build
 check full-run "$(slice_from synth; update_from synth; top_from synth; b0_all)"
-stamps=$(find "$root/build" -name '*.hash' | wc -l)
-records=0
-for stamp in $(find "$root/build" -name '*.hash'); do
-  cmp -s "$stamp" "${stamp%.hash}.built" && records=$((records + 1))
-done
-if [ "$stamps" -gt 0 ] && [ "$records" -eq "$stamps" ]; then
-  pass "records: each of the $stamps stamps has its record"
-else
-  fail "records: $records of $stamps stamps have a matching record"
-fi
+check_records records
 
 # (b) nothing to do
 check second-run ""
@@ -180,7 +221,66 @@ rm -rf "$root"/build/*/stamps "$root"/build/*/synth.built
 touch "$root/flow/scripts/grid.tcl"
 check unstamped-touch "$(slice_from grid; update_from grid; top_from top_floorplan; b0_all)"
 
-# (f) another thread count
+# (f) adoption of a build without records after a fresh checkout. With
+# the partitions adopted, the top and B0 are still redone by their dates.
+checkout_unstamped
+adopt adopt-partitions 30 LEVELS="expt_slice expt_update"
+check adopt-partitions-run "$(top_from top_floorplan; b0_all)"
+
+# Every level adopted, nothing is redone
+checkout_unstamped
+adopt adopt-all 45
+check_records adopt-all-records
+check adopt-all-run ""
+
+# A missing database and the stage that reads it are skipped
+checkout_unstamped
+rm "$root/build/expt_slice/9_global_route.odb"
+adopt adopt-missing 43
+for line in "Skipped build/expt_slice/9_global_route.odb, which is missing" \
+    "Skipped build/expt_slice/10_route.odb, missing input: build/expt_slice/9_global_route.odb"; do
+  if grep -qxF "$line" "$logs/adopt-missing.log"; then
+    pass "adopt-missing: $line"
+  else
+    fail "adopt-missing: no line '$line'"
+  fi
+done
+check adopt-missing-run "expt_slice global_route
+expt_slice route"
+
+# An edit made before the adoption can't be seen, so the clock trees stay
+checkout_unstamped
+echo "# stamp test edit" >> "$root/flow/scripts/cts.tcl"
+adopt adopt-hides-edit 45
+check adopt-hides-edit-run ""
+
+# A stage that did not finish stops the adoption before anything is written
+echo "# stamp test edit" >> "$root/flow/scripts/grid.tcl"
+echo "== adopt-unfinished"
+run_make adopt-unfinished-fail STAMPS_FAIL="expt_update grid" global-place-expt_update
+status=$?
+if [ "$status" -ne 0 ] && [ "$(cat "$calls")" = "expt_update grid" ]; then
+  pass "adopt-unfinished: make stopped with status $status after expt_update grid"
+else
+  fail "adopt-unfinished: status $status, stages $(paste -sd ',' "$calls")"
+fi
+before=$(stamp_state)
+run_make adopt-unfinished stamps-adopt
+status=$?
+if [ "$status" -eq 0 ]; then
+  fail "adopt-unfinished: stamps-adopt passed on a stage that did not finish"
+elif [ -s "$calls" ]; then
+  fail "adopt-unfinished: stamps-adopt ran $(paste -sd ',' "$calls")"
+elif ! grep -q '^build/expt_update/4_grid.odb is from a run that did not finish' "$logs/adopt-unfinished.log"; then
+  fail "adopt-unfinished: the unfinished grid stage of expt_update is not named"
+elif [ "$(stamp_state)" != "$before" ]; then
+  fail "adopt-unfinished: stamps or records changed"
+else
+  pass "adopt-unfinished: stamps-adopt stopped with status $status and left the stamps as they were"
+fi
+check adopt-unfinished-run "$(slice_from grid; update_from grid; top_from top_floorplan; b0_all)"
+
+# (g) another thread count
 check threads "$(slice_from floorplan; update_from floorplan; top_from top_floorplan; b0_all)" FLOW_THREADS=8
 check threads-again "" FLOW_THREADS=8
 
@@ -201,7 +301,7 @@ done
 names+=(synth-expt_top floorplan-expt_top global-place-expt_top place-expt_top scan-expt_top
   cts-expt_top global-route-expt_top route-expt_top preeco-expt_top eco-expt_top gds-expt_top
   final-expt_top clean-place-expt_top clean-route-expt_top b0 clean-b0 handoff handoff-b0
-  flow-partitions route-partitions signoff-layouts)
+  flow-partitions route-partitions signoff-layouts stamps-adopt)
 unresolved=0
 for target in "${names[@]}"; do
   if ! run_make "names-$target" -n FLOW_THREADS=8 "$target" || grep -q 'No rule to make target' "$logs/names-$target.log"; then
