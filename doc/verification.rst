@@ -162,3 +162,8 @@ No test at the ports can catch the mutants below, for the reason given with each
    * - update
      - ``fail_count[11]`` stuck at 0 (control draw)
      - ``FAIL_COUNT`` would need 2,048 ``FULL`` completions, far beyond the runs' length.
+
+Scan shift on the final netlists
+--------------------------------
+
+``make scan-shift`` flushes a pattern through every scan chain of the routed netlists after the ECO (``6_final.v``) in Icarus, with ``scan_en`` high and both clocks running together. The top is simulated with the partitions' netlists under it, so chains 0 to 9 run through the slices (slice *s* on chains 2\ *s* and 2\ *s* + 1) and the update partition (chains 8 and 9), while chains 10 and 11 stay in the top. Each chain must return the pattern after its listed length and with its listed polarity, and every listed flop must hold the bit that its place in the chain gives. The simulation has no delays, so hold on the scan paths is left to timing in the ``shift`` mode. You can point the top at copies of the partitions with ``SCAN_SLICE_NETLIST``, ``SCAN_UPDATE_NETLIST``, ``SCAN_SLICE_CHAINS`` and ``SCAN_UPDATE_CHAINS``. ``make scan-shift-top-bad`` must fail on a copy of the top with one flop of chain 10 bypassed. The top run takes about 6 minutes (*Scan shift through the chip top*, section Results).

@@ -77,6 +77,36 @@ module scan_shift_tb;
         sample[chain][edge_count - length[chain] - 1] = scan_out[chain];
       end
     end
+    if (edge_count % 500 == 0) $display("edge %0d of %0d", edge_count, edges);
+  end
+
+  // Check the state of every listed flop
+  // After edge n the flop at index i holds the bit driven for edge n - i,
+  // inverted once by itself and once by each flop before it.
+  localparam int SNAPSHOTS = 16;
+  int flop_checks [CHAINS];
+  int flop_errors [CHAINS];
+  int first_wrong [CHAINS];
+  string first_wrong_name [CHAINS];
+
+  task automatic check_flop(input int chain, input int index, input logic state, input string flop_name);
+    logic expected;
+    expected = pattern(chain, edge_count - index) ^ !index[0];
+    flop_checks[chain]++;
+    if (state !== expected) begin
+      if (flop_errors[chain] == 0 || index < first_wrong[chain]) begin
+        first_wrong[chain] = index;
+        first_wrong_name[chain] = flop_name;
+      end
+      flop_errors[chain]++;
+    end
+  endtask
+
+  // Read the flops between edges, on the last edges of the flush
+  always @(negedge clk) begin
+    if (edge_count >= edges - SNAPSHOTS && edge_count < edges) begin
+`include "flops.svh"
+    end
   end
 
   // Return the delay in edges that explains every sampled bit, or 0 if none does
@@ -125,9 +155,18 @@ module scan_shift_tb;
         expected = pattern(chain, bit_index + 1) ^ length[chain][0];
         if (sample[chain][bit_index] === expected) correct_bits++;
       end
+      if (flop_checks[chain] == 0) begin
+        failures++;
+        $display("chain %0d: no flop state checked", chain);
+      end else if (flop_errors[chain] > 0) begin
+        failures++;
+        $display("chain %0d: %0d of %0d flop states wrong, the first at index %0d (%s)", chain, flop_errors[chain],
+                 flop_checks[chain], first_wrong[chain], first_wrong_name[chain]);
+      end
       if (correct_bits == CHECKED_BITS) begin
-        $display("chain %0d: %0d flops, %s, %0d of %0d bits out after %0d edges", chain, length[chain],
-                 polarity(length[chain]), correct_bits, CHECKED_BITS, length[chain]);
+        $display("chain %0d: %0d flops, %s, %0d of %0d bits out after %0d edges, %0d flop states right", chain,
+                 length[chain], polarity(length[chain]), correct_bits, CHECKED_BITS, length[chain],
+                 flop_checks[chain] - flop_errors[chain]);
       end else begin
         failures++;
         delay = observed_delay(chain);
