@@ -198,6 +198,33 @@ Timing is signed off at SS (0.63 V, 100 C) with 5% on-chip variation, and hold a
 
 Port budgets count from the mean clock arrival at the port registers. The chip top balances its own clock to that mean from the block's timing model, so the insertion delay of the tree does not enter the budget; the spread of the port registers around the mean does. A0 is closed with the ``key_`` and ``res_`` paths meeting the B0 budgets of 520 ps as well, because the B0 ECO may not touch the clock tree.
 
+Core skew budget
+~~~~~~~~~~~~~~~~
+
+Core skew is the spread of the ``clk`` arrival over the clock pins of every register and SRAM of every level, with the four slices and the update partition linked into the top. It is taken on the late arrival of the rising edge at one corner, so on-chip variation acts alike on every pin and is not counted as skew. Clock gates are not sinks of the tree and are left out. The flat timing check measures it at SS and FF in both modes.
+
+You must close each tree against the shares below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Limit
+     - Applies to
+   * - Own window
+     - 30 ps on either side of the level's mean
+     - every register and SRAM of a level, the top's own registers included, so a level's own spread is at most 60 ps
+   * - Balance
+     - 15 ps on either side
+     - the mean arrival of each partition copy against the mean arrival at the top's own registers
+   * - Flow to sign-off
+     - 10 ps
+     - what flat timing sees beyond the levels' own runs
+
+Two pins of different levels are then at most (30 + 15) + (15 + 30) = 90 ps apart, and the last share brings this to 100 ps. A partition's tree is therefore closed in the partition's own run with every sink within 30 ps of the partition's mean. The top places each partition's ``clk`` pin so that the partition's mean lands within 15 ps of the mean at the top's registers, and it keeps its own registers within 30 ps of that mean.
+
+The 10 ps cover the difference between the timing on which each tree is balanced and flat timing. The 5% late derate stretches a 90 ps spread by 4.5 ps. A partition's tree is also built with a driving cell at its ``clk`` pin instead of the top's buffer and wire. In the routed levels of the run record *Flat timing against the levels' own runs*, this changed the slice's insertion from its ``clk`` pin to a flop by 1.0 ps.
+
 B0 revision
 -----------
 

@@ -46,17 +46,22 @@ measure-bad:
 	done
 	@echo "PASS measure-bad: the check rejected the spoiled top on SLVT share and channel width"
 
-# Scan shift simulation of the stitched partitions
-SCAN_STAGE ?= 7_scan_stitch
-SCAN_LEVELS := expt_slice expt_update
+# Scan shift simulation of the stitched levels
+# The top reads the partitions' netlists of the same stage. SCAN_SLICE_NETLIST,
+# SCAN_UPDATE_NETLIST, SCAN_SLICE_CHAINS and SCAN_UPDATE_CHAINS in the
+# environment point it at copies.
+SCAN_STAGE ?= 6_final
+SCAN_LEVELS := expt_slice expt_update expt_top
 SCAN_SMALL := $(CHECKS_BUILD)/scan_small
+SCAN_TOP_BAD := $(CHECKS_BUILD)/scan_top_bad
+scan_input = build/$(1)/$(SCAN_STAGE).$(if $(filter 6_final,$(SCAN_STAGE)),v,odb)
 
-.PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_LEVELS) expt_top) scan-shift-small scan-shift-bad
+.PHONY: scan-shift $(addprefix scan-shift-,$(SCAN_LEVELS)) scan-shift-small scan-shift-bad scan-shift-top-bad
 
 scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
 
-$(addprefix scan-shift-,$(SCAN_LEVELS) expt_top): scan-shift-%:
-	bash scripts/scan_shift.sh $* build/$*/$(SCAN_STAGE).odb build/$*/reports/scan_chains.txt
+$(addprefix scan-shift-,$(SCAN_LEVELS)): scan-shift-%:
+	bash scripts/scan_shift.sh $* $(call scan_input,$*) build/$*/reports/scan_chains.txt
 
 # The command queue, stitched into two chains, must pass
 scan-shift-small:
@@ -74,10 +79,26 @@ scan-shift-bad:
 	  { echo "FAIL scan-shift-bad: the check did not find the short chain"; exit 1; }
 	@echo "PASS scan-shift-bad: the check found chain 1 one flop short"
 
+# The top with flop 600 of chain 10 fed from the SI net of flop 599 must fail on that chain
+SCAN_TOP_NETLIST ?= $(call scan_input,expt_top)
+SCAN_TOP_CHAINS ?= build/expt_top/reports/scan_chains.txt
+
+scan-shift-top-bad:
+	rm -rf $(SCAN_TOP_BAD)
+	bash tests/cases/scan_top_break.sh $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_TOP_BAD) 10 600
+	bash scripts/scan_shift.sh expt_top $(SCAN_TOP_BAD)/expt_top.v $(SCAN_TOP_CHAINS) $(SCAN_TOP_BAD)/run \
+	  > $(SCAN_TOP_BAD)/result.txt; \
+	status=$$?; cat $(SCAN_TOP_BAD)/result.txt; test $$status -eq 1
+	@while read -r line; do \
+	  grep -qF "$$line" $(SCAN_TOP_BAD)/result.txt || \
+	  { echo "FAIL scan-shift-top-bad: no line with '$$line'"; exit 1; }; \
+	done < $(SCAN_TOP_BAD)/expect.txt
+	@echo "PASS scan-shift-top-bad: the check found chain 10 one flop short from index 600"
+
 # Flat timing of the routed levels from their sign-off outputs
 checks_sta = sta -exit -no_init -no_splash
 
-.PHONY: flat-timing flat-timing-early flat-timing-placed flat-timing-bad
+.PHONY: flat-timing flat-timing-early flat-timing-placed flat-timing-small flat-timing-bad flat-timing-skew-bad flat-timing-rc-bad
 
 flat-timing:
 	$(checks_sta) scripts/flat_timing.tcl
@@ -96,8 +117,44 @@ flat-timing-placed:
 	done
 	FLAT_TIMING_OUTPUTS=$(FLAT_PLACED) $(checks_sta) scripts/flat_timing.tcl
 
-# With no sign-off outputs to read the check must fail at once
-flat-timing-bad:
+# Small flat designs written by tests/cases/flat_timing_small.tcl, in the layout of the sign-off outputs
+FLAT_SMALL := $(CHECKS_BUILD)/flat_small
+
+flat_small = tclsh tests/cases/flat_timing_small.tcl $(FLAT_SMALL)/$(1) $(1) && \
+	FLAT_TIMING_OUTPUTS=$(FLAT_SMALL)/$(1) FLAT_TIMING_CONSTRAINTS=$(FLAT_SMALL)/$(1)/constraints \
+	FLAT_TIMING_WORK=$(FLAT_SMALL)/$(1)/work $(checks_sta) scripts/flat_timing.tcl > $(FLAT_SMALL)/$(1)/result.txt; \
+	status=$$?; cat $(FLAT_SMALL)/$(1)/result.txt
+
+# The balanced design, with every loaded net extracted, must pass
+flat-timing-small:
+	$(call flat_small,good); test $$status -eq 0
+
+# With the update partition behind four more buffers, core skew must fail at SS and only there
+flat-timing-skew-bad:
+	$(call flat_small,skew); test $$status -eq 1
+	@grep -Eq '^FAIL SS func: core skew [0-9.]+ ps, over 100 ps$$' $(FLAT_SMALL)/skew/result.txt || \
+	  { echo "FAIL flat-timing-skew-bad: the check did not fail on core skew at SS"; exit 1; }
+	@grep -Eq '^  SS func +[0-9.]+ ps, from .* to [0-9.]+ ps at u_update/' $(FLAT_SMALL)/skew/result.txt || \
+	  { echo "FAIL flat-timing-skew-bad: the latest clock pin is not in u_update"; exit 1; }
+	@grep -Eq '^SS +func +u_slice0 +3 ' $(FLAT_SMALL)/skew/result.txt || \
+	  { echo "FAIL flat-timing-skew-bad: the slice should count its three flops and not its clock gate"; exit 1; }
+	@! grep -Eq '^FAIL (FF|.*parasitics)' $(FLAT_SMALL)/skew/result.txt || \
+	  { echo "FAIL flat-timing-skew-bad: the check failed on more than core skew at SS"; exit 1; }
+	@echo "PASS flat-timing-skew-bad: the check failed on core skew at SS, latest at u_update"
+
+# With the net of one loaded driver missing from the slice's SPEF, every slice copy must fail on it
+flat-timing-rc-bad:
+	$(call flat_small,no_rc); test $$status -eq 1
+	@grep -q '^FAIL SS func: 4 loaded drivers without parasitics$$' $(FLAT_SMALL)/no_rc/result.txt || \
+	  { echo "FAIL flat-timing-rc-bad: the check did not count the four drivers"; exit 1; }
+	@grep -qF 'e.g. u_slice0/payload_3[88]$$_DFF_P_/QN on u_slice0/payload_q' $(FLAT_SMALL)/no_rc/work/SS_func.log || \
+	  { echo "FAIL flat-timing-rc-bad: the log does not name the driver and its net"; exit 1; }
+	@! grep -q '^FAIL .*core skew' $(FLAT_SMALL)/no_rc/result.txt || \
+	  { echo "FAIL flat-timing-rc-bad: the balanced design failed on core skew"; exit 1; }
+	@echo "PASS flat-timing-rc-bad: the check failed on the drivers without parasitics"
+
+# With no sign-off outputs to read the check must fail at once, and the small bad designs must fail
+flat-timing-bad: flat-timing-skew-bad flat-timing-rc-bad
 	mkdir -p $(CHECKS_BUILD)
 	FLAT_TIMING_RUN=.missing $(checks_sta) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_bad.txt; \
 	status=$$?; cat $(CHECKS_BUILD)/flat_timing_bad.txt; test $$status -eq 1
@@ -105,10 +162,77 @@ flat-timing-bad:
 	  { echo "FAIL flat-timing-bad: the check did not stop on the missing netlists"; exit 1; }
 	@echo "PASS flat-timing-bad: the check failed on the missing sign-off outputs"
 
+# Hand-off views of the top against its netlist and layout
+HANDOFF_REVISION ?= A0
+HANDOFF_CHECK_INPUT ?= build/handoff
+HANDOFF_CHECK_SLICE_VIEWS ?= build/expt_slice/views
+HANDOFF_CHECK_UPDATE_VIEWS ?= build/expt_update/views
+HANDOFF_CHECK_CORNERS ?= SS TT FF
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+HANDOFF_BAD := $(CHECKS_BUILD)/handoff_bad
+
+handoff_timing = FLOW_HOME=$(FLOW_HOME) HANDOFF_CHECK_REVISION=$(1) HANDOFF_CHECK_VIEWS=$(2) HANDOFF_CHECK_WORK=$(3) \
+	HANDOFF_CHECK_SLICE_VIEWS=$(HANDOFF_CHECK_SLICE_VIEWS) HANDOFF_CHECK_UPDATE_VIEWS=$(HANDOFF_CHECK_UPDATE_VIEWS) \
+	HANDOFF_CHECK_CORNERS='$(4)' $(checks_sta) scripts/handoff_check.tcl
+handoff_layout = $(HANDOFF_PYTHON) scripts/handoff_check.py $(1)/expt_top.lef $(1)/expt_top.gds $(HANDOFF_LAYER_MAP)
+
+.PHONY: handoff-check handoff-check-b0 handoff-check-bad
+
+handoff-check:
+	status=0; \
+	$(call handoff_timing,$(HANDOFF_REVISION),$(HANDOFF_CHECK_INPUT)/$(HANDOFF_REVISION),$(CHECKS_BUILD)/handoff/$(HANDOFF_REVISION),$(HANDOFF_CHECK_CORNERS)) || status=1; \
+	$(call handoff_layout,$(HANDOFF_CHECK_INPUT)/$(HANDOFF_REVISION)) || status=1; \
+	exit $$status
+
+handoff-check-b0:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_REVISION=B0
+
+# Spoil a copy of the A0 views, with res_hit moved in the abstract and the SS setup of key_valid 50 ps later.
+# Only SS is timed, since the other models are links to the good ones.
+handoff-check-bad:
+	bash tests/cases/handoff_bad.sh $(HANDOFF_CHECK_INPUT)/A0 $(HANDOFF_BAD)/views
+	$(call handoff_timing,bad,$(HANDOFF_BAD)/views,$(HANDOFF_BAD)/timing,SS) > $(HANDOFF_BAD)/timing.txt; \
+	status=$$?; cat $(HANDOFF_BAD)/timing.txt; test $$status -eq 1
+	$(call handoff_layout,$(HANDOFF_BAD)/views) > $(HANDOFF_BAD)/layout.txt; \
+	status=$$?; cat $(HANDOFF_BAD)/layout.txt; test $$status -eq 1
+	@grep -q '^FAIL SS: key_valid setup to clk differs by -50.0 ps' $(HANDOFF_BAD)/timing/failures.txt || \
+	  { echo "FAIL handoff-check-bad: the check missed the key_valid arc"; exit 1; }
+	@grep -q '^FAIL pin res_hit M4 (.*) has no pin shape in the layout' $(HANDOFF_BAD)/layout.txt || \
+	  { echo "FAIL handoff-check-bad: the check missed the moved res_hit pin"; exit 1; }
+	@echo "PASS handoff-check-bad: the check rejected the key_valid arc and the moved res_hit pin"
+
+# Top parasitics against sign-off's extraction
+RC_FLOW ?= build/expt_top/6_final
+RC_SIGNOFF ?= build/signoff/expt_top/parasitics
+RC_SLICE_VIEW ?= build/expt_slice/views/expt_slice_SS.lib
+RC_UPDATE_VIEW ?= build/expt_update/views/expt_update_SS.lib
+RC_BAD := $(CHECKS_BUILD)/rc_correlation_bad
+
+rc_correlation = FLOW_HOME=$(FLOW_HOME) RC_DB=$(RC_FLOW).odb RC_PREECO_SPEF=$(RC_FLOW)_preeco.spef \
+	RC_SIGNOFF_SPEF=$(RC_SIGNOFF)/SS.spef RC_SLICE_VIEW=$(RC_SLICE_VIEW) RC_UPDATE_VIEW=$(RC_UPDATE_VIEW) \
+	$(checks_openroad) scripts/rc_correlation.tcl
+
+.PHONY: rc-correlation rc-correlation-bad
+
+rc-correlation:
+	RC_FLOW_SPEF=$(RC_FLOW).spef $(rc_correlation)
+
+# The flow's parasitics with every capacitance 30% heavier must fail. Only the two extractions are timed.
+rc-correlation-bad:
+	mkdir -p $(RC_BAD)
+	awk '/^\*D_NET/ {$$3 *= 1.3} /^\*CAP/ {cap = 1; print; next} /^\*(RES|END)/ {cap = 0} cap && NF >= 3 {$$NF *= 1.3} {print}' \
+	  $(RC_FLOW).spef > $(RC_BAD)/heavy.spef
+	RC_SOURCES="signoff flow" RC_WORK=$(RC_BAD) RC_FLOW_SPEF=$(RC_BAD)/heavy.spef $(rc_correlation) > $(RC_BAD)/result.txt; \
+	status=$$?; cat $(RC_BAD)/result.txt; test $$status -eq 1
+	@grep -q '^FAIL rc_correlation: the flow extraction differs' $(RC_BAD)/result.txt || \
+	  { echo "FAIL rc-correlation-bad: the check did not catch the heavier capacitance"; exit 1; }
+	@echo "PASS rc-correlation-bad: the check rejected the flow's parasitics with 30% more capacitance"
+
 # Every check and bad case
 .PHONY: checks checks-bad ci-checks
 checks: fourstate measure scan-shift flat-timing
-checks-bad: fourstate-bad measure-bad scan-shift-bad flat-timing-bad
+checks-bad: fourstate-bad measure-bad scan-shift-bad scan-shift-top-bad flat-timing-bad handoff-check-bad rc-correlation-bad
 
 # What CI runs: the checks that need no layout from the flow
-ci-checks: fourstate fourstate-bad scan-shift-small scan-shift-bad flat-timing-bad
+ci-checks: fourstate fourstate-bad scan-shift-small scan-shift-bad flat-timing-bad flat-timing-small

@@ -2,12 +2,15 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set work $root/build/checks/flat_timing
+set work [expr {[info exists ::env(FLAT_TIMING_WORK)] ? [file normalize $::env(FLAT_TIMING_WORK)] : "$root/build/checks/flat_timing"}]
 set outputs [expr {[info exists ::env(FLAT_TIMING_OUTPUTS)] ? [file normalize $::env(FLAT_TIMING_OUTPUTS)] : "$root/build/signoff"}]
+set constraints [expr {[info exists ::env(FLAT_TIMING_CONSTRAINTS)] ? [file normalize $::env(FLAT_TIMING_CONSTRAINTS)] : "$root/constraints"}]
 set run [expr {[info exists ::env(FLAT_TIMING_RUN)] ? $::env(FLAT_TIMING_RUN) : ""}]
 set corners {SS FF}
 set modes {func shift}
 set partitions {u_slice0 expt_slice u_slice1 expt_slice u_slice2 expt_slice u_slice3 expt_slice u_update expt_update}
+set levels [concat top [dict keys $partitions]]
+set partition_pattern "^([join [dict keys $partitions] |])/"
 set skew_limit 100.0
 file mkdir $work
 
@@ -23,6 +26,24 @@ proc netlist {level} {
 
 proc spef {level corner} {
   return [output_dir $level]/parasitics/$corner.spef
+}
+
+# Split a report line into words, keeping brackets and backslashes of pin names
+proc words {line} {
+  return [regexp -all -inline {\S+} $line]
+}
+
+# Run a command and return what it printed. with_output_to_variable is not
+# used, because it runs the body in its own scope and drops its errors.
+proc capture {script} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $script} message options]
+  set text [sta::redirect_string_end]
+  if {$status != 0} {
+    puts -nonewline $text
+    return -options $options $message
+  }
+  return $text
 }
 
 if {![info exists ::env(FLAT_TIMING_CORNER)]} {
@@ -54,43 +75,102 @@ if {![info exists ::env(FLAT_TIMING_CORNER)]} {
 
   # time each corner and mode in a session of its own
   set results {}
+  set skews {}
+  set spreads {}
   set failures {}
   foreach corner $corners {
     foreach mode $modes {
       set log $work/${corner}_$mode.log
-      puts "Timing $mode at $corner, log in [file join build checks flat_timing [file tail $log]]"
+      puts "Timing $mode at $corner, log in $log"
       set ::env(FLAT_TIMING_CORNER) $corner
       set ::env(FLAT_TIMING_MODE) $mode
       set status [catch {exec timeout 1800 sta -exit -no_init -no_splash [info script] > $log 2>@1} message]
-      set result [exec sh -c "grep '^RESULT ' $log || true"]
-      if {$status != 0 || $result eq ""} {
-        lappend failures "$corner $mode: the run failed, see $log"
-        lappend results [list $corner $mode - - - - - - FAIL]
+
+      # collect the result lines
+      set result {}
+      set skew {}
+      set found {}
+      set file [open $log]
+      while {[gets $file line] >= 0} {
+        set fields [words $line]
+        switch -- [lindex $fields 0] {
+          RESULT { set result [lrange $fields 3 end] }
+          SKEW { set skew [lrange $fields 3 end] }
+          LEVEL { dict set found [lindex $fields 3] [lrange $fields 4 end] }
+        }
+      }
+      close $file
+      set absent {}
+      foreach level $levels {
+        if {![dict exists $found $level]} {
+          lappend absent $level
+        }
+      }
+      if {$status != 0 || [llength $result] != 11 || [llength $skew] != 4 || [llength $absent] > 0} {
+        lappend failures "$corner $mode: the run failed or left out its results, see $log"
+        lappend results [list $corner $mode - - - - - - - FAIL]
         continue
       }
-      lassign $result - - - setup tns hold hold_tns skew unannotated instances
-      set ok [expr {$setup >= 0 && $hold >= 0 && $skew <= $skew_limit}]
-      if {!$ok} {
-        lappend failures [format "%s %s: setup %.1f ps, hold %.1f ps, core skew %.1f ps" $corner $mode $setup $hold $skew]
+      lassign $result setup tns hold hold_tns spread latency_skew unannotated unloaded partial unknown_names unknown_cells
+      dict set skews "$corner $mode" [concat $spread $latency_skew $skew]
+      dict set spreads "$corner $mode" $found
+
+      set ok 1
+      if {$setup < 0 || $hold < 0} {
+        set ok 0
+        lappend failures [format "%s %s: setup %.1f ps, hold %.1f ps" $corner $mode $setup $hold]
+      }
+      if {$spread > $skew_limit} {
+        set ok 0
+        lappend failures [format "%s %s: core skew %.1f ps, over %.0f ps" $corner $mode $spread $skew_limit]
       }
 
-      # A few drivers without parasitics are normal (unloaded outputs), one in a hundred cells is not
-      if {[llength $unextracted] == 0 && $unannotated > 0.01 * $instances} {
-        set ok 0
-        lappend failures "$corner $mode: $unannotated of $instances drivers have no parasitics"
+      # A driver without parasitics fails unless it has no load
+      foreach {count text} [list $unannotated "loaded drivers without parasitics" \
+                                 $partial "drivers whose parasitics leave out some of their loads" \
+                                 $unknown_names "warnings while reading the SPEF files" \
+                                 $unknown_cells "instances without a Liberty cell that are not fill or tap cells"] {
+        if {$count > 0} {
+          set ok 0
+          lappend failures "$corner $mode: $count $text"
+        }
       }
-      lappend results [list $corner $mode $setup $tns $hold $hold_tns $skew $unannotated [expr {$ok ? "PASS" : "FAIL"}]]
+      lappend results [list $corner $mode $setup $tns $hold $hold_tns $spread $unannotated $unloaded [expr {$ok ? "PASS" : "FAIL"}]]
     }
   }
 
   # table
   puts ""
-  set layout "%-6s %-6s %12s %14s %12s %14s %14s %12s  %s"
-  puts [format $layout Corner Mode "Setup (ps)" "TNS (ps)" "Hold (ps)" "TNS (ps)" "Core skew (ps)" "No RC" Result]
+  set layout "%-6s %-6s %12s %14s %12s %14s %14s %8s %9s  %s"
+  puts [format $layout Corner Mode "Setup (ps)" "TNS (ps)" "Hold (ps)" "TNS (ps)" "Core skew (ps)" "No RC" "No load" Result]
   foreach row $results {
     puts [format $layout {*}$row]
   }
   puts ""
+  puts "No RC counts the loaded drivers without parasitics. No load counts the drivers left out of that check"
+  puts "because nothing loads them: an output with no net, or a net with no load pin."
+
+  # core skew, flat and by level
+  puts ""
+  puts "Core skew: late arrival of the clk rising edge at every register and SRAM clock pin of every level"
+  dict for {key values} $skews {
+    lassign $values spread latency_skew early early_pin late late_pin
+    puts [format "  %-9s %6.1f ps, from %.1f ps at %s to %.1f ps at %s" $key $spread $early $early_pin $late $late_pin]
+    puts [format "  %-9s %6.1f ps by report_clock_latency, early minimum against late maximum, for comparison" "" $latency_skew]
+  }
+  puts ""
+  set layout "%-6s %-6s %-9s %6s %9s %9s %10s %12s %12s"
+  puts [format $layout Corner Mode Level Pins "Min (ps)" "Max (ps)" "Mean (ps)" "Spread (ps)" "Offset (ps)"]
+  dict for {key found} $spreads {
+    foreach level $levels {
+      lassign [dict get $found $level] pins early - late - mean offset
+      puts [format $layout {*}$key $level $pins $early $late $mean [format %.1f [expr {$late - $early}]] $offset]
+    }
+  }
+  puts ""
+  puts "Offset is the level's mean arrival less the mean arrival at the top's own registers."
+  puts ""
+
   if {[llength $unextracted] > 0} {
     lappend failures "[llength $unextracted] parasitics files missing, so wires were ideal"
   }
@@ -101,7 +181,7 @@ if {![info exists ::env(FLAT_TIMING_CORNER)]} {
     puts "FAIL flat_timing: [llength $failures] problems"
     exit 1
   }
-  puts "PASS flat_timing: slack met and core skew within $skew_limit ps at [join $corners { and }] in [join $modes { and }]"
+  puts "PASS flat_timing: slack met, core skew within $skew_limit ps and every loaded driver extracted at [join $corners { and }] in [join $modes { and }]"
   exit 0
 }
 
@@ -138,66 +218,225 @@ foreach library $libraries {
 }
 
 # link all levels
+puts "Linking expt_top at $corner"
 foreach level {expt_slice expt_update expt_top} {
   read_verilog [netlist $level]
 }
 link_design expt_top
 
-# parasitics, each partition copy from its own level's file
+# Instances without a Liberty cell have no arcs. Only fill and tap cells may be left so.
+set physical {}
+set unknown_cells {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ne "NULL"} {
+    continue
+  }
+  set master [get_property $cell ref_name]
+  if {[string match FILLER* $master] || [string match TAPCELL* $master]} {
+    dict incr physical $master
+  } else {
+    lappend unknown_cells "[get_full_name $cell] ($master)"
+  }
+}
+dict for {master count} $physical {
+  puts "Physical cell $master without timing: $count instances"
+}
+foreach name $unknown_cells {
+  puts "No Liberty cell for $name"
+}
+
+# Read the parasitics, each partition copy from its own level's file. A
+# partition's nets to its pins join the top's net of the same pin in OpenSTA.
+set spef_text ""
 if {[file exists [spef expt_top $corner]]} {
-  read_spef [spef expt_top $corner]
+  puts "Reading [spef expt_top $corner]"
+  append spef_text [capture {read_spef [spef expt_top $corner]}]
 }
 foreach {instance level} $partitions {
   if {[file exists [spef $level $corner]]} {
-    read_spef -path $instance [spef $level $corner]
+    puts "Reading [spef $level $corner] into $instance"
+    append spef_text [capture {read_spef -path $instance [spef $level $corner]}]
   }
 }
+puts -nonewline $spef_text
 
-# count drivers left without parasitics, which a wrong -path would leave by the thousand
-with_output_to_variable annotation {
-  report_parasitic_annotation
+# Every name in the SPEF files must be found in the netlist
+set spef_warnings [llength [regexp -all -inline -line {^Warning \d+: } $spef_text]]
+
+# list the drivers without parasitics
+set annotation [capture {report_parasitic_annotation -report_unannotated}]
+set section ""
+set drivers {}
+set partial {}
+set counts {}
+foreach line [split [string trimright $annotation \n] \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    set section $kind
+    dict set counts $kind $count
+  } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend drivers $name
+  } elseif {$section eq "partially unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend partial $name
+  } elseif {$section eq "partially unannotated" && [regexp {^  \S+$} $line]} {
+    continue
+  } else {
+    error "unexpected line in report_parasitic_annotation: $line"
+  }
 }
-puts $annotation
-set unannotated 0
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-set instances [llength [get_cells -hierarchical *]]
+if {[dict size $counts] != 2 || [dict get $counts unannotated] != [llength $drivers]
+    || [dict get $counts "partially unannotated"] != [llength $partial]} {
+  error "report_parasitic_annotation listed other drivers than it counted"
+}
+
+# Sort them out. A leaf driver is left out of the check only when no pin
+# loads its net: an output left unconnected (the tree builder's dummy loads)
+# or a net with its driver alone. Top-level ports are never left out.
+set unloaded {}
+set loaded {}
+set listing [open $work/${corner}_${mode}_no_rc.txt w]
+foreach name $drivers {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "report_parasitic_annotation named $name, which is not a pin"
+  }
+  set net [$pin net]
+  set net_name "-"
+  set loads 0
+  if {$net ne "NULL"} {
+    set net_name [get_full_name $net]
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+        incr loads
+      }
+    }
+    $connected finish
+  }
+  set full_name [get_full_name $pin]
+  set level top
+  regexp $partition_pattern $full_name -> level
+  set cell_name [regsub -all {\d+} [lindex [split $full_name /] end-1] N]/[lindex [split $full_name /] end]
+  set net_pattern [expr {$net eq "NULL" ? "no net" : [regsub -all {\d+} [lindex [split $net_name /] end] N]}]
+  if {[$pin is_leaf] && $loads == 0} {
+    set reason [expr {$net eq "NULL" ? "output unconnected" : "net without load"}]
+    lappend unloaded [list $level $cell_name $net_pattern $reason $full_name $net_name]
+  } else {
+    set reason "$loads loads"
+    lappend loaded [list $level $cell_name $net_pattern $reason $full_name $net_name]
+  }
+  puts $listing "$full_name $net_name $reason"
+}
+close $listing
+
+# count by level, cell and net name pattern, with one example of each
+proc summarize {title items} {
+  puts "$title: [llength $items]"
+  set counts {}
+  set examples {}
+  foreach item $items {
+    set group [lrange $item 0 3]
+    dict incr counts $group
+    if {![dict exists $examples $group]} {
+      dict set examples $group [lrange $item 4 5]
+    }
+  }
+  foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $counts]] {
+    lassign $group level cell net reason
+    lassign [dict get $examples $group] pin net_name
+    set example [expr {$net_name eq "-" ? $pin : "$pin on $net_name"}]
+    puts [format "  %6d  %-9s %-26s %-24s %-18s e.g. %s" $count $level $cell $net $reason $example]
+  }
+}
+puts "Rule: a leaf driver without parasitics is left out of the check when its output has no net, or its net no load pin"
+summarize "Drivers without parasitics and with no load, left out of the check" $unloaded
+summarize "Drivers without parasitics that have loads" $loaded
+puts "Drivers with parasitics that leave loads out: [llength $partial]"
+puts "Full list in $work/${corner}_${mode}_no_rc.txt"
 
 # The SDC sources the sign-off tool's procedures, which propagates clocks once the tree is built
 set ::clock_tree_built 1
-read_sdc $root/constraints/expt_top_$mode.sdc
+read_sdc $constraints/expt_top_$mode.sdc
 
 # The SRAM has a typical view only
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # report setup, hold and skew
-report_checks -path_delay max -format full_clock_expanded -digits 1
-report_checks -path_delay min -format full_clock_expanded -digits 1
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
-with_output_to_variable text {
-  report_clock_latency -clock clk -digits 1
-}
+set text [capture {report_clock_latency -clock clk -digits 1}]
 puts $text
 
-# The core skew is the spread of the clk latencies at rising edges, over registers and SRAMs of every level
-set skew ""
+# Keep the skew line of report_clock_latency for comparison only. Its min
+# column is early-derated and its max column late-derated, so 5% on each
+# side of the insertion delay is counted as skew.
+set latency_skew ""
 set section ""
 foreach line [split $text \n] {
   if {[regexp {^(rise|fall) -> (rise|fall)} $line -> from to]} {
     set section $from
   }
   if {$section eq "rise" && [regexp {^\s*([-0-9.]+)\s+skew} $line -> value]} {
-    set skew $value
+    set latency_skew $value
   }
 }
-if {$skew eq ""} {
+if {$latency_skew eq ""} {
   error "no clk skew in report_clock_latency"
 }
+
+# Core skew is the spread of the late arrival of the clk rising edge over the
+# clock pins of the registers and SRAMs of every level. all_registers leaves
+# out the clock gates, whose CLK pins are no sinks of the tree.
+set arrivals {}
+set unclocked {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set name [get_full_name $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked $name
+    continue
+  }
+  set level top
+  regexp $partition_pattern $name -> level
+  dict lappend arrivals $level [list $arrival $name]
+}
+if {[llength $unclocked] > 0} {
+  error "[llength $unclocked] register clock pins have no clk arrival, for example [lindex $unclocked 0]"
+}
+
+# spread by level, and each level's mean against the top's own registers
+set flat {}
+foreach level $levels {
+  if {![dict exists $arrivals $level]} {
+    error "no clk register or SRAM in $level"
+  }
+  set sorted [lsort -real -index 0 [dict get $arrivals $level]]
+  lappend flat [lindex $sorted 0] [lindex $sorted end]
+  set sum 0.0
+  foreach item $sorted {
+    set sum [expr {$sum + [lindex $item 0]}]
+  }
+  dict set stats $level [list [llength $sorted] {*}[lindex $sorted 0] {*}[lindex $sorted end] [expr {$sum / [llength $sorted]}]]
+}
+set top_mean [lindex [dict get $stats top] 5]
+puts "Clock arrival of the rising clk edge, late, by level"
+foreach level $levels {
+  lassign [dict get $stats $level] pins early early_pin late late_pin mean
+  set offset [expr {$mean - $top_mean}]
+  puts [format "LEVEL %s %s %s %d %.1f %s %.1f %s %.1f %.1f" $corner $mode $level $pins $early $early_pin $late $late_pin $mean $offset]
+}
+set flat [lsort -real -index 0 $flat]
+lassign [lindex $flat 0] early early_pin
+lassign [lindex $flat end] late late_pin
+set spread [expr {$late - $early}]
+puts [format "SKEW %s %s %.1f %s %.1f %s" $corner $mode $early $early_pin $late $late_pin]
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-puts [format "RESULT %s %s %.1f %.1f %.1f %.1f %.1f %d %d" $corner $mode $setup $setup_tns $hold $hold_tns $skew \
-  $unannotated $instances]
+puts [format "RESULT %s %s %.1f %.1f %.1f %.1f %.1f %.1f %d %d %d %d %d" $corner $mode $setup $setup_tns $hold $hold_tns \
+  $spread $latency_skew [llength $loaded] [llength $unloaded] [llength $partial] $spef_warnings [llength $unknown_cells]]

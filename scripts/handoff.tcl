@@ -34,6 +34,7 @@ read_flow_sdc
 
 # Write the timing model of this corner
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+limit_input_slew $view_dir/${level}_$corner.lib 320
 puts "Wrote $view_dir/${level}_$corner.lib"
 file delete -force $sdc_copy_dir
 

@@ -131,3 +131,25 @@ proc input_register_clock_pins {registers} {
   }
   return $pins
 }
+
+# Give every input pin of a timing view the cells' slew limit (320 ps in the
+# ASAP7 libraries). write_timing_model writes none, so the level above saw
+# no slew limit at these pins and left a spine net at 893 ps into the far
+# slices.
+proc limit_input_slew {lib_file limit} {
+  set input [open $lib_file]
+  set lines [split [read $input] \n]
+  close $input
+  set output [open $lib_file w]
+  set count 0
+  foreach line $lines {
+    puts $output $line
+    if {[regexp {^(\s*)direction : input;} $line -> indent]} {
+      puts $output "${indent}max_transition : $limit;"
+      incr count
+    }
+  }
+  close $output
+  puts "Limited the slew at $count input pins of [file tail $lib_file] to $limit ps"
+}
+

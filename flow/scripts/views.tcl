@@ -36,6 +36,7 @@ read_flow_sdc
 # write timing model
 set lib_file $view_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $lib_file
+limit_input_slew $lib_file 320
 puts "Wrote $lib_file from 6_final"
 
 # Write the clock arrival at the registers and SRAMs, earliest, mean and
