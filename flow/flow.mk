@@ -186,7 +186,8 @@ $(call flow_each,1_synth.v): build/%/1_synth.v: build/%/synth.hash
 # stay when make is interrupted.
 .PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_scan.odb build/%/4_grid.odb \
 	build/%/5_global_place.odb build/%/6_detail_place.odb build/%/7_scan_stitch.odb \
-	build/%/8_cts.odb build/%/9_global_route.odb build/%/10_route.odb build/%/slew_swaps.tcl build/%/6_final_preeco.odb build/%/6_final.odb
+	build/%/8_cts.odb build/%/9_global_route.odb build/%/10_route.odb build/%/slew_swaps.tcl build/%/6_final_preeco.odb build/%/6_final.odb \
+	build/%/6_final.gds
 
 # Stamp and run of a stage that reads one build file and writes the next:
 # level, stage, file read, file written, other build files read
