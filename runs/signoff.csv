@@ -12,3 +12,16 @@ expt_slice,setup_slack_ns,0.009451
 expt_slice,synth_cells,28716
 expt_slice,timed_endpoints,15850
 expt_slice,wire_length_um,274434
+expt_update,bench_lookups_per_kcycle,600
+expt_update,cell_area_um2,3487.17
+expt_update,core_area_um2,4743.05
+expt_update,die_area_um2,4881.6
+expt_update,excepted_endpoints,0
+expt_update,exceptions,2
+expt_update,hold_slack_ns,0.005019
+expt_update,period_ns,1
+expt_update,power_mw,4.53326
+expt_update,setup_slack_ns,0.028792
+expt_update,synth_cells,18969
+expt_update,timed_endpoints,18972
+expt_update,wire_length_um,156459
