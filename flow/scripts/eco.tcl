@@ -16,10 +16,10 @@ set ::clock_tree_built 1
 set eco_setup_margin 5
 set eco_hold_margin [expr {$level eq "expt_top" ? 12 : 5}]
 
-# A partition's hold is mended by Vt alone. Its incremental route stopped
-# on a pin without access point (DRT-1231), and the retry rerouted the
-# whole block.
-set eco_hold_rounds [expr {$level eq "expt_top" ? 8 : 0}]
+# A partition gets hold buffers only where Vt leaves a miss, and two rounds
+# at most, since its incremental route can stop on a pin without access
+# point (DRT-1231) and the retry reroutes more of the block.
+set eco_hold_rounds [expr {$level eq "expt_top" ? 8 : 2}]
 load_corners 6_final_preeco
 set_flow_layers
 set_flow_dont_use
@@ -46,9 +46,11 @@ foreach inst [$block getInsts] {
 
 # slow short paths at FF by Vt first
 # A slower twin keeps the footprint, pins and wires, so nothing is rerouted
-# for it. A swap that takes setup at SS below its margin is undone. The
-# swaps come before the incremental global route, which would otherwise
-# take the swapped cells' nets as changed and drop their wires.
+# for it. A swap that takes the setup slack through the cell at SS below
+# its margin is undone; the design's worst slack would undo every swap while
+# some other path still misses setup. The swaps come before the incremental
+# global route, which would otherwise take the swapped cells' nets as
+# changed and drop their wires.
 set vt_swaps {}
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 100 \
@@ -78,7 +80,7 @@ foreach endpoint $endpoints {
       continue
     }
     $inst swapMaster [[ord::get_db] findMaster $twin]
-    if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] < $eco_setup_margin} {
+    if {[get_property [get_pins $driver] slack_max] < $eco_setup_margin} {
       $inst swapMaster [[ord::get_db] findMaster $master]
       continue
     }
@@ -114,7 +116,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_
 # takes 6 to 10 ps at FF and the worst path needs about 35. Repair can
 # speed up a net into a partition pin, whose view asks for up to 115 ps of
 # hold, so every endpoint is checked after it and not only the scan inputs.
-set hold_margin $eco_hold_margin
+set hold_margin [expr {$level eq "expt_top" ? $eco_hold_margin : 0.5}]
 set hold_cell BUFx2_ASAP7_75t_R
 
 set hold_count 0
