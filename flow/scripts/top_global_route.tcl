@@ -8,6 +8,11 @@ set_flow_dont_use
 
 set repair_displacement {200 120}
 
+# The frozen outline leaves 11.6 um of channel west of the slices, where 12
+# had served, and the router overflowed there by one track in five places
+# with a quarter of each layer held back. It keeps a fifth.
+set_global_routing_layer_adjustment M2-$max_routing_layer 0.20
+
 # Take the tree builder's double-spacing rule off the clock nets. An
 # incremental route after repair stopped on a heap underflow (GRT-0183)
 # with the rule on.
