@@ -94,22 +94,83 @@ foreach endpoint $endpoints {
 }
 puts "Swapped [dict size $vt_swaps] cells to a slower Vt"
 
+# A partition repairs setup before the route is opened, keeping each cell's
+# footprint, so that only Vt changes and nothing is rerouted. Its final
+# stage already checks slew on routed parasitics. The slice's incremental
+# route of 29 nets in its crowded interface strip had not ended after 50
+# minutes.
+# repair_timing here stops on a signal 11 (swapMaster calls the global
+# router, which has not started), so the cells on each missing path are
+# swapped to their faster twin one at a time. A swap that takes the hold
+# slack through the cell at FF under its margin is undone.
+if {$level ne "expt_top"} {
+  set setup_swaps 0
+  set setup_endpoints {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $eco_setup_margin -sort_by_slack] {
+    lappend setup_endpoints [get_full_name [get_property $path endpoint]]
+  }
+  foreach endpoint $setup_endpoints {
+    set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -scenes SS] 0]
+    if {[get_property $path slack] >= $eco_setup_margin} {
+      continue
+    }
+    set drivers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend drivers [get_full_name $pin]
+      }
+    }
+    foreach driver $drivers {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $vt_swaps [$inst getName]] || [string match clk* [$inst getName]]} {
+        continue
+      }
+      if {![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin] && ![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin]} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set hold_path [lindex [find_timing_paths -through [get_pins $driver] -path_delay min -scenes FF] 0]
+      if {$hold_path ne "" && [get_property $hold_path slack] < $eco_hold_margin} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+      }
+      dict set vt_swaps [$inst getName] $twin
+      incr setup_swaps
+      set slack [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -scenes SS] 0] slack]
+      puts [format "  %s %s to %s, %s at %.1f ps" [$inst getName] $master $twin $endpoint $slack]
+      if {$slack >= $eco_setup_margin} {
+        break
+      }
+    }
+  }
+  puts "Swapped $setup_swaps cells to a faster Vt"
+}
+
 remove_fillers
 global_route -start_incremental
 
-# repair slew at SS
-# The margin keeps below the limit, because new wires are only estimated
-# here and longer once routed. At the top, rerouted neighbours added up to
-# 35% to the coupling of long nets that the ECO did not touch, so it takes
-# 35%.
-set slew_margin [expr {$level eq "expt_top" ? 35 : 10}]
-repair_design -slew_margin $slew_margin -cap_margin 10 -max_utilization 90
-
-# repair setup at SS by sizing only
-# New buffers would move neighbours and reroute far more than the resized
-# cells' own nets.
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -max_utilization 90
+# repair slew and then setup at SS, by sizing only
+# The slew margin keeps below the limit, because new wires are only
+# estimated here and longer once routed. At the top, rerouted neighbours
+# added up to 35% to the coupling of long nets that the ECO did not touch,
+# so it takes 35%. New buffers would move neighbours and reroute far more
+# than the resized cells' own nets.
+# With the route opened, repair_design has no parasitics of its own and
+# falls back on wire load models (EST-0027), which once put a repeater
+# 30 um from its driver and left 958 ps at its input. It repairs on
+# placement estimates, and the extracted parasitics are read again after it.
+if {$level eq "expt_top"} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 35 -cap_margin 10 -max_utilization 90
+  foreach corner $corner_names {
+    read_spef -corner $corner $build_dir/6_final_preeco.spef
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -max_utilization 90
+}
 
 # delay short paths at FF
 # The endpoints are buffered one at a time and timed again, since a buffer
@@ -145,8 +206,12 @@ foreach inst [$block getInsts] {
   if {![dict exists $masters $name]} {
     lappend changed $inst
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName] && ![dict exists $vt_swaps $name]} {
-    lappend changed $inst
     incr resized
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} [dict get $masters $name] {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
+    }
   } elseif {[$inst getPlacementStatus] ne "FIRM"} {
     $inst setPlacementStatus LOCKED
   }
