@@ -1,18 +1,55 @@
 Flat timing of the routed levels
 ================================
 
-``make flat-timing`` timed the whole hierarchy flat in OpenSTA from the sign-off outputs of the three levels: the slice's passing run, the update partition's run after its ECO, and the top's run after its first ECO. Each slice copy got the slice's parasitics by ``read_spef -path``. The table is in ``runs/flat_timing.txt``.
+``make flat-timing`` timed the whole hierarchy flat in OpenSTA, with the four slice copies and the update partition linked into the top and each copy given its level's parasitics by ``read_spef -path``. It read the final netlists and the flow's extraction of this session's routed levels through ``FLAT_TIMING_OUTPUTS=build/checks/flat_flow``, a folder of links to ``build/LEVEL/6_final.v`` and ``6_final.spef``, because the top's whole sign-off run was still going. The flow's extraction and sign-off's are the same file (run record *Top RC correlation*). The table is in ``runs/flat_timing.txt``.
 
 .. code-block:: text
 
-   Corner Mode     Setup (ps)       TNS (ps)    Hold (ps)       TNS (ps) Core skew (ps)        No RC  Result
-   SS     func           -2.6           -2.6         -5.1           -5.1          242.1         1959  FAIL
-   FF     func          220.1            0.0         -3.4          -18.4          156.4         1959  FAIL
+   Corner Mode     Setup (ps)       TNS (ps)    Hold (ps)       TNS (ps) Core skew (ps)    No RC   No load  Result
+   SS     func           45.5            0.0         15.3            0.0          115.7        0      1964  FAIL
+   SS     shift         421.0            0.0         15.3            0.0          115.7        0      1964  FAIL
+   FF     func          251.0            0.0          2.6            0.0           93.8        0      1964  PASS
+   FF     shift         582.5            0.0          2.6            0.0           93.8        0      1964  PASS
 
-The check fails on three counts.
+.. list-table:: Against the earlier routed set
+   :header-rows: 1
 
-- Setup misses by 2.6 ps and hold by 5.1 ps at SS and 3.4 ps at FF, where each level alone passes. Flat timing reads a block's paths a few ps worse than the block's own run, and the slice was closed with +0.5 ps of hold.
-- The core skew, taken as the spread of the ``clk`` latency over every register and SRAM of every level, is 242.1 ps at SS, from 448.9 ps at ``u_slice1/lane_4[120]`` to 691.0 ps at ``u_slice3/lane_4[184]``. Most of it lies inside a slice, whose own tree spreads its registers over about 190 ps between the gated and ungated branches. The partitions' mean arrivals sit within 50 ps of the top's, so the levels are balanced against each other, but the slice's tree must be rebuilt to meet 100 ps.
-- 1,959 of 155,215 drivers have no parasitics, more than the 1% that the check allows. They were not traced to their nets in this run.
+   * - Figure
+     - Earlier set
+     - This set
+   * - Setup at SS
+     - -2.6 ps
+     - +45.5 ps
+   * - Hold at SS and FF
+     - -5.1 and -3.4 ps
+     - +15.3 and +2.6 ps
+   * - Core skew at SS (late arrival spread)
+     - 181.8 ps (242.1 ps by the earlier early-against-late figure)
+     - 115.7 ps (196.3 ps by that figure)
+   * - Core skew at FF
+     - 118.5 ps
+     - 93.8 ps
+   * - Loaded drivers without RC
+     - 0 (the 1,959 were unloaded)
+     - 0
 
-Not checked: the top's second ECO, which repairs slew, was not through sign-off when this ran, so it is not in these figures.
+Setup and hold now pass flat. The partitions' views limit their input slew to 320 ps, so the top buffered the spine nets that had reached the far slices at 893 ps, and the partitions keep 5 ps of hold for the flat read.
+
+Core skew still misses at SS by 15.7 ps. By level at SS:
+
+.. code-block:: text
+
+   Level       Pins  Min (ps)  Max (ps)  Mean (ps)  Spread (ps)  Offset (ps)
+   top         1163     667.5     709.2      687.8         41.7          0.0
+   u_slice0    3650     674.7     761.8      711.4         87.1         23.6
+   u_slice1    3650     681.1     768.3      717.8         87.2         30.0
+   u_slice2    3650     652.7     739.8      689.4         87.1          1.5
+   u_slice3    3650     681.2     768.3      717.9         87.1         30.0
+   u_update    4603     683.2     740.2      714.3         57.0         26.5
+
+Two causes add up, and both are over the shares in the specification (section Core skew budget).
+
+- Each slice spreads its own registers over 87 ps routed, against 47 ps on the placement estimates on which its tree was balanced (run record *Partitions with balanced clock leaves*). The far leaves beyond the SRAM columns came out later once routed, and the port registers aim early.
+- The top balanced each partition by its pin's arrival plus the mean that the partition's view session measured with an ideal edge at ``clk``. In context the partitions' means land 24 to 30 ps after the top's own registers (u_slice2 at 1.5 ps), so the balance lacks the slew of the top's delay buffers at the pins and the routed top wires.
+
+The next attempt balances on routed parasitics: the partitions' leaves by Vt and delay cells in the routed ECO, which keeps their wires, and the top's delay buffers against the partitions' in-context means. The check stands in ``signoff/pending`` as ``flat_timing``.

@@ -102,3 +102,17 @@ Not checked
 - The model session stops on any arc other than setup, hold, clock to out and clock tree path, because no figure covers it. The current models have no input-to-output arc.
 - The clock tree path arcs of ``clk`` and ``ring_clk`` are not compared with the netlist's clock latency.
 - The layout part checks the pins and labels of the GDS top cell only, not those inside the partitions.
+
+On this session's routed set
+----------------------------
+
+``make handoff`` wrote A0's views from this session's routed top, with models written without the SDC's output load, and ``make handoff-check`` compared them (commit of this record). The abstract and the layout agree on all 451 pins and the outline. Setup and hold at the inputs agree within 0.01 ps at every corner. Clock-to-out misses the 10 ps tolerance on 109 of 369 output figures.
+
+.. code-block:: text
+
+   Corner Figure             Count  Worst diff (ps)  At                          Over
+   SS     clock_to_out         123            19.45  ring_out_data[34] to ring_clk    20
+   TT     clock_to_out         123            22.73  ring_out_data[34] to ring_clk    36
+   FF     clock_to_out         123            25.07  ring_out_data[34] to ring_clk    53
+
+The model reads these outputs 10 to 25 ps early. They are the command-link completion, ring and scan outputs, whose buffers sit in the south-west region and drive long nets to the north and east pins. A single table per arc can't carry that wire's resistive delay, so the fix is in the layout: the output buffers go next to their pins, as for the six slew pins of the top (run record *Top on the balanced partitions*). The check stands in ``signoff/pending`` as ``handoff_check``.

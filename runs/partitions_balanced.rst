@@ -45,6 +45,41 @@ Hold margins
 
 The update partition missed hold at sign-off by 0.3 ps on ``bus_in[33]``. It now keeps no extra port hold margin before routing (6 ps had cost 40 ps of setup on ``bus_in[49]``, behind four hold buffers), and the routed ECO keeps 5 ps of hold at every partition by Vt swaps, since flat timing reads a block's inner hold paths 4 to 6 ps worse than the block alone. The slice's port hold margin went from 16 to 8 ps.
 
+Slice
+-----
+
+Detailed routing took 148 minutes and ended with no marker. The last markers sat in the crowded interface strip (x 76 to 104 um, y 3 to 13 um), as in the earlier routed set. The final stage read setup -14.6 ps at SS on ``bus_in`` paths and hold -2.3 ps at FF on a scan input.
+
+The ECO needed three tries.
+
+- The first run undid every hold swap, because it judged a swap by the design's worst setup slack, which was already negative. Its setup repair then resized 15 cells and added 3 slew buffers (from wire load models, since the opened route gives ``repair_design`` no parasitics), and the incremental route of their 29 nets in the interface strip had not ended after 50 minutes. It was stopped.
+- ``repair_timing`` restricted to the cells' footprints, run before the route is opened, stops on a signal 11 (``swapMaster`` calls the global router, which has not started).
+- The stage now judges each swap by the slack through the swapped cell, and a partition closes setup by swapping the cells of each missing path to their faster twin, undoing a swap that takes the FF hold slack through the cell under 5 ps. The slice's ECO swapped 46 cells to a slower Vt for hold and 10 to a faster Vt for setup, and rerouted nothing.
+
+.. list-table:: Slice, sign-off (``signoff run signoff/expt_slice.toml --record``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Verdict
+     - SIGNOFF FAIL on ``ir`` alone, 27 checks pass
+   * - Setup WNS at SS, hold WNS at FF
+     - +4.9 ps, +2.6 ps
+   * - Port register skew (limit 50 ps)
+     - 46.2 ps
+   * - Clock pin slew
+     - 50.2 ps
+   * - IR drop (limit 0.4%)
+     - VDD 0.349%, VSS 0.410% (2.87 mV) at ``clkbuf_5_21__f_clk_regs`` (67.4, 67.2 um)
+   * - Power
+     - 49.2 mW (47.9 mW in the earlier passing run), clock 5.3 mW
+   * - Utilization routed
+     - 58.1%
+
+The VSS drop misses by 0.01 points. The grid is the one on which the earlier slice passed at 0.383%, and the 697 delay buffers of the balanced tree switch with the clock beside the tree's central buffers. It stands in ``signoff/pending``.
+
+The balance held less well once routed. The view session, on the routed parasitics and with an ideal edge at ``clk``, reads the slice's registers at 239.0 to 326.1 ps (mean 275.6 ps), a spread of 87 ps against 47 ps on placement estimates at the tree stage. The latest registers are on the same far leaves as before (``lane_4`` to ``lane_6`` near bit 184), whose long leaf wires grew more than the estimate gave them, and the earliest are the port registers (``resp_out``, ``payload_3``), which aim early on purpose. The update partition reads 232.8 to 289.8 ps (mean 265.1 ps).
+
 Update partition
 ----------------
 

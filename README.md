@@ -4,35 +4,36 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level](runs/expt_top_final.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off as a whole.** Every level was rebuilt from the frozen RTL and routed to GDS with no router marker. The slice is signed off (SIGNOFF PASS, runs/expt_slice_signoff.txt). The update partition misses hold by 0.3 ps on one input path. The top passes slack, IR, clocks and every structural check, and misses the slew limit on 4 pins after its second ECO. B0 is rebuilt by its script from the routed A0 top and passes its frozen, equivalence, rtl, slack, IR and DRC checks, with the slew misses of the A0 database that it started from (runs/expt_top_b0.rst). Flat timing across the levels fails on core skew (242 ps, mostly inside the slices' trees). The top passes the DRC deck (194 of 968 windows, the rail-stack V6 markers gone); Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it.
+**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off, and release 1.0 is not declared.** Every level was rebuilt this session with leaf-balanced clock trees and routed to GDS with no router marker. The update partition is signed off (SIGNOFF PASS, also with `--release`, runs/expt_update_signoff.txt). The slice passes 27 checks and misses only its VSS drop (0.410% against 0.4%). The top's whole sign-off run of this set was started after its ECO; its figures below are the flow's own until that run is recorded. Flat timing across the levels passes setup and hold and misses core skew at SS (115.7 ps against 100 ps, 242 ps before). B0 was not rebuilt from this session's A0. Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it. No clean `make signoff` has been run, so no release is declared.
 
 ## Targets and results
 
+Figures from this session's runs (flow and sign-off at commit 9b5c382 and later; the records name each run).
+
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | slice +9.5 ps, update +32.8 ps, top +81.4 ps before its ECO | runs/partitions_routed.rst, runs/expt_top_routed.rst |
-| Hold at FF | no negative slack | slice +0.5 ps, top passes; update -0.3 ps on `bus_in[33]` (open) | runs/partitions_routed.rst, runs/expt_top_routed.rst |
-| Slew at SS | 320 ps | slice and update pass; top 4 pins over after its second ECO, worst 350.4 ps (open) | runs/expt_top_routed.rst |
-| Static IR drop | 0.4% per partition, 1.6% top | slice 0.383%, update passes, top 1.30% on VDD and 0.90% on VSS | runs/partitions_routed.rst, runs/expt_top_power_grid.rst |
-| Port register skew | 50 ps | slice 40.8 ps, update and top pass | runs/partitions_routed.rst |
-| DRC and router markers | none beyond a stock block's | router markers 0 at every level; DRC deck passes on both partitions and the top | runs/partitions_routed.rst, runs/expt_top_signoff.txt |
-| Core skew, flat across levels | 100 ps | 242.1 ps at SS, most of it inside the slices' own trees; flat setup -2.6 ps and hold -5.1 ps (open) | runs/flat_timing.rst |
+| Core clock, setup at SS | 1.0 GHz | slice +4.9 ps, update +28.8 ps (sign-off); top +79.8 ps after its ECO (flow's extraction) | runs/partitions_balanced.rst, runs/expt_top_balanced.rst |
+| Hold at FF | no negative slack | slice +2.6 ps, update +5.0 ps (sign-off); top +11.0 ps (flow) | same |
+| Slew at SS | 320 ps | slice and update pass; top 6 port-net pins over, worst 372.9 ps at `input293/A` (open) | runs/expt_top_balanced.rst |
+| Static IR drop | 0.4% per partition, 1.6% top | update 0.33%; slice VDD 0.349%, VSS 0.410% (open) | runs/partitions_balanced.rst |
+| Port register skew | 50 ps | slice 46.2 ps, update 27.1 ps | same |
+| Router markers | none | 0 at every level | stage logs, sign-off `routing` |
+| Core skew, flat across levels | 100 ps | 115.7 ps at SS (open), 93.8 ps at FF; flat setup +45.5 ps, hold +15.3/+2.6 ps, no loaded driver without RC | runs/flat_timing.rst |
 | Key-to-result latency | at most 15 cycles | 11 cycles on every result | bench, every run |
-| Lookup rate | 600 results per 1,000 cycles at 3 keys in 5 | 600 | bench run `test=workload` |
-| Slice cells | about 22,000 | 28,716 at synthesis | runs/signoff.csv |
-| Update partition cells | about 19,000 | 18,863 at first synthesis, `STASH_DEPTH` = 8 | runs/partitions_placement.rst |
-| Top's own cells | about 10,000 | 6,567 placed | runs/expt_top_placed.txt |
-| Slice utilization | 54% at start | 54% at start, 57.7% routed | runs/partitions_placement.rst, runs/measure_final.txt |
-| Update partition utilization | 58% at start | 58% at start, 73.5% routed | runs/partitions_placement.rst, runs/measure_final.txt |
-| SLVT share | at most 28% of cells | slice 17.1%, update 7.6%, top 6.6% | `make measure MEASURE_STAGE=6_final`, runs/measure_final.txt |
-| Die aspect | about 2:1 | 433.5 x 214.1 um, 2.02:1 | runs/measure_final.txt |
-| Channels between partitions | at most 12 um | 12.0 um largest | runs/measure_final.txt |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 26/30 and 19/20, update 26/30 and 18/20, top 29/30 and 19/20 | `signoff run --only mutants`, doc/verification.rst |
-| Coverage | 90% of lines and branches | at least 98.7% at every level | `signoff run --only coverage`, doc/verification.rst |
+| Lookup rate | 600 results per 1,000 cycles at 3 keys in 5 | 600 | sign-off `bench`, runs/signoff.csv |
+| Slice cells | 28,700 (corrected from 22,000, see the specification) | 28,716 at synthesis | runs/signoff.csv |
+| Update partition cells | about 19,000 | 18,969 at synthesis | runs/signoff.csv |
+| Outline | frozen: top 433.46 x 214.11, slice 173.45 x 100, update 48.82 x 100 um | as frozen | sign-off `goals` |
+| Update partition utilization | 58% at start | 58.0% at start, 74.1% routed (scan flops, clock tree, hold buffers) | runs/partitions_balanced.rst |
+| Slice utilization | 54% at start | 54.3% at start, 58.1% routed | runs/partitions_balanced.rst |
+| Channels between partitions | at most 12 um | 11.59 um west of the slices | runs/expt_top_balanced.rst |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% and 95%, update 86.7% and 90% | sign-off `mutants` of this session |
+| Coverage | 90% of lines and branches | slice 99.1% and 98.7%, update 100% and 99.5% | sign-off `coverage` of this session |
+| Scan shift | every chain flushes | slice, update and the chip top's 12 chains through the partitions on the final netlists | runs/scan_shift_top.rst |
 
 ## Using it
 
-You need the installed tools that the project runs: OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, and `signoff`, the project's sign-off command, which judges every level. `make model` also needs Debian's `rumur`.
+You need the installed tools that the project runs: OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, and `signoff`, the project's sign-off command, which judges every level. Only SIGNOFF PASS counts as signed off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
@@ -41,6 +42,8 @@ You need the installed tools that the project runs: OpenROAD-flow-scripts with O
 | `make place-expt_slice`, `make place-expt_update`, `make place-expt_top` | synthesis and the project's own stages through detailed placement |
 | `make ci` | what CI runs on every landing (`.ci/run` calls it) |
 | `make fourstate`, `make measure`, `make scan-shift`, `make flat-timing` | the project's own checks beside the sign-off |
+| `make handoff-check`, `make rc-correlation` | the hand-off views against the full netlist, and the flow's parasitics against sign-off's |
+| `make stamps-adopt` | take an existing build as built from the checked-in files (see flow/README.rst) |
 
 Build output goes to `build/`, which is not committed.
 
