@@ -223,6 +223,8 @@ You must close each tree against the shares below.
 
 Two pins of different levels are then at most (30 + 15) + (15 + 30) = 90 ps apart, and the last share brings this to 100 ps. A partition's tree is therefore closed in the partition's own run with every sink within 30 ps of the partition's mean. The top places each partition's ``clk`` pin so that the partition's mean lands within 15 ps of the mean at the top's registers, and it keeps its own registers within 30 ps of that mean.
 
+The routed set of the run record *Flat timing of the routed levels* is over two shares at SS: each slice spreads its registers over 87 ps and sits up to 30 ps after the top's registers, which gives 115.7 ps flat. A partition's tree must therefore be balanced on routed parasitics, and the top's delay at each partition pin on the partition's mean in context.
+
 The 10 ps cover the difference between the timing on which each tree is balanced and flat timing. The 5% late derate stretches a 90 ps spread by 4.5 ps. A partition's tree is also built with a driving cell at its ``clk`` pin instead of the top's buffer and wire. In the routed levels of the run record *Flat timing against the levels' own runs*, this changed the slice's insertion from its ``clk`` pin to a flop by 1.0 ps.
 
 B0 revision
