@@ -112,9 +112,21 @@ The bad case feeds flop 600 of chain 10 (``key_data_1[90]$_DFF_P_``) from the sc
 
 ``make ci-checks`` passes with the changed script and testbench. In ``scan-shift-bad`` the small netlist's broken chain is now also reported at its first wrong flop, index 5.
 
+On the final netlists
+---------------------
+
+``make scan-shift`` then ran on this session's routed levels (``build/LEVEL/6_final.v`` after the ECO stage, and each level's chain list). Every listed chain shifted its length through its listed flops.
+
+.. code-block:: text
+
+   PASS scan_shift expt_slice: every listed chain shifts its length through its listed flops
+   PASS scan_shift expt_update: every listed chain shifts its length through its listed flops
+   Chains: 0 (1823 flops) 1 (1823 flops) 2 (1823 flops) 3 (1823 flops) 4 (1823 flops) 5 (1823 flops) 6 (1823 flops) 7 (1823 flops) 8 (2302 flops) 9 (2301 flops) 10 (1163 flops) 11 (641 flops)
+   Listed flops: 20991, every one a scan flop of its netlist
+   Took 320 s
+   PASS scan_shift expt_top: every listed chain shifts its length through its listed flops
+
 Not checked
 -----------
 
-- The final netlists of the current rebuild were not run. Run ``make scan-shift`` once the three levels have their new ``6_final.v`` and chain lists.
-- The simulation has no delays, so it checks connections and order only. Setup and hold on the scan paths are left to timing in the ``shift`` mode.
-- ``make scan-shift`` itself was not run, because ``build/expt_*`` were being rewritten. The runs above called the script directly with the same arguments on the copies.
+- The simulation has no delays, so it checks connections and order only. Setup and hold on the scan paths are left to timing in the ``shift`` mode, which sign-off and flat timing judge.
