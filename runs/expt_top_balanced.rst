@@ -61,3 +61,26 @@ Six pins stay over the 320 ps limit in the flow's extraction, all on port nets:
    input273/A                            320.00  321.47   -1.47 (VIOLATED)
 
 The port buffers of these pins sit away from their pins, so the net between pin and buffer is long, and ``repair_design`` buffers only the nets behind them. The four long placement-buffer nets of the earlier set are gone. Moving these port buffers to their pins is the next change.
+
+Sign-off
+--------
+
+``signoff run signoff/expt_top.toml -j 8 --record`` took 31 minutes and ended SIGNOFF OPEN (runs/expt_top_signoff.txt): 27 checks pass, DRC and LVS among them, and the two open checks stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS, hold WNS (worst corner)
+     - +80.9 ps, +9.0 ps
+   * - Port register skew
+     - 16.8 ps
+   * - Mean clock arrival at the port registers (``clk``, SS, TT, FF)
+     - 647.8, 487.3, 396.4 ps
+   * - IR drop (limit 1.6%)
+     - 1.21%
+   * - Power
+     - 206.4 mW
+   * - Open
+     - ``electrical`` (slew on the 6 port-net pins above, at SS; 2 at TT and FF), ``levels`` (the slice's VSS drop)

@@ -4,7 +4,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level](runs/expt_top_final.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off, and release 1.0 is not declared.** Every level was rebuilt this session with leaf-balanced clock trees and routed to GDS with no router marker. The update partition is signed off (SIGNOFF PASS, also with `--release`, runs/expt_update_signoff.txt). The slice passes 27 checks and misses only its VSS drop (0.410% against 0.4%). The top's whole sign-off run of this set was started after its ECO; its figures below are the flow's own until that run is recorded. Flat timing across the levels passes setup and hold and misses core skew at SS (115.7 ps against 100 ps, 242 ps before). B0 was not rebuilt from this session's A0. Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it. No clean `make signoff` has been run, so no release is declared.
+**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off, and release 1.0 is not declared.** Every level was rebuilt this session with leaf-balanced clock trees and routed to GDS with no router marker. The update partition is signed off (SIGNOFF PASS, also with `--release`, runs/expt_update_signoff.txt). The slice passes 27 checks and misses only its VSS drop (0.410% against 0.4%). The top's whole sign-off run ends SIGNOFF OPEN: 27 checks pass (slack, clocks, IR, DRC, LVS and the rest), and it misses slew on 6 port-net pins and its levels check, which waits for the slice (runs/expt_top_signoff.txt). Flat timing across the levels passes setup and hold and misses core skew at SS (115.7 ps against 100 ps, 242 ps before). B0 was not rebuilt from this session's A0. Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it. No clean `make signoff` has been run, so no release is declared.
 
 ## Targets and results
 
@@ -12,12 +12,12 @@ Figures from this session's runs (flow and sign-off at commit 9b5c382 and later;
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | slice +4.9 ps, update +28.8 ps (sign-off); top +79.8 ps after its ECO (flow's extraction) | runs/partitions_balanced.rst, runs/expt_top_balanced.rst |
-| Hold at FF | no negative slack | slice +2.6 ps, update +5.0 ps (sign-off); top +11.0 ps (flow) | same |
+| Core clock, setup at SS | 1.0 GHz | slice +4.9 ps, update +28.8 ps, top +80.9 ps (sign-off) | runs/partitions_balanced.rst, runs/expt_top_signoff.txt |
+| Hold | no negative slack | slice +2.6 ps, update +5.0 ps, top +9.0 ps (sign-off, worst corner) | same |
 | Slew at SS | 320 ps | slice and update pass; top 6 port-net pins over, worst 372.9 ps at `input293/A` (open) | runs/expt_top_balanced.rst |
-| Static IR drop | 0.4% per partition, 1.6% top | update 0.33%; slice VDD 0.349%, VSS 0.410% (open) | runs/partitions_balanced.rst |
-| Port register skew | 50 ps | slice 46.2 ps, update 27.1 ps | same |
-| Router markers | none | 0 at every level | stage logs, sign-off `routing` |
+| Static IR drop | 0.4% per partition, 1.6% top | update 0.33%, top 1.21%; slice VDD 0.349%, VSS 0.410% (open) | runs/partitions_balanced.rst, runs/expt_top_signoff.txt |
+| Port register skew | 50 ps | slice 46.2 ps, update 27.1 ps, top 16.8 ps | same |
+| Router markers and DRC | none beyond a stock block's | 0 at every level; the DRC deck passes at every level | sign-off `routing` and `drc` |
 | Core skew, flat across levels | 100 ps | 115.7 ps at SS (open), 93.8 ps at FF; flat setup +45.5 ps, hold +15.3/+2.6 ps, no loaded driver without RC | runs/flat_timing.rst |
 | Key-to-result latency | at most 15 cycles | 11 cycles on every result | bench, every run |
 | Lookup rate | 600 results per 1,000 cycles at 3 keys in 5 | 600 | sign-off `bench`, runs/signoff.csv |
