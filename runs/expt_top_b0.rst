@@ -166,3 +166,22 @@ The stage was run again on the A0 top routed on the rebuilt partitions (``runs/e
    hold  at FF    worst slack    10.0 ps  TNS      0.0 ps
 
 In the whole sign-off run, slack, IR (1.30% and 0.90% on the A0 grid), frozen, rtl, lvs, routing, clocks, corners, constrained, macros, goals and the DRC deck (194 of 968 windows, no V6 marker) passed. Slew fails on the 22 pins that the A0 top had after its first ECO. The A0 top's second ECO took those to 4, and B0 has not been run again from it. In that run equiv, size and gatesim could not run, because ``-D a0=build/b0src`` also moved the synthesized netlist to a folder that did not hold it. They were run again on their own with the netlist copied there (``runs/expt_top_b0_synth.txt``).
+
+Run on the A0 top of the balanced set
+-------------------------------------
+
+``make b0`` ran on this session's routed A0 top (``build/expt_top``, run record *Top on the balanced partitions*), with B0's own limits file (``key_`` and ``res_`` at 520 ps in ``func``). It used four threads.
+
+.. code-block:: text
+
+   pins moved     164 command-link pins to the south edge, M5 36.924 to 60.396 um
+   route step     150 buffers moved, 314 nets rerouted, 0 more cleared for pin access
+   final step     146 hold buffers added, 260 nets rerouted, 0 more cleared for pin access
+   against A0     146 cells added, 150 moved, 0 resized, 0 removed
+   clock tree     0 clock-tree cells changed
+   setup at SS    worst slack    81.8 ps  TNS      0.0 ps
+   hold  at FF    worst slack    10.3 ps  TNS      0.0 ps
+   link setup at SS worst slack   120.5 ps
+   link hold  at FF worst slack    10.3 ps
+
+The south route is shorter than the north one, so 114 link endpoints came out under the 10 ps hold margin (-8.1 ps at FF at worst) and took 146 hold buffers in two rounds. The 296 cells added or moved are within the 1,500 of B0's goals. The whole sign-off run under B0's configuration was started on this database; its result is in ``runs/expt_top_b0_signoff.txt`` once it has ended, and its open items stand in ``signoff/pending``.
