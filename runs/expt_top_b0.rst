@@ -170,7 +170,7 @@ In the whole sign-off run, slack, IR (1.30% and 0.90% on the A0 grid), frozen, r
 Run on the A0 top of the balanced set
 -------------------------------------
 
-``make b0`` ran on this session's routed A0 top (``build/expt_top``, run record *Top on the balanced partitions*), with B0's own limits file (``key_`` and ``res_`` at 520 ps in ``func``). It used four threads.
+``make b0`` ran on the routed A0 top of the balanced set (``build/expt_top``, run record *Top on the balanced partitions*), with B0's own limits file (``key_`` and ``res_`` at 520 ps in ``func``). It used four threads.
 
 .. code-block:: text
 

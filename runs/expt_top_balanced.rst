@@ -1,7 +1,7 @@
 Top on the balanced partitions
 ==============================
 
-The top was placed, given its clock tree and routed on the views of this session's partitions, and finished by the routed ECO. Each stage used six threads. The stages up to detailed routing ran in a scratch folder while the slice's ECO was still routing, on slice views written from the slice's database before its ECO; the abstract was byte for byte the final one and the clock arrivals the same, and the timing views differed on 198 arcs by the ECO's Vt swaps. The final and ECO stages read the final views, and the earlier stages were adopted into the build's stamps (``make stamps-adopt``), so a clean ``make`` redoes them on the final views.
+The top was placed, given its clock tree and routed on the views of the balanced partitions, and finished by the routed ECO. Each stage used six threads. The stages up to detailed routing ran in a scratch folder while the slice's ECO was still routing, on slice views written from the slice's database before its ECO; the abstract was byte for byte the final one and the clock arrivals the same, and the timing views differed on 198 arcs by the ECO's Vt swaps. The final and ECO stages read the final views, and the earlier stages were adopted into the build's stamps (``make stamps-adopt``), so a clean ``make`` redoes them on the final views.
 
 Clock tree
 ----------

@@ -1,7 +1,7 @@
 Flat timing of the routed levels
 ================================
 
-``make flat-timing`` timed the whole hierarchy flat in OpenSTA, with the four slice copies and the update partition linked into the top and each copy given its level's parasitics by ``read_spef -path``. It read the final netlists and the flow's extraction of this session's routed levels through ``FLAT_TIMING_OUTPUTS=build/checks/flat_flow``, a folder of links to ``build/LEVEL/6_final.v`` and ``6_final.spef``, because the top's whole sign-off run was still going. The flow's extraction and sign-off's are the same file (run record *Top RC correlation*). The table is in ``runs/flat_timing.txt``.
+``make flat-timing`` timed the whole hierarchy flat in OpenSTA, with the four slice copies and the update partition linked into the top and each copy given its level's parasitics by ``read_spef -path``. It read the final netlists and the flow's extraction of the balanced set's routed levels through ``FLAT_TIMING_OUTPUTS=build/checks/flat_flow``, a folder of links to ``build/LEVEL/6_final.v`` and ``6_final.spef``, because the top's whole sign-off run was still going. The flow's extraction and sign-off's are the same file (run record *Top RC correlation*). The table is in ``runs/flat_timing.txt``.
 
 .. code-block:: text
 

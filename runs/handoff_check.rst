@@ -103,10 +103,10 @@ Not checked
 - The clock tree path arcs of ``clk`` and ``ring_clk`` are not compared with the netlist's clock latency.
 - The layout part checks the pins and labels of the GDS top cell only, not those inside the partitions.
 
-On this session's routed set
+On the balanced set
 ----------------------------
 
-``make handoff`` wrote A0's views from this session's routed top, with models written without the SDC's output load, and ``make handoff-check`` compared them (commit of this record). The abstract and the layout agree on all 451 pins and the outline. Setup and hold at the inputs agree within 0.01 ps at every corner. Clock-to-out misses the 10 ps tolerance on 109 of 369 output figures.
+``make handoff`` wrote A0's views from the balanced set's routed top, with models written without the SDC's output load, and ``make handoff-check`` compared them (commit of this record). The abstract and the layout agree on all 451 pins and the outline. Setup and hold at the inputs agree within 0.01 ps at every corner. Clock-to-out misses the 10 ps tolerance on 109 of 369 output figures.
 
 .. code-block:: text
 

@@ -3,7 +3,7 @@ Scan shift through the chip top
 
 The scan flush now runs on the routed netlists after the ECO (``6_final.v``) of every level. The top is simulated with its partitions loaded under ``u_slice0`` to ``u_slice3`` and ``u_update``, so the pattern on chains 0 to 9 enters at the top's ``scan_in`` pins, runs through the partitions' own chains and leaves at the top's ``scan_out`` pins. Chains 10 (``clk``) and 11 (``ring_clk``) stay in the top. ``scan_en`` is held high and both clocks run together at 10 ns, as in the ``shift`` mode. Every other input is left undriven.
 
-The figures below are from the session-2 routed set kept in ``build/prev_s2``, because the partitions were being rebuilt during the work. The chain lists are the ones that the stitch of that set wrote to ``reports/scan_chains.txt`` at each level, copied to ``build/checks/scan_top/`` before the rebuild could rewrite them.
+The figures below are from the earlier routed set kept in ``build/prev_s2``, because the partitions were being rebuilt during the work. The chain lists are the ones that the stitch of that set wrote to ``reports/scan_chains.txt`` at each level, copied to ``build/checks/scan_top/`` before the rebuild could rewrite them.
 
 Running the check
 -----------------
@@ -115,7 +115,7 @@ The bad case feeds flop 600 of chain 10 (``key_data_1[90]$_DFF_P_``) from the sc
 On the final netlists
 ---------------------
 
-``make scan-shift`` then ran on this session's routed levels (``build/LEVEL/6_final.v`` after the ECO stage, and each level's chain list). Every listed chain shifted its length through its listed flops.
+``make scan-shift`` then ran on the balanced set's routed levels (``build/LEVEL/6_final.v`` after the ECO stage, and each level's chain list). Every listed chain shifted its length through its listed flops.
 
 .. code-block:: text
 

@@ -4,11 +4,11 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level](runs/expt_top_final.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off, and release 1.0 is not declared.** Every level was rebuilt this session with leaf-balanced clock trees and routed to GDS with no router marker. The update partition is signed off (SIGNOFF PASS, also with `--release`, runs/expt_update_signoff.txt). The slice passes 27 checks and misses only its VSS drop (0.410% against 0.4%). The top's whole sign-off run ends SIGNOFF OPEN: 27 checks pass (slack, clocks, IR, DRC, LVS and the rest), and it misses slew on 6 port-net pins and its levels check, which waits for the slice (runs/expt_top_signoff.txt). Flat timing across the levels passes setup and hold and misses core skew at SS (115.7 ps against 100 ps, 242 ps before). B0 was rebuilt by its script from this session's A0 (146 cells added, 150 moved, no clock-tree cell changed, link setup +120.5 ps and hold +10.3 ps at FF, runs/expt_top_b0.rst); its whole sign-off run under its own configuration passed frozen, slack, IR, equivalence and rtl, with one slew pin open, while its DRC was still running at this writing. Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it. No clean `make signoff` has been run, so no release is declared.
+**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off, and release 1.0 is not declared.** Every level was rebuilt with leaf-balanced clock trees and routed to GDS with no router marker. The update partition is signed off (SIGNOFF PASS, also with `--release`, runs/expt_update_signoff.txt). The slice passes 27 checks and misses only its VSS drop (0.410% against 0.4%). The top's whole sign-off run ends SIGNOFF OPEN: 27 checks pass (slack, clocks, IR, DRC, LVS and the rest), and it misses slew on 6 port-net pins and its levels check, which waits for the slice (runs/expt_top_signoff.txt). Flat timing across the levels passes setup and hold and misses core skew at SS (115.7 ps against 100 ps, 242 ps before). B0 was rebuilt by its script from the balanced set's A0 (146 cells added, 150 moved, no clock-tree cell changed, link setup +120.5 ps and hold +10.3 ps at FF, runs/expt_top_b0.rst); its whole sign-off run under its own configuration passed frozen, slack, IR, equivalence and rtl, with one slew pin open, while its DRC was still running at this writing. Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it. No clean `make signoff` has been run, so no release is declared.
 
 ## Targets and results
 
-Figures from this session's runs (flow and sign-off at commit 9b5c382 and later; the records name each run).
+Figures from the runs of the balanced set (flow and sign-off at commit 9b5c382 and later; the records name each run).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -27,8 +27,8 @@ Figures from this session's runs (flow and sign-off at commit 9b5c382 and later;
 | Update partition utilization | 58% at start | 58.0% at start, 74.1% routed (scan flops, clock tree, hold buffers) | runs/partitions_balanced.rst |
 | Slice utilization | 54% at start | 54.3% at start, 58.1% routed | runs/partitions_balanced.rst |
 | Channels between partitions | at most 12 um | 11.59 um west of the slices | runs/expt_top_balanced.rst |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% and 95%, update 86.7% and 90% | sign-off `mutants` of this session |
-| Coverage | 90% of lines and branches | slice 99.1% and 98.7%, update 100% and 99.5% | sign-off `coverage` of this session |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% and 95%, update 86.7% and 90% | sign-off `mutants` of the balanced set |
+| Coverage | 90% of lines and branches | slice 99.1% and 98.7%, update 100% and 99.5% | sign-off `coverage` of the balanced set |
 | Scan shift | every chain flushes | slice, update and the chip top's 12 chains through the partitions on the final netlists | runs/scan_shift_top.rst |
 
 ## Using it
