@@ -184,4 +184,4 @@ Run on the A0 top of the balanced set
    link setup at SS worst slack   120.5 ps
    link hold  at FF worst slack    10.3 ps
 
-The south route is shorter than the north one, so 114 link endpoints came out under the 10 ps hold margin (-8.1 ps at FF at worst) and took 146 hold buffers in two rounds. The 296 cells added or moved are within the 1,500 of B0's goals. The whole sign-off run under B0's configuration was started on this database; its result is in ``runs/expt_top_b0_signoff.txt`` once it has ended, and its open items stand in ``signoff/pending``.
+The south route is shorter than the north one, so 114 link endpoints came out under the 10 ps hold margin (-8.1 ps at FF at worst) and took 146 hold buffers in two rounds. The 296 cells added or moved are within the 1,500 of B0's goals. The whole sign-off run under B0's configuration (``-j 8 --record``, 30 minutes) ended SIGNOFF OPEN with 28 checks passed, frozen, slack, IR, DRC and LVS among them (setup +81.1 ps, hold +7.6 ps). Slew on one port-net pin inherited from A0 (``input267/A``, 345.7 ps at SS) and the levels check, which waits for the slice, stand in ``signoff/pending`` (runs/expt_top_b0_signoff.txt). B0's hand-off views were not rebuilt from it.

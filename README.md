@@ -4,7 +4,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level](runs/expt_top_final.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off, and release 1.0 is not declared.** Every level was rebuilt with leaf-balanced clock trees and routed to GDS with no router marker. The update partition is signed off (SIGNOFF PASS, also with `--release`, runs/expt_update_signoff.txt). The slice passes 27 checks and misses only its VSS drop (0.410% against 0.4%). The top's whole sign-off run ends SIGNOFF OPEN: 27 checks pass (slack, clocks, IR, DRC, LVS and the rest), and it misses slew on 6 port-net pins and its levels check, which waits for the slice (runs/expt_top_signoff.txt). Flat timing across the levels passes setup and hold and misses core skew at SS (115.7 ps against 100 ps, 242 ps before). B0 was rebuilt by its script from the balanced set's A0 (146 cells added, 150 moved, no clock-tree cell changed, link setup +120.5 ps and hold +10.3 ps at FF, runs/expt_top_b0.rst); its whole sign-off run under its own configuration passed frozen, slack, IR, equivalence and rtl, with one slew pin open, while its DRC was still running at this writing. Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it. No clean `make signoff` has been run, so no release is declared.
+**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off, and release 1.0 is not declared.** Every level was rebuilt with leaf-balanced clock trees and routed to GDS with no router marker. The update partition is signed off (SIGNOFF PASS, also with `--release`, runs/expt_update_signoff.txt). The slice passes 27 checks and misses only its VSS drop (0.410% against 0.4%). The top's whole sign-off run ends SIGNOFF OPEN: 27 checks pass (slack, clocks, IR, DRC, LVS and the rest), and it misses slew on 6 port-net pins and its levels check, which waits for the slice (runs/expt_top_signoff.txt). Flat timing across the levels passes setup and hold and misses core skew at SS (115.7 ps against 100 ps, 242 ps before). B0 was rebuilt by its script from the balanced set's A0 (146 cells added, 150 moved, no clock-tree cell changed, link setup +120.5 ps and hold +10.3 ps at FF, runs/expt_top_b0.rst); its whole sign-off run under its own configuration ends SIGNOFF OPEN with 28 checks passed (frozen, slack at 520 ps budgets, IR, DRC, LVS among them) and one slew pin and its levels check open (runs/expt_top_b0_signoff.txt). Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it. No clean `make signoff` has been run, so no release is declared.
 
 ## Targets and results
 
