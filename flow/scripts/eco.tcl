@@ -3,10 +3,101 @@
 # the top times its partitions through their views
 if {$::env(FLOW_LEVEL) eq "expt_top"} {
   source [file join [file dirname [info script]] top_corners.tcl]
+  source [file join [file dirname [info script]] top_eco.tcl]
 } else {
   source [file join [file dirname [info script]] corners.tcl]
 }
+source [file join [file dirname [info script]] rail_relief.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
 set ::clock_tree_built 1
+
+# Route the nets whose wires were cleared, after the incremental global
+# route was opened. The router can stop on a pin without access
+# (DRT-1231) on a net that the ECO did not touch. The wires of that pin's
+# cell are then cleared too, and the route is run again.
+proc eco_route {touched tag} {
+  global block report_dir
+
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_$tag.rpt
+  for {set attempt 1} {[dict size $touched] > 0} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $report_dir/${tag}_route_drc.rpt \
+        -output_maze $report_dir/${tag}_route_maze.log \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {[llength $blocked] == 0 || $attempt == 3} {
+      error "Detailed route failed: $message"
+    }
+    global_route -start_incremental
+    foreach {match pin} $blocked {
+      set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    puts "Route attempt $attempt stopped at [expr {[llength $blocked] / 2}] pins without access, clearing their cells' nets"
+    global_route -end_incremental
+  }
+}
+
+# Move the clock cells on rail ends within a via stack's reach and
+# legalize them with every other cell locked; returns the moved cells.
+proc eco_rail_relief {} {
+  global block
+
+  set cells [rail_end_clock_cells $block]
+  puts "[llength $cells] clock cells beyond the rail vias' reach"
+  if {[llength $cells] == 0} {
+    return {}
+  }
+  set statuses {}
+  foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  lassign [rail_relief_place $block $cells] moved blockages
+  detailed_placement -max_displacement {40 20}
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $statuses $name]} {
+      $inst setPlacementStatus [dict get $statuses $name]
+    }
+  }
+  set left [rail_end_clock_cells $block]
+  if {[llength $left] > 0} {
+    error "[llength $left] clock cells are still beyond the rail vias' reach after legalization"
+  }
+  return $moved
+}
+
+proc eco_fill {} {
+  global vt_tags
+
+  set fillers {}
+  foreach vt $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+}
 
 # Setup is repaired with 5 ps in hand everywhere. The partitions keep 5 ps
 # of hold, since flat timing read their inner hold paths 4 to 6 ps worse
@@ -35,6 +126,105 @@ foreach corner $corner_names {
 read_flow_sdc
 report_corner_timing eco_before
 report_check_types -max_slew -violators > $report_dir/eco_before_electrical.txt
+
+# A partition's clock is trimmed and its rail ends cleared first, in a
+# routed pass of its own, so that its Vt and hold repair below read the
+# new clock on extracted parasitics.
+set trim_pads 0
+set rail_moved {}
+if {$level ne "expt_top"} {
+  remove_fillers
+  global_route -start_incremental
+  lassign [trim_late_leaves $block 25.0 10.0] trim_pads trim_nets
+  set rail_moved [eco_rail_relief]
+  foreach inst $rail_moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set trim_nets [$net getName] $net
+      }
+    }
+  }
+  puts "Clock pass: rerouting [dict size $trim_nets] nets"
+  eco_route $trim_nets eco_clock
+  if {![design_is_routed]} {
+    error "Some nets are not routed after the clock pass"
+  }
+  eco_fill
+  if {[dict size $trim_nets] > 0} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build_dir/6_final_clock.spef
+    foreach corner $corner_names {
+      read_spef -corner $corner $build_dir/6_final_clock.spef
+    }
+    read_flow_sdc
+  }
+  report_corner_timing eco_clock
+  set groups [clock_leaf_groups]
+  set all {}
+  dict for {driver arrivals} $groups {
+    lappend all {*}$arrivals
+  }
+  puts [format "Clock pass: registers at SS %.1f to %.1f ps, median %.1f ps" \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [list_median $all]]
+} else {
+  # The top trims its partitions' clock pins and sets repeaters at its far
+  # ports in the same kind of pass (top_eco.tcl).
+  remove_fillers
+  global_route -start_incremental
+  lassign [trim_partition_clocks $block] trim_nets trim_resized
+  set repeaters [add_port_repeaters $block 100.0 BUFx4_ASAP7_75t_L]
+  set pass_cells [concat $repeaters $trim_resized]
+  set pass_names {}
+  foreach inst $pass_cells {
+    dict set pass_names [$inst getName] 1
+  }
+  set pass_statuses {}
+  foreach inst [$block getInsts] {
+    dict set pass_statuses [$inst getName] [$inst getPlacementStatus]
+    if {![dict exists $pass_names [$inst getName]] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {40 20}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $pass_statuses $name]} {
+      $inst setPlacementStatus [dict get $pass_statuses $name]
+    }
+  }
+  check_placement -verbose
+  foreach inst $pass_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set trim_nets [$net getName] $net
+      }
+    }
+  }
+  puts "Clock and port pass: rerouting [dict size $trim_nets] nets"
+  eco_route $trim_nets eco_clock
+  if {![design_is_routed]} {
+    error "Some nets are not routed after the clock and port pass"
+  }
+  eco_fill
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/6_final_clock.spef
+  foreach corner $corner_names {
+    read_spef -corner $corner $build_dir/6_final_clock.spef
+  }
+  read_flow_sdc
+  report_corner_timing eco_clock
+  report_partition_clocks
+}
 
 # record cells before the edits
 set masters {}
@@ -166,7 +356,7 @@ if {$level eq "expt_top"} {
   estimate_parasitics -placement
   repair_design -slew_margin 35 -cap_margin 10 -max_utilization 90
   foreach corner $corner_names {
-    read_spef -corner $corner $build_dir/6_final_preeco.spef
+    read_spef -corner $corner $build_dir/6_final_clock.spef
   }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -max_utilization 90
@@ -217,6 +407,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "[llength $changed] cells new or resized ($resized resized)"
+
 detailed_placement -max_displacement {40 20}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -246,41 +437,7 @@ dict for {name net} $touched {
 puts "Rerouting [dict size $touched] nets"
 
 # route the changed nets
-# The router can stop on a pin without access (DRT-1231) on a net that the
-# ECO did not touch. The wires of that pin's cell are then cleared too, and
-# the route is run again.
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-for {set attempt 1} {[dict size $touched] > 0} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $report_dir/eco_route_drc.rpt \
-      -output_maze $report_dir/eco_route_maze.log \
-      -drc_report_iter_step 5 \
-      -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {[llength $blocked] == 0 || $attempt == 3} {
-    error "Detailed route failed: $message"
-  }
-  global_route -start_incremental
-  foreach {match pin} $blocked {
-    set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  puts "Route attempt $attempt stopped at [expr {[llength $blocked] / 2}] pins without access, clearing their cells' nets"
-  global_route -end_incremental
-}
+eco_route $touched eco
 if {![design_is_routed]} {
   error "Some nets are not routed"
 }
@@ -322,7 +479,7 @@ report_check_types -max_slew -violators > $report_dir/eco_after_electrical.txt
 
 # summary for the run records
 set summary [open $report_dir/eco_summary.txt w]
-puts $summary "[llength $changed] cells new or resized ($resized resized, $hold_count hold buffers), [dict size $touched] nets rerouted"
+puts $summary "[llength $changed] cells new, resized or moved ($resized resized, $hold_count hold buffers, [llength $rail_moved] clock cells moved off rail ends), [dict size $touched] nets rerouted"
 foreach {corner kind} {SS max SS min FF min} {
   set scene [sta::find_scene $corner]
   puts $summary [format "%-5s %-2s %-5s worst slack %7.1f ps  TNS %8.1f ps" \

@@ -1,0 +1,134 @@
+# Clock trim of a routed partition
+#
+# The clock tree stage pads early leaves with delay buffers (clock_pad*,
+# clock_balance.tcl) on placement estimates. Once routed, some padded
+# leaves at the end of long level 5 wires came out 35 to 55 ps after the
+# block's median register, which set the slice's spread (87 ps at SS) and
+# with it most of the flat core skew. Here a pad in front of such a leaf is
+# taken out again, on the extracted parasitics: its input net then drives
+# the leaf directly. The shift of a removal is the pad's delay from input to
+# output at SS, read before the edit, and a pad stays where its removal
+# would put the leaf's registers more than trim_floor ps before the median.
+# The caller has opened the incremental route; the nets returned are
+# routed again.
+
+proc clock_leaf_groups {} {
+  # leaf driver pin -> list of register clock pin arrivals at SS
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    dict lappend groups [get_full_name $driver] [get_property $pin arrival_max_rise]
+  }
+  return $groups
+}
+
+proc list_median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc list_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Remove the pads in front of late leaves; returns the nets to reroute.
+proc trim_late_leaves {block trim_over trim_floor} {
+  set groups [clock_leaf_groups]
+  set all {}
+  dict for {driver arrivals} $groups {
+    lappend all {*}$arrivals
+  }
+  set median [list_median $all]
+  set late_limit [expr {$median + $trim_over}]
+  set floor [expr {$median - $trim_floor}]
+  puts [format "Clock trim: registers at SS %.1f to %.1f ps, median %.1f ps; leaves later than %.1f ps lose a pad" \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $median $late_limit]
+
+  # read every shift before the first edit
+  set removals {}
+  dict for {driver arrivals} $groups {
+    set mean [list_mean $arrivals]
+    if {$mean <= $late_limit} {
+      continue
+    }
+    set leaf [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
+    set input_iterm ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input_iterm $iterm
+      }
+    }
+    if {$input_iterm eq ""} {
+      continue
+    }
+    set pad ""
+    foreach iterm [[$input_iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match clock_pad* [[$iterm getInst] getName]]} {
+        set pad [$iterm getInst]
+      }
+    }
+    if {$pad eq ""} {
+      puts [format "  %s: registers at %.1f ps, no pad in front" $driver $mean]
+      continue
+    }
+    # a pad that drives more than this leaf stays
+    set pad_out_net [$input_iterm getNet]
+    if {[llength [$pad_out_net getITerms]] != 2} {
+      puts [format "  %s: registers at %.1f ps, its pad %s drives other cells" $driver $mean [$pad getName]]
+      continue
+    }
+    set pad_in [get_pins [$pad getName]/A]
+    set pad_out [get_pins [$pad getName]/Y]
+    set shift [expr {[get_property $pad_out arrival_max_rise] - [get_property $pad_in arrival_max_rise]}]
+    if {$mean - $shift < $floor} {
+      puts [format "  %s: registers at %.1f ps, %s (%.1f ps) would take them below %.1f ps" \
+        $driver $mean [$pad getName] $shift $floor]
+      continue
+    }
+    lappend removals [list $pad $driver $mean $shift]
+  }
+
+  set nets {}
+  foreach removal $removals {
+    lassign $removal pad driver mean shift
+    set in_net ""
+    set out_net ""
+    foreach iterm [$pad getITerms] {
+      if {[$iterm isInputSignal]} {
+        set in_net [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set out_net [$iterm getNet]
+      }
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $pad} {
+        lappend loads $iterm
+      }
+    }
+    set name [$pad getName]
+    odb::dbInst_destroy $pad
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    if {[$out_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$out_net getWire]
+    }
+    odb::dbNet_destroy $out_net
+    if {[$in_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$in_net getWire]
+    }
+    dict set nets [$in_net getName] $in_net
+    puts [format "  %s: registers at %.1f ps, removed %s (%.1f ps)" $driver $mean $name $shift]
+  }
+  puts "Clock trim removed [llength $removals] pads"
+  return [list [llength $removals] $nets]
+}

@@ -1,0 +1,289 @@
+# Top ECO: partition clock trim and port repeaters
+#
+# Both run in the routed ECO's first pass, on the extracted parasitics,
+# before its timing repair.
+
+# The top's own register clock pins
+proc top_eco_register_pins {} {
+  global north_row south_row
+  set partitions [concat $north_row $south_row]
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[lindex [split [get_full_name $pin] /] 0] ni $partitions} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc partition_clock_range {part corner} {
+  global root
+  set input [open $root/build/$part/views/${part}_${corner}_clock.txt]
+  set values [read $input]
+  close $input
+  return $values
+}
+
+# Partition clock trim
+# The clock tree stage delays each partition's clk pin with BUFx4 delay
+# buffers until its registers (pin arrival plus the view's mean insertion)
+# meet the top's target, on placement estimates. Routed, the partitions
+# came out 19 to 27 ps after the top's mean, and flat timing read them 24
+# to 30 ps after it. Here the delay buffers nearest each pin are taken out
+# until the partition's registers sit where the union of its range and the
+# top's is narrowest: its range's middle on the top's range's middle. The
+# shift of taking out k buffers is the arrival at the pin less the arrival
+# at the k-th buffer's input, read before any edit. Returns the nets whose
+# wires must be routed again and the resized buffers.
+set trim_masters {}
+foreach size {4 6f 8 12 12f 16f} {
+  foreach vt {L SL} {
+    lappend trim_masters BUFx${size}_ASAP7_75t_$vt
+  }
+}
+
+proc trim_partition_clocks {block} {
+  global north_row south_row
+  set partitions [concat $north_row $south_row]
+
+  set top_arrivals {}
+  foreach pin [top_eco_register_pins] {
+    lappend top_arrivals [get_property $pin arrival_max_rise]
+  }
+  set top_min [tcl::mathfunc::min {*}$top_arrivals]
+  set top_max [tcl::mathfunc::max {*}$top_arrivals]
+  set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+  set top_middle [expr {($top_min + $top_max) / 2}]
+  puts [format "Partition clock trim: top registers at SS %.1f to %.1f ps, mean %.1f ps" $top_min $top_max $top_mean]
+
+  set plans {}
+  foreach name $partitions {
+    set part [get_property [get_cells $name] ref_name]
+    lassign [partition_clock_range $part SS] earliest mean latest
+    set pin_arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set flops [expr {$pin_arrival + $mean}]
+    # the partition's middle on the top's middle
+    set target [expr {$top_middle - (($earliest + $latest) / 2 - $mean)}]
+
+    # the delay buffers in front of the pin, nearest first
+    set chain {}
+    set iterm [[$block findInst $name] findITerm clk]
+    while {true} {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![string match ${name}_clock_delay* [$driver getName]]
+          || [llength [[$iterm getNet] getITerms]] != 2} {
+        break
+      }
+      lappend chain $driver
+      set iterm [$driver findITerm A]
+    }
+
+    # Options: the nearest buffers resized or given a faster Vt (read on
+    # the extracted parasitics after each swap, since the pin's nets keep
+    # their pins), or taken out (the arrival at the pin less the arrival
+    # at the k-th buffer's input). The option nearest the target wins; a
+    # removal takes about 50 ps, a swap 2 to 25.
+    set options [list [list keep {} 0 $flops]]
+    for {set k 1} {$k <= [llength $chain]} {incr k} {
+      set input [get_pins [[lindex $chain [expr {$k - 1}]] getName]/A]
+      set shift [expr {$pin_arrival - [get_property $input arrival_max_rise]}]
+      lappend options [list remove $k $shift [expr {$flops - $shift}]]
+    }
+    set swaps {}
+    foreach position {0 1} {
+      if {$position >= [llength $chain]} {
+        break
+      }
+      set inst [lindex $chain $position]
+      set original [[$inst getMaster] getName]
+      set best_master $original
+      set best_error [expr {abs([get_property [get_pins $name/clk] arrival_max_rise] + $mean - $target)}]
+      foreach candidate $::trim_masters {
+        $inst swapMaster [[ord::get_db] findMaster $candidate]
+        set now [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $mean}]
+        if {abs($now - $target) < $best_error} {
+          set best_error [expr {abs($now - $target)}]
+          set best_master $candidate
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best_master]
+      if {$best_master ne $original} {
+        lappend swaps [list $inst $original $best_master]
+      }
+      if {$best_error < 3.0} {
+        break
+      }
+    }
+    set swapped_flops [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $mean}]
+    # undo the swaps while the options are compared
+    foreach swap $swaps {
+      lassign $swap inst original chosen
+      $inst swapMaster [[ord::get_db] findMaster $original]
+    }
+    lappend options [list swap $swaps [expr {$flops - $swapped_flops}] $swapped_flops]
+    set best [lindex $options 0]
+    foreach option $options {
+      if {abs([lindex $option 3] - $target) < abs([lindex $best 3] - $target)} {
+        set best $option
+      }
+    }
+    lassign $best kind detail shift result
+    if {$kind eq "swap"} {
+      foreach swap $detail {
+        lassign $swap inst original chosen
+        $inst swapMaster [[ord::get_db] findMaster $chosen]
+      }
+      set text [join [lmap swap $detail {format "%s %s to %s" [[lindex $swap 0] getName] [lindex $swap 1] [lindex $swap 2]}] ", "]
+      lappend plans [list $name {} [lmap swap $detail {lindex $swap 0}]]
+    } elseif {$kind eq "remove"} {
+      set text "$detail taken out"
+      lappend plans [list $name [lrange $chain 0 [expr {$detail - 1}]] {}]
+    } else {
+      set text "kept"
+      lappend plans [list $name {} {}]
+    }
+    puts [format "  %s: registers at %.1f ps (%+.1f from the top's mean), target %.1f ps, %d delay buffers; %s, %.1f ps earlier, at %.1f ps" \
+      $name $flops [expr {$flops - $top_mean}] $target [llength $chain] $text $shift $result]
+  }
+
+  set nets {}
+  set resized {}
+  foreach plan $plans {
+    lassign $plan name removed swapped
+    lappend resized {*}$swapped
+    if {[llength $removed] == 0} {
+      continue
+    }
+    set pin_iterm [[$block findInst $name] findITerm clk]
+    set source_net [[[lindex $removed end] findITerm A] getNet]
+    set old_nets {}
+    foreach inst $removed {
+      lappend old_nets [[$inst findITerm Y] getNet]
+    }
+    foreach inst $removed {
+      odb::dbInst_destroy $inst
+    }
+    $pin_iterm disconnect
+    $pin_iterm connect $source_net
+    foreach net $old_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    if {[$source_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$source_net getWire]
+    }
+    dict set nets [$source_net getName] $source_net
+  }
+  return [list $nets $resized]
+}
+
+# Port repeaters
+# The north ports of the ring and command link keep their port buffers
+# beside their flops in the south-west region, so the net between a pin
+# and its buffer runs 115 to 145 um up the west channel, and six of them
+# missed the 320 ps slew limit. A repeater is set at the pin of every port
+# whose net reaches a cell more than reach_um away and whose slew at SS
+# reaches slew_floor ps: an input's repeater drives the long net, an
+# output's takes the port load. With a repeater at each of the 119 far
+# ports, their rerouted nets did not converge at the channel's mouth
+# (about 300 router markers at x 45 to 55 um, y 110 um). Returns the new
+# cells, placed at their pins for the legalizer.
+proc add_port_repeaters {block reach_um master_name {slew_floor 240.0}} {
+  set master [[ord::get_db] findMaster $master_name]
+  set reach [ord::microns_to_dbu $reach_um]
+  set core [$block getCoreArea]
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clocks [get_full_name $source]
+    }
+  }
+  set added {}
+  set index 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clocks} {
+      continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set far 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    # only where the long net's slew comes near the limit, since every
+    # repeater's nets are routed again through the crowded channel mouth
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      foreach pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] {
+        foreach property {slew_max_rise slew_max_fall} {
+          set value [get_property $pin $property]
+          if {[string is double -strict $value]} {
+            set slew [expr {max($slew, $value)}]
+          }
+        }
+      }
+    }
+    if {$slew < $slew_floor} {
+      continue
+    }
+    while {[$block findInst port_repeater$index] ne "NULL" || [$block findNet port_repeater_net$index] ne "NULL"} {
+      incr index
+    }
+    set inst [odb::dbInst_create $block $master port_repeater$index]
+    set new_net [odb::dbNet_create $block port_repeater_net$index]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      # port -> repeater -> long net -> old loads
+      set loads [$net getITerms]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $new_net
+    } else {
+      # old driver -> long net -> repeater -> port
+      set drivers [$net getITerms]
+      foreach iterm $drivers {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$inst findITerm A] connect $new_net
+      [$inst findITerm Y] connect $net
+    }
+    # set it just inside the core, across from its pin
+    set width [$master getWidth]
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $row_height / 2, [$core yMin]), [$core yMax] - $row_height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    puts [format "  port_repeater%d at %s (%.1f um from its pin to the farthest cell, %.1f ps slew at SS)" $index [$bterm getName] [ord::dbu_to_microns $far] $slew]
+  }
+  puts "Added [llength $added] port repeaters"
+  return $added
+}
