@@ -1,6 +1,34 @@
 Flat timing of the routed levels
 ================================
 
+After the ECO clock pass
+------------------------
+
+The same check on the levels after the routed ECO's clock pass (run records *Partitions after the clock pass* and *Top after the clock pass*), read through ``FLAT_TIMING_OUTPUTS=build/checks/flat_flow`` from the flow's final netlists and extraction. The table is in ``runs/flat_timing.txt``.
+
+.. code-block:: text
+
+   Corner Mode     Setup (ps)       TNS (ps)    Hold (ps)       TNS (ps) Core skew (ps)    No RC   No load  Result
+   SS     func           41.1            0.0          3.7            0.0           67.2        0      1964  PASS
+   SS     shift         418.5            0.0          3.7            0.0           67.2        0      1964  PASS
+   FF     func          256.2            0.0         -1.3           -1.3           63.2        0      1964  FAIL
+   FF     shift         579.9            0.0         -1.3           -1.3           63.2        0      1964  FAIL
+
+   Level       Pins  Min (ps)  Max (ps)  Mean (ps)  Spread (ps)  Offset (ps)     (SS func)
+   top         1163     669.0     709.1      689.3         40.1          0.0
+   u_slice0    3650     655.5     721.5      691.7         66.0          2.4
+   u_slice1    3650     655.5     721.5      691.6         66.0          2.4
+   u_slice2    3650     656.4     721.8      692.4         65.4          3.2
+   u_slice3    3650     655.3     721.3      691.4         66.0          2.1
+   u_update    4603     665.5     722.5      697.4         57.0          8.1
+
+Core skew passes at both corners: 67.2 ps at SS (115.7 ps before) and 63.2 ps at FF (93.8 ps before). The slices' own spread fell from 87 to 66 ps, and the partitions now sit 2 to 8 ps after the top's registers at SS (24 to 30 ps before). At FF, slices 1 and 3 sit 12 ps after the top's registers, because their trimmed delay buffers (``BUFx12f`` SLVT) were chosen at SS.
+
+Flat hold misses at FF by 1.3 ps on one path, from the update partition's ``op_data[137]`` register to the top's ``bus_fields[137]`` (through ``hold3619``). The top's own ECO read that endpoint on the update partition's FF view with 6.2 ps of hold, so flat timing reads this boundary path 7.5 ps worse than the view does, about the 4 to 6 ps that a block's inner paths lose flat. The top's trim took 14 ps out of the update partition's pin (a ``BUFx16f`` for its last ``BUFx4``), which launched its outputs earlier. Setup passes flat (+41.1 ps). The miss stands in ``signoff/pending`` as ``flat_timing``.
+
+Balanced set
+------------
+
 ``make flat-timing`` timed the whole hierarchy flat in OpenSTA, with the four slice copies and the update partition linked into the top and each copy given its level's parasitics by ``read_spef -path``. It read the final netlists and the flow's extraction of the balanced set's routed levels through ``FLAT_TIMING_OUTPUTS=build/checks/flat_flow``, a folder of links to ``build/LEVEL/6_final.v`` and ``6_final.spef``, because the top's whole sign-off run was still going. The flow's extraction and sign-off's are the same file (run record *Top RC correlation*). The table is in ``runs/flat_timing.txt``.
 
 .. code-block:: text

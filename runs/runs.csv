@@ -34,3 +34,4 @@ expt_slice,partitions_balanced,6_final,4.9,0.0,2.6,0,0,4273
 expt_top,expt_top_balanced (ECO),6_final,79.8,0.0,11.0,0,0,
 expt_top,expt_top_balanced (sign-off),6_final,80.9,0.0,9.0,0,0,
 expt_slice,partitions_trimmed (ECO clock pass),6_final,1.9,0.0,0.6,0,0,4271
+expt_top,expt_top_trimmed (ECO clock and port pass),6_final,88.5,0.0,6.2,0,0,

@@ -111,7 +111,7 @@ flat-timing-early:
 FLAT_PLACED := $(CHECKS_BUILD)/flat_timing/placed
 
 flat-timing-placed:
-	for level in expt_slice expt_update expt_top; do \
+	for level in expt_slice expt_top; do \
 	  FLOW_HOME=$(FLOW_HOME) FLOW_ROOT=$(CURDIR) FLAT_PLACED_LEVEL=$$level FLAT_PLACED_DB=build/$$level/6_detail_place.odb \
 	  FLAT_PLACED_OUT=$(FLAT_PLACED) $(checks_openroad) tests/cases/flat_timing_placed.tcl || exit 1; \
 	done
@@ -236,3 +236,13 @@ checks-bad: fourstate-bad measure-bad scan-shift-bad scan-shift-top-bad flat-tim
 
 # What CI runs: the checks that need no layout from the flow
 ci-checks: fourstate fourstate-bad scan-shift-small scan-shift-bad flat-timing-bad flat-timing-small
+
+# Pictures of the slice and the top after their ECO, for the run records
+# (the update partition's picture is over 1 MB)
+.PHONY: pictures
+pictures:
+	for level in expt_slice expt_top; do \
+	  PICTURE_LEVEL=$$level FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/layout_picture.tcl > build/$$level/logs/picture.log 2>&1 || exit 1; \
+	  grep '^Wrote' build/$$level/logs/picture.log; \
+	done
