@@ -193,11 +193,13 @@ proc trim_partition_clocks {block} {
 # missed the 320 ps slew limit. A repeater is set at the pin of every port
 # whose net reaches a cell more than reach_um away and whose slew at SS
 # reaches slew_floor ps: an input's repeater drives the long net, an
-# output's takes the port load. With a repeater at each of the 119 far
-# ports, their rerouted nets did not converge at the channel's mouth
-# (about 300 router markers at x 45 to 55 um, y 110 um). Returns the new
-# cells, placed at their pins for the legalizer.
-proc add_port_repeaters {block reach_um master_name {slew_floor 240.0}} {
+# output's takes the port load. The default floor is the limit itself.
+# With a repeater at each of the 119 far ports, their rerouted nets did
+# not converge at the channel's mouth (about 300 router markers at x 45 to
+# 55 um, y 110 um); with the 41 ports at 240 ps and more, 1 to 9 markers
+# were left there after 20 to 64 router passes. Returns the new cells,
+# placed at their pins for the legalizer.
+proc add_port_repeaters {block reach_um master_name {slew_floor 320.0}} {
   set master [[ord::get_db] findMaster $master_name]
   set reach [ord::microns_to_dbu $reach_um]
   set core [$block getCoreArea]
