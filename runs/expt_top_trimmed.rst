@@ -48,3 +48,35 @@ The second pass repaired as before: 101 cells to a slower Vt, 59 slew buffers, 1
      - +6.2 ps (``bus_fields[137]``)
 
 The stage took 32 minutes. The worst hold endpoint after the ECO, ``bus_fields[137]`` at 6.2 ps on the update partition's FF view, is the one that flat timing reads at -1.3 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/expt_top.toml -j 5 --record`` took 49 minutes beside the B0 stage (runs/expt_top_signoff.txt). 27 checks pass, DRC and LVS among them; ``electrical`` is open on ``input267/A`` (346.3 ps at SS, 334.3 at TT, 328.3 at FF) under its pending row. The run read the pending list from before the slice's pass, whose row for ``levels`` no longer matches a miss, so it ended SIGNOFF FAIL on that row alone; with the row removed, ``--only levels`` passes (runs/expt_top_levels.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Balanced set
+     - After the clock pass
+   * - Setup WNS at SS, hold WNS (worst corner)
+     - +80.9 ps, +9.0 ps
+     - +85.4 ps, +6.2 ps (FF, ``u_update/op_data[137]`` to ``bus_fields[137]``)
+   * - Port register skew
+     - 16.8 ps
+     - 20.3 ps
+   * - Mean clock arrival at the port registers (``clk``, SS, TT, FF)
+     - 647.8, 487.3, 396.4 ps
+     - 649.1, 488.6, 397.7 ps
+   * - IR drop (limit 1.6%)
+     - 1.21%
+     - 1.10% (VSS)
+   * - Power
+     - 206.4 mW
+     - 206.2 mW
+   * - Slew pins over 320 ps at SS
+     - 6
+     - 1
+
+The scan flush through the chip top's 12 chains passed again on the new netlists (``make scan-shift``, 349 s for the top).

@@ -1,6 +1,26 @@
 Hand-off views against the netlist and the layout
 =================================================
 
+After the ECO clock pass
+------------------------
+
+``make handoff`` rebuilt the A0 views from the top after the ECO clock pass (run record *Top after the clock pass*), and ``make handoff-check`` read them from ``build/handoff`` with the partitions' current views. Output in ``build/checks/handoff_check_s4.txt``.
+
+.. code-block:: text
+
+   Corner Figure             Count  Worst diff (ps)  At                          Over
+   SS     setup                326             0.00  cmd_data[0] to clk             0
+   SS     hold                 326             0.00  cmd_data[0] to clk             0
+   SS     clock_to_out         123            19.43  ring_out_data[34] to ring_clk    19
+   TT     clock_to_out         123            22.71  ring_out_data[34] to ring_clk    34
+   FF     clock_to_out         123            25.07  ring_out_data[34] to ring_clk    50
+   PASS handoff_layout: the 451 pins and the outline of the abstract match the layout
+
+The layout part passes, and input setup and hold agree to 0.01 ps at every corner. The clock-to-out figures of 103 of 369 outputs (ring, completion and scan outputs behind long nets) are still 10 to 25 ps early in the model, as before; the 3 port repeaters did not change the worst. The check fails and stands in ``signoff/pending``. The B0 views were not rebuilt in this run.
+
+Earlier sets
+------------
+
 The hand-off check compares the views that chip integration receives for the top of each revision with the data they were written from. The timing part times every port of the Liberty model and of the routed netlist in OpenSTA and compares them port by port. The layout part matches every pin rectangle of the LEF abstract to a pin shape and label of the GDS top cell and compares the LEF size with the extent of the top cell.
 
 The figures below are from the earlier routed set in ``build/checks/handoff_input``. That folder holds copies of the A0 and B0 hand-off folders and of the SS, TT and FF Liberty views of both partitions that the hand-off models were written with. The copies were taken before the partitions were rerun, so the figures do not describe the hand-off that follows that rerun.

@@ -130,3 +130,8 @@ Not checked
 -----------
 
 - The simulation has no delays, so it checks connections and order only. Setup and hold on the scan paths are left to timing in the ``shift`` mode, which sign-off and flat timing judge.
+
+After the ECO clock pass
+------------------------
+
+``make scan-shift`` ran again on the top's netlist after the ECO clock pass (its 3 port repeaters, 59 slew and 179 hold buffers) and on the slice's netlist after its pass: every chain of the chip top shifted its length through its listed flops (20,991 flops, 349 s for the top), and the partitions' own chains passed.
