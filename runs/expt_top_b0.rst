@@ -185,3 +185,23 @@ Run on the A0 top of the balanced set
    link hold  at FF worst slack    10.3 ps
 
 The south route is shorter than the north one, so 114 link endpoints came out under the 10 ps hold margin (-8.1 ps at FF at worst) and took 146 hold buffers in two rounds. The 296 cells added or moved are within the 1,500 of B0's goals. The whole sign-off run under B0's configuration (``-j 8 --record``, 30 minutes) ended SIGNOFF OPEN with 28 checks passed, frozen, slack, IR, DRC and LVS among them (setup +81.1 ps, hold +7.6 ps). Slew on one port-net pin inherited from A0 (``input267/A``, 345.7 ps at SS) and the levels check, which waits for the slice, stand in ``signoff/pending`` (runs/expt_top_b0_signoff.txt). B0's hand-off views were not rebuilt from it.
+
+Run on the A0 top after the clock pass
+--------------------------------------
+
+``make b0`` ran again on the A0 top after its ECO clock pass (run record *Top after the clock pass*), whose partition clock pins were trimmed and which has 3 port repeaters on ``cpl_data``. It used four threads. The picture beside this record (``expt_top_b0.png``) is from this run.
+
+.. code-block:: text
+
+   Command link: 164 ports, 329 port buffers, 153 north of the spine
+   pins moved     164 command-link pins to the south edge, M5 36.924 to 60.396 um
+   route step     153 buffers moved, 317 nets rerouted, 0 more cleared for pin access
+   final step     135 hold buffers added, 244 nets rerouted, 0 more cleared for pin access
+   against A0     135 cells added, 153 moved, 0 resized, 0 removed
+   clock tree     0 clock-tree cells changed
+   setup at SS    worst slack    88.4 ps  TNS      0.0 ps
+   hold  at FF    worst slack     7.3 ps  TNS      0.0 ps
+   link setup at SS worst slack   114.1 ps
+   link hold  at FF worst slack    10.1 ps
+
+The 3 repeaters at the north ``cpl_data`` pins are buffers of the link's chains north of the spine, so they moved south with the rest (153 moved, against 150 before). The 288 cells added or moved are within the 1,500 of B0's goals.

@@ -16,7 +16,7 @@ After the ECO clock pass
    FF     clock_to_out         123            25.07  ring_out_data[34] to ring_clk    50
    PASS handoff_layout: the 451 pins and the outline of the abstract match the layout
 
-The layout part passes, and input setup and hold agree to 0.01 ps at every corner. The clock-to-out figures of 103 of 369 outputs (ring, completion and scan outputs behind long nets) are still 10 to 25 ps early in the model, as before; the 3 port repeaters did not change the worst. The check fails and stands in ``signoff/pending``. The B0 views were not rebuilt in this run.
+The layout part passes, and input setup and hold agree to 0.01 ps at every corner. The clock-to-out figures of 103 of 369 outputs (ring, completion and scan outputs behind long nets) are still 10 to 25 ps early in the model, as before; the 3 port repeaters did not change the worst. The check fails and stands in ``signoff/pending``. ``make handoff-b0`` and ``make handoff-check-b0`` on B0 built from this A0 (run record *B0 interface ECO*, last section) gave the same picture: layout and input figures agree, and clock-to-out is early by up to 19.5, 22.5 and 24.9 ps at SS, TT and FF on 15, 31 and 48 figures (``build/checks/handoff_check_b0_s4.txt``).
 
 Earlier sets
 ------------
