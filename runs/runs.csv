@@ -35,3 +35,4 @@ expt_top,expt_top_balanced (ECO),6_final,79.8,0.0,11.0,0,0,
 expt_top,expt_top_balanced (sign-off),6_final,80.9,0.0,9.0,0,0,
 expt_slice,partitions_trimmed (ECO clock pass),6_final,1.9,0.0,0.6,0,0,4271
 expt_top,expt_top_trimmed (ECO clock and port pass),6_final,88.5,0.0,6.2,0,0,
+expt_top_b0,expt_top_b0 (A0 after the clock pass),6_final,88.4,0.0,7.3,0,0,1524
