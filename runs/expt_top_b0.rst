@@ -206,4 +206,4 @@ Run on the A0 top after the clock pass
 
 The 3 repeaters at the north ``cpl_data`` pins are buffers of the link's chains north of the spine, so they moved south with the rest (153 moved, against 150 before). The 288 cells added or moved are within the 1,500 of B0's goals.
 
-The whole sign-off run under B0's configuration (``-j 5 --record``, 51 minutes beside the top's run and the hand-off) passed 28 checks, slack at the 520 ps ``key_`` and ``res_`` budgets, IR (1.01%), DRC, LVS and ``levels`` among them (setup +82.3 ps, hold +7.3 ps), and left slew on ``input267/A`` (345.5 ps at SS) open under its pending row (runs/expt_top_b0_signoff.txt). It ended SIGNOFF FAIL on ``frozen``: the 3 port repeaters that the A0 ECO set at the north ``cpl_data`` pins are link buffers north of the spine, which the stage moves, and the configuration's exception list did not name them. The list now names ``port_repeater*`` with the link's other buffers, and ``--only frozen`` passes (runs/expt_top_b0_frozen.txt). A whole run with the new list was not done.
+The first whole sign-off run under B0's configuration (``-j 5 --record``, 51 minutes beside the top's run and the hand-off) passed 28 checks, slack at the 520 ps ``key_`` and ``res_`` budgets, IR (1.01%), DRC, LVS and ``levels`` among them (setup +82.3 ps, hold +7.3 ps), and left slew on ``input267/A`` (345.5 ps at SS) open under its pending row. It ended SIGNOFF FAIL on ``frozen``: the 3 port repeaters that the A0 ECO set at the north ``cpl_data`` pins are link buffers north of the spine, which the stage moves, and the configuration's exception list did not name them. The list now names ``port_repeater*`` with the link's other buffers, and ``--only frozen`` passes (runs/expt_top_b0_frozen.txt). The whole run was repeated with the new list (``-j 4 --record``, 79 minutes beside the top's): SIGNOFF OPEN, 29 checks passed, ``frozen`` among them, and the slew pin open under its pending row (runs/expt_top_b0_signoff.txt).

@@ -52,7 +52,7 @@ The stage took 32 minutes. The worst hold endpoint after the ECO, ``bus_fields[1
 Sign-off
 --------
 
-``signoff run signoff/expt_top.toml -j 5 --record`` took 49 minutes beside the B0 stage (runs/expt_top_signoff.txt). 27 checks pass, DRC and LVS among them; ``electrical`` is open on ``input267/A`` (346.3 ps at SS, 334.3 at TT, 328.3 at FF) under its pending row. The run read the pending list from before the slice's pass, whose row for ``levels`` no longer matches a miss, so it ended SIGNOFF FAIL on that row alone; with the row removed, ``--only levels`` passes (runs/expt_top_levels.txt).
+A first ``signoff run signoff/expt_top.toml -j 5 --record`` (49 minutes, beside the B0 stage) read the pending list from before the slice's pass, whose row for ``levels`` no longer matched a miss, and ended SIGNOFF FAIL on that row alone. The whole run was repeated with the row removed (``-j 4 --record``, 79 minutes beside B0's run): SIGNOFF OPEN, 28 checks passed, DRC, LVS and ``levels`` among them, and ``electrical`` open on ``input267/A`` (346.3 ps at SS, 334.3 at TT, 328.3 at FF) under its pending row (runs/expt_top_signoff.txt). Its figures equal the first run's.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level after its ECO](runs/expt_top_eco.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off as a whole, and release 1.0 is not declared.** The slice and the update partition are signed off (SIGNOFF PASS, runs/expt_slice_signoff.txt and runs/expt_update_signoff.txt). The routed ECO now opens with a clock pass on extracted parasitics (runs/partitions_trimmed.rst, runs/expt_top_trimmed.rst): the slice took out 17 delay pads that made its far leaves late and moved 25 clock cells off the rail ends beside an SRAM, which took its spread from 87 to 66 ps at SS and its VSS drop from 0.410% to 0.175%; the top trimmed its partitions' clock pins to its own registers. Flat timing across the levels now meets core skew (67.2 ps at SS and 63.2 ps at FF, against 100 ps; 115.7 ps before) and setup (+41.1 ps), and misses hold by 1.3 ps at FF on one path from the update partition to the top (runs/flat_timing.rst). The top's whole sign-off run passes 27 checks (setup +85.4 ps, hold +6.2 ps, IR 1.10%, DRC and LVS clean, port skew 20.3 ps) and leaves one slew pin open (`input267/A`, 346.3 ps, runs/expt_top_signoff.txt). That run ended SIGNOFF FAIL on a stale pending row of its levels check, which passes now that both partitions are signed off (runs/expt_top_levels.txt). B0 was rebuilt by its script from this A0 (135 cells added, 153 moved, no clock-tree cell changed, link setup +114.1 ps and hold +10.1 ps at FF, runs/expt_top_b0.rst). Its whole sign-off run under its own configuration passes 28 checks (slack at its 520 ps budgets, IR 1.01%, DRC, LVS and levels among them; setup +82.3 ps, hold +7.3 ps) and leaves the same slew pin open (runs/expt_top_b0_signoff.txt). It failed `frozen` on the 3 port repeaters of A0 that the script moves with the link; the configuration now lists them with the link's buffers, and `--only frozen` passes (runs/expt_top_b0_frozen.txt). Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it. No clean `make signoff` has been run, so no release is declared.
+**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off as a whole, and release 1.0 is not declared.** The slice and the update partition are signed off (SIGNOFF PASS, runs/expt_slice_signoff.txt and runs/expt_update_signoff.txt). The routed ECO now opens with a clock pass on extracted parasitics (runs/partitions_trimmed.rst, runs/expt_top_trimmed.rst): the slice took out 17 delay pads that made its far leaves late and moved 25 clock cells off the rail ends beside an SRAM, which took its spread from 87 to 66 ps at SS and its VSS drop from 0.410% to 0.175%; the top trimmed its partitions' clock pins to its own registers. Flat timing across the levels now meets core skew (67.2 ps at SS and 63.2 ps at FF, against 100 ps; 115.7 ps before) and setup (+41.1 ps), and misses hold by 1.3 ps at FF on one path from the update partition to the top (runs/flat_timing.rst). The top's whole sign-off run ends SIGNOFF OPEN: 28 checks pass (setup +85.4 ps, hold +6.2 ps, IR 1.10%, DRC, LVS and levels among them, port skew 20.3 ps) and one slew pin stays open (`input267/A`, 346.3 ps, runs/expt_top_signoff.txt). B0 was rebuilt by its script from this A0 (135 cells added, 153 moved, no clock-tree cell changed, link setup +114.1 ps and hold +10.1 ps at FF, runs/expt_top_b0.rst). Its whole sign-off run under its own configuration ends SIGNOFF OPEN: 29 checks pass (frozen, slack at its 520 ps budgets, IR 1.01%, DRC, LVS and levels among them; setup +82.3 ps, hold +7.3 ps) and the same slew pin stays open (runs/expt_top_b0_signoff.txt). Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it. No clean `make signoff` has been run, so no release is declared.
 
 ## Targets and results
 
