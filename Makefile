@@ -58,16 +58,25 @@ ci-early: early-expt_slice early-expt_update early-expt_top
 # Every level from its sources to GDS, then the sign-off and the project's own checks
 
 
-.PHONY: signoff signoff-layouts signoff-runs signoff-checks
+.PHONY: signoff signoff-layouts signoff-runs signoff-handoff signoff-checks
 
+# Layouts: both partitions side by side, then the A0 top and B0 from it
 signoff-layouts:
 	$(MAKE) final-expt_slice final-expt_update
 	$(MAKE) final-expt_top
+	$(MAKE) b0
 
+# Sign-off of every level and of B0, each into its own folder
 signoff-runs:
-	status=0; for level in $(LEVELS); do \
+	status=0; for level in $(LEVELS) expt_top_b0; do \
 	  echo "== signoff run of $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
+	done; exit $$status
+
+# Hand-off views of both revisions and their check
+signoff-handoff:
+	status=0; for target in handoff handoff-b0 handoff-check handoff-check-b0; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; exit $$status
 
 signoff-checks:
@@ -75,8 +84,15 @@ signoff-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
-signoff: signoff-layouts
-	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) signoff-checks || status=1; exit $$status
+# The whole sign-off. Each part runs even when an earlier one fails, and the
+# start, the end and the result of each part are printed for the record.
+signoff:
+	@echo "== make signoff started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD 2>/dev/null || echo none)"
+	status=0; for part in signoff-layouts signoff-runs signoff-handoff signoff-checks; do \
+	  if $(MAKE) --no-print-directory $$part; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "== $$part $$result $$(date -u '+%F %T')"; \
+	  if [ $$part = signoff-layouts ] && [ $$result = FAIL ]; then break; fi; \
+	done; exit $$status
 
 # Views of the routed top for chip integration
 HANDOFF_DIR := build/handoff/A0

@@ -173,11 +173,13 @@ if {$level ne "expt_top"} {
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [list_median $all]]
 } else {
   # The top trims its partitions' clock pins and sets repeaters at its far
-  # ports in the same kind of pass (top_eco.tcl).
+  # ports and on its other long nets near the slew limit in the same kind
+  # of pass (top_eco.tcl).
   remove_fillers
   global_route -start_incremental
   lassign [trim_partition_clocks $block] trim_nets trim_resized
   set repeaters [add_port_repeaters $block 100.0 BUFx4_ASAP7_75t_L]
+  lappend repeaters {*}[add_slew_repeaters $block 50.0 BUFx4_ASAP7_75t_L 300.0]
   set pass_cells [concat $repeaters $trim_resized]
   set pass_names {}
   foreach inst $pass_cells {
@@ -372,8 +374,14 @@ set hold_cell BUFx2_ASAP7_75t_R
 
 set hold_count 0
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
-  set paths [find_timing_paths -path_delay min -scenes FF -group_path_count 200 \
-    -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]
+  # The top keeps more margin on paths launched in a partition
+  # (top_hold_paths in top_eco.tcl).
+  if {$level eq "expt_top"} {
+    set paths [top_hold_paths $hold_margin]
+  } else {
+    set paths [find_timing_paths -path_delay min -scenes FF -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]
+  }
   if {[llength $paths] == 0} {
     break
   }

@@ -289,3 +289,150 @@ proc add_port_repeaters {block reach_um master_name {slew_floor 320.0}} {
   puts "Added [llength $added] port repeaters"
   return $added
 }
+
+# Hold on paths launched in a partition
+# Flat timing read the update partition's op_data[137] to the top's
+# bus_fields[137] at -1.3 ps at FF, where the top's ECO had read +6.2 ps on
+# the partition's FF view after routing, and the hold round before the
+# route had read it above 12 ps: the route took about 6 ps and the flat
+# read 7.5 ps more. Paths that a partition launches are therefore buffered
+# up to top_boundary_hold_margin, the others up to the ECO's margin. Each
+# endpoint counts once, with its worst path of either kind.
+set top_boundary_hold_margin 20.0
+
+proc top_hold_paths {margin} {
+  global north_row south_row top_boundary_hold_margin
+  set partitions [concat $north_row $south_row]
+  set search [expr {max($margin, $top_boundary_hold_margin)}]
+  set chosen {}
+  foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 400 \
+      -endpoint_path_count 4 -slack_max $search -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[dict exists $chosen $endpoint]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    set start [lindex [split [get_full_name [get_property $path startpoint]] /] 0]
+    if {$slack < $margin || ($start in $partitions && $slack < $top_boundary_hold_margin)} {
+      dict set chosen $endpoint $path
+    }
+  }
+  set boundary 0
+  dict for {endpoint path} $chosen {
+    set start [lindex [split [get_full_name [get_property $path startpoint]] /] 0]
+    if {$start in $partitions && [get_property $path slack] >= $margin} {
+      incr boundary
+    }
+  }
+  puts [format "Hold: %d endpoints under %.1f ps, %d of them only under the %.1f ps of paths from a partition" \
+    [dict size $chosen] $margin $boundary $top_boundary_hold_margin]
+  return [dict values $chosen]
+}
+
+# Slew repeaters
+# A signal net that is not a port net can miss the slew limit too, where a
+# repair buffer drives a long wire: wire5223 (BUFx16f) drove 81 um down the
+# west channel to the ring input buffer input267 and left 346 ps at its
+# pin on the extracted parasitics. A repeater is set halfway between the
+# driver and the farthest load of every such net whose slew at SS reaches
+# slew_floor ps and whose farthest load is more than reach_um from the
+# driver; it drives the loads in the far half. Clock nets (CLOCK in the
+# database) are left to the clock pass. Returns the new cells, placed for the legalizer.
+proc add_slew_repeaters {block reach_um master_name slew_floor} {
+  set master [[ord::get_db] findMaster $master_name]
+  set reach [ord::microns_to_dbu $reach_um]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set added {}
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    if {!$ok} {
+      continue
+    }
+    set far 0
+    set far_xy {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $far} {
+        set far $distance
+        set far_xy [list $x $y]
+      }
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    set slew 0.0
+    foreach iterm $loads {
+      foreach pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] {
+        foreach property {slew_max_rise slew_max_fall} {
+          set value [get_property $pin $property]
+          if {[string is double -strict $value]} {
+            set slew [expr {max($slew, $value)}]
+          }
+        }
+      }
+    }
+    if {$slew < $slew_floor} {
+      continue
+    }
+    while {[$block findInst slew_repeater$index] ne "NULL" || [$block findNet slew_repeater_net$index] ne "NULL"} {
+      incr index
+    }
+    lassign $far_xy fx fy
+    set mx [expr {($dx + $fx) / 2}]
+    set my [expr {($dy + $fy) / 2}]
+    set inst [odb::dbInst_create $block $master slew_repeater$index]
+    set new_net [odb::dbNet_create $block slew_repeater_net$index]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set moved 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      if {abs($x - $dx) + abs($y - $dy) > $far / 2} {
+        $iterm disconnect
+        $iterm connect $new_net
+        incr moved
+      }
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+    set width [$master getWidth]
+    set x [expr {min(max($mx - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($my - $row_height / 2, [$core yMin]), [$core yMax] - $row_height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    puts [format "  slew_repeater%d on %s from %s (%.1f um to the farthest load, %.1f ps slew at SS), %d loads" \
+      $index [$net getName] [[$driver getInst] getName] [ord::dbu_to_microns $far] $slew $moved]
+  }
+  puts "Added [llength $added] slew repeaters"
+  return $added
+}

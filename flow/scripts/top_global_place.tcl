@@ -109,6 +109,57 @@ place_pins -hor_layers [dict get $edge_pin_layers hor] -ver_layers [dict get $ed
 # Routability mode is left off, because it reads the partitions' blocked
 # layers as overflow and inflated cells until they spilled over the partitions.
 global_placement -timing_driven -density $place_density
+
+# Repeaters at the far output pins
+# The hand-off Liberty model of the top lumps each output's load at the
+# output's last driver, so it can't carry the resistance of a long wire in
+# front of the chip's load. With the north outputs' buffers beside their
+# flops in the south-west region, 87 to 143 um from their pins, the model
+# read clock to out up to 21.6 ps early. Every output whose driver is more
+# than output_repeater_reach um from its pin gets a repeater at the pin;
+# the long wire is then inside the model, and repair_design below buffers
+# it like any other net.
+set output_repeater_reach 50.0
+set output_repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set output_repeaters 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set drivers [lmap iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  if {[llength $drivers] != 1 || [string match TIE* [[[lindex $drivers 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set driver_box [[[lindex $drivers 0] getInst] getBBox]
+  set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $pin_x) + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $pin_y)}]
+  if {$distance <= [ord::microns_to_dbu $output_repeater_reach]} {
+    continue
+  }
+  set inst [odb::dbInst_create $block $output_repeater_master port_repeater_out$output_repeaters]
+  set inner [odb::dbNet_create $block port_repeater_out_net$output_repeaters]
+  set driver [lindex $drivers 0]
+  $driver disconnect
+  $driver connect $inner
+  [$inst findITerm A] connect $inner
+  [$inst findITerm Y] connect $net
+  set width [$output_repeater_master getWidth]
+  set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($pin_y - $row_height / 2, [$core yMin]), [$core yMax] - $row_height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr output_repeaters
+}
+puts "Added $output_repeaters output repeaters at their pins"
+
 estimate_parasitics -placement
 report_timing_summary global_place
 
