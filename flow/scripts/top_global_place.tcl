@@ -133,7 +133,7 @@ foreach bterm [$block getBTerms] {
     if {![$iterm isOutputSignal]} continue
     set iterm
   }]
-  if {[llength $drivers] != 1 || [string match TIE* [[[lindex $drivers 0] getInst] getMaster] getName]]} {
+  if {[llength $drivers] != 1 || [string match TIE* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
     continue
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
