@@ -324,8 +324,8 @@ proc top_hold_paths {margin} {
       incr boundary
     }
   }
-  puts [format "Hold: %d endpoints under %.1f ps, %d of them only under the %.1f ps of paths from a partition" \
-    [dict size $chosen] $margin $boundary $top_boundary_hold_margin]
+  puts [format "Hold: %d endpoints to buffer, %d under %.1f ps and %d more under the %.1f ps of paths from a partition" \
+    [dict size $chosen] [expr {[dict size $chosen] - $boundary}] $margin $boundary $top_boundary_hold_margin]
   return [dict values $chosen]
 }
 
