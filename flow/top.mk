@@ -14,7 +14,7 @@ TOP_CORNERS := SS TT FF
 TOP_VIEWS := $(foreach part,$(TOP_PARTITIONS),build/$(part)/views/$(part).gds)
 
 .PHONY: synth-$(TOP) floorplan-$(TOP) global-place-$(TOP) place-$(TOP) clean-place-$(TOP) \
-	scan-$(TOP) cts-$(TOP) global-route-$(TOP) route-$(TOP) preeco-$(TOP) final-$(TOP) eco-$(TOP) \
+	scan-$(TOP) cts-$(TOP) global-route-$(TOP) route-$(TOP) preeco-$(TOP) final-$(TOP) eco-$(TOP) clock-vt-$(TOP) \
 	gds-$(TOP) signoff-$(TOP) clean-route-$(TOP)
 
 # Synthesis with the partitions as black boxes
@@ -76,12 +76,24 @@ $(TOP_BUILD)/6_final_preeco.odb: $(TOP_BUILD)/stamps/top_final.hash
 	cd $(TOP_BUILD) && for ext in $(TOP_FINAL_FILES); do mv 6_final.$$ext 6_final_preeco.$$ext; done
 	$(call flow_built,$<)
 
-$(eval $(call flow_stamp_rule,$(TOP),$(TOP_BUILD)/stamps/eco.hash,$(TOP_BUILD)/6_final.odb,\
+# The ECO's database, DEF, netlist and parasitics are kept as 6_final_eco.*,
+# and the partition clocks are set again by Vt from them (top_clock_vt.tcl),
+# which writes 6_final.*.
+$(eval $(call flow_stamp_rule,$(TOP),$(TOP_BUILD)/stamps/eco.hash,$(TOP_BUILD)/6_final_eco.odb,\
 	$$(call flow_stage_reads,$(TOP),eco,$(addprefix $(TOP_BUILD)/6_final_preeco,.odb .spef) $(TOP_VIEW_FILES)),$$(FLOW_STAMP_SETTINGS),\
 	$(TOP_BUILD)/6_final_preeco.odb))
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/eco.hash
+$(TOP_BUILD)/6_final_eco.odb: $(TOP_BUILD)/stamps/eco.hash
 	$(call flow_stage,$(TOP),eco)
+	cd $(TOP_BUILD) && for ext in $(TOP_FINAL_FILES); do mv 6_final.$$ext 6_final_eco.$$ext; done
+	$(call flow_built,$<)
+
+$(eval $(call flow_stamp_rule,$(TOP),$(TOP_BUILD)/stamps/top_clock_vt.hash,$(TOP_BUILD)/6_final.odb,\
+	$$(call flow_stage_reads,$(TOP),top_clock_vt,$(addprefix $(TOP_BUILD)/6_final_eco,.odb .spef) $(TOP_VIEW_FILES)),$$(FLOW_STAMP_SETTINGS),\
+	$(TOP_BUILD)/6_final_eco.odb))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/top_clock_vt.hash
+	$(call flow_stage,$(TOP),top_clock_vt)
 	$(call flow_built,$<)
 
 # GDS with the partitions' own GDS merged in. The partitions write theirs
@@ -110,7 +122,8 @@ cts-$(TOP): $(TOP_BUILD)/8_cts.odb
 global-route-$(TOP): $(TOP_BUILD)/9_global_route.odb
 route-$(TOP): $(TOP_BUILD)/10_route.odb
 preeco-$(TOP): $(TOP_BUILD)/6_final_preeco.odb
-eco-$(TOP): $(TOP_BUILD)/6_final.odb
+eco-$(TOP): $(TOP_BUILD)/6_final_eco.odb
+clock-vt-$(TOP): $(TOP_BUILD)/6_final.odb
 gds-$(TOP): $(TOP_BUILD)/6_final.gds
 final-$(TOP): $(TOP_BUILD)/6_final.gds
 

@@ -30,7 +30,7 @@ finish() {
 partition_stages=(synth floorplan scan grid global_place detail_place scan_stitch cts global_route
   route slew final eco gds "views SS" "views TT" "views FF")
 top_stages=(synth top_floorplan scan top_grid top_global_place detail_place top_scan_stitch top_cts
-  top_global_route top_route top_final eco gds)
+  top_global_route top_route top_final eco top_clock_vt gds)
 b0_stages=("top_b0 route" "top_b0 final" gds)
 
 # Print the stages of a level from the named one on
@@ -229,14 +229,14 @@ check adopt-partitions-run "$(top_from top_floorplan; b0_all)"
 
 # Every level adopted, nothing is redone
 checkout_unstamped
-adopt adopt-all 45
+adopt adopt-all 46
 check_records adopt-all-records
 check adopt-all-run ""
 
 # A missing database and the stage that reads it are skipped
 checkout_unstamped
 rm "$root/build/expt_slice/9_global_route.odb"
-adopt adopt-missing 43
+adopt adopt-missing 44
 for line in "Skipped build/expt_slice/9_global_route.odb, which is missing" \
     "Skipped build/expt_slice/10_route.odb, missing input: build/expt_slice/9_global_route.odb"; do
   if grep -qxF "$line" "$logs/adopt-missing.log"; then
@@ -251,7 +251,7 @@ expt_slice route"
 # An edit made before the adoption can't be seen, so the clock trees stay
 checkout_unstamped
 echo "# stamp test edit" >> "$root/flow/scripts/cts.tcl"
-adopt adopt-hides-edit 45
+adopt adopt-hides-edit 46
 check adopt-hides-edit-run ""
 
 # A stage that did not finish stops the adoption before anything is written

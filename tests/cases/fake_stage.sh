@@ -65,6 +65,7 @@ case $tool in
       final) reads="10_route.odb slew_swaps.tcl"; writes="6_final.odb 6_final.def 6_final.v 6_final.spef" ;;
       top_final) reads=10_route.odb; writes="6_final.odb 6_final.def 6_final.v 6_final.spef" ;;
       eco) reads="6_final_preeco.odb 6_final_preeco.spef"; writes="6_final.odb 6_final.def 6_final.v 6_final.spef" ;;
+      top_clock_vt) reads="6_final_eco.odb 6_final_eco.spef"; writes="6_final.odb 6_final.def 6_final.v 6_final.spef" ;;
       views)
         reads="6_final.odb 6_final.spef"
         writes=views/${level}_$VIEW_CORNER.lib

@@ -1,0 +1,141 @@
+# Top: partition clocks set again by Vt on the routed ECO
+#
+# The ECO's clock pass centres each partition's registers on the top's
+# (top_eco.tcl), and its repair then works on those arrivals. The ECO's
+# last incremental route can still move them: all five partitions' delay
+# chains hang on one leaf net (clkbuf_leaf_0_clk, 57 fF, about 100 ps of
+# slew at SS), and once the router had torn up and rebuilt parts of it
+# around the new hold buffers, the update partition's pin arrived 20 ps
+# later and slices 1 and 3 16 ps earlier than in the pass. Flat timing then
+# read the update partition's registers 29.8 ps after the top's and a scan
+# input into it at -5.6 ps of hold at FF.
+#
+# This stage sets each partition back on the pass's target by the Vt of its
+# delay buffers alone. A Vt twin has the same footprint and pins, so no wire
+# changes and the ECO's parasitics stay valid; the stage writes the
+# database, DEF and netlist again and copies the parasitics.
+
+source [file join [file dirname [info script]] top_corners.tcl]
+source [file join [file dirname [info script]] top_eco.tcl]
+set ::clock_tree_built 1
+
+load_corners 6_final_eco
+set_flow_layers
+set_flow_dont_use
+set block [ord::get_db_block]
+foreach corner $corner_names {
+  read_spef -corner $corner $build_dir/6_final_eco.spef
+}
+read_flow_sdc
+report_corner_timing clock_vt_before
+report_partition_clocks
+
+# the delay buffers in front of a partition's clk pin, nearest first
+proc partition_delay_chain {block name} {
+  set chain {}
+  set iterm [[$block findInst $name] findITerm clk]
+  while {true} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match ${name}_clock_delay* [$driver getName]]
+        || [llength [[$iterm getNet] getITerms]] != 2} {
+      break
+    }
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+  return $chain
+}
+
+# The target is the clock pass's: the partition's range centred on the
+# range of the top's own registers. A buffer keeps its size and takes
+# whichever of its RVT, LVT and SLVT twins brings the registers nearest the
+# target, nearest buffer first, until they are within vt_tolerance ps.
+set vt_tolerance 2.0
+set partitions [concat $north_row $south_row]
+set top_arrivals {}
+foreach pin [top_eco_register_pins] {
+  lappend top_arrivals [get_property $pin arrival_max_rise]
+}
+set top_middle [expr {([tcl::mathfunc::min {*}$top_arrivals] + [tcl::mathfunc::max {*}$top_arrivals]) / 2}]
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set swaps {}
+foreach name $partitions {
+  set part [get_property [get_cells $name] ref_name]
+  lassign [partition_clock_range $part SS] earliest mean latest
+  set target [expr {$top_middle - (($earliest + $latest) / 2 - $mean)}]
+  set before [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $mean}]
+  set chain [partition_delay_chain $block $name]
+  set changes {}
+  foreach inst $chain {
+    set now [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $mean}]
+    if {abs($now - $target) < $vt_tolerance} {
+      break
+    }
+    set original [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $original -> stem vt]} {
+      continue
+    }
+    set best_master $original
+    set best_error [expr {abs($now - $target)}]
+    foreach twin {R L SL} {
+      set candidate $stem$twin
+      if {$candidate eq $original} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $candidate]
+      set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $mean}]
+      if {abs($arrival - $target) < $best_error} {
+        set best_error [expr {abs($arrival - $target)}]
+        set best_master $candidate
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best_master]
+    if {$best_master ne $original} {
+      lappend changes "[$inst getName] $original to $best_master"
+      dict set swaps [$inst getName] $best_master
+    }
+  }
+  set after [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $mean}]
+  puts [format "  %s: registers at %.1f ps (%+.1f from the top's mean), target %.1f ps, %d delay buffers; %s; now at %.1f ps (%+.1f)" \
+    $name $before [expr {$before - $top_mean}] $target [llength $chain] \
+    [expr {[llength $changes] > 0 ? [join $changes ", "] : "kept"}] $after [expr {$after - $top_mean}]]
+}
+puts "Swapped the Vt of [dict size $swaps] delay buffers"
+report_corner_timing clock_vt_after
+report_partition_clocks
+report_check_types -max_slew -violators > $report_dir/clock_vt_electrical.txt
+
+set summary [open $report_dir/clock_vt_summary.txt w]
+puts $summary "[dict size $swaps] delay buffers given another Vt"
+foreach {corner kind} {SS max SS min FF min} {
+  set scene [sta::find_scene $corner]
+  puts $summary [format "%-5s %-2s %-5s worst slack %7.1f ps  TNS %8.1f ps" \
+    [expr {$kind eq "max" ? "setup" : "hold"}] at $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene $kind]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $kind]]]
+}
+close $summary
+puts [exec cat $report_dir/clock_vt_summary.txt]
+
+# Fill again, so that the fill beside a swapped buffer matches its new
+# implant as the ECO's fill does.
+remove_fillers
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# No extraction ran in this session, so the router's patches are still in
+# the block and the database may be written.
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+file copy -force $build_dir/6_final_eco.spef $build_dir/6_final.spef
