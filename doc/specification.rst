@@ -223,7 +223,7 @@ You must close each tree against the shares below.
 
 Two pins of different levels are then at most (30 + 15) + (15 + 30) = 90 ps apart, and the last share brings this to 100 ps. A partition's tree is therefore closed in the partition's own run with every sink within 30 ps of the partition's mean. The top places each partition's ``clk`` pin so that the partition's mean lands within 15 ps of the mean at the top's registers, and it keeps its own registers within 30 ps of that mean.
 
-The routed set after the ECO's clock pass (run record *Flat timing of the routed levels*, section *After the ECO clock pass*) reads 67.2 ps of core skew at SS and 63.2 ps at FF. Against the shares at SS: each slice spreads its registers over 66 ps and the update partition over 57 ps, and their earliest registers sit 36 and 32 ps before their means, 6 and 2 ps outside the own window (the port registers aim early); the partitions' means sit 2.1 to 8.1 ps after the top's registers, within the balance share; and the top's own registers spread over 40 ps. The balanced set before it read 115.7 ps, with each slice at 87 ps and up to 30 ps after the top's registers. Both partition trees and the top's delay at each partition pin are now balanced on routed parasitics in the routed ECO.
+The routed set with the rebuilt top (run record *Flat timing of the routed levels*, section *On the rebuilt top*) reads 69.5 ps of core skew at SS and 66.7 ps at FF. Against the shares at SS: each slice spreads its registers over 65 ps and the update partition over 57 ps, and their earliest registers sit 36 and 32 ps before their means, 6 and 2 ps outside the own window (the port registers aim early); the partitions' means sit 6.6 to 10.8 ps after the top's registers, within the balance share; and the top's own registers spread over 52.5 ps. After the clock pass, the routed set read 67.2 ps, and the balanced set before it 115.7 ps, with each slice at 87 ps and up to 30 ps after the top's registers. Both partition trees and the top's delay at each partition pin are balanced on routed parasitics in the routed ECO, and the top's delay again by Vt after the ECO's last route.
 
 The 10 ps cover the difference between the timing on which each tree is balanced and flat timing. The 5% late derate stretches a 90 ps spread by 4.5 ps. A partition's tree is also built with a driving cell at its ``clk`` pin instead of the top's buffer and wire. In the routed levels of the run record *Flat timing against the levels' own runs*, this changed the slice's insertion from its ``clk`` pin to a flop by 1.0 ps.
 

@@ -100,3 +100,41 @@ Hand-off check
    FF     clock_to_out         123             2.01  scan_out[3] to clk             0
    PASS handoff_check: the A0 models match the netlist within 10.0 ps at SS, TT, FF
    PASS handoff_layout: the 451 pins and the outline of the abstract match the layout
+
+Sign-off
+--------
+
+``signoff run signoff/expt_top.toml -j 4 --record`` on the final top, with no row left in ``signoff/pending`` for the top, ended **SIGNOFF PASS**: 29 checks passed, DRC (194 of 968 windows) and LVS among them, in about 73 minutes beside B0's stages and the partitions' clean rebuild (runs/expt_top_signoff.txt). A first whole run on the ECO's output before the partition clock Vt stage was stopped once that stage was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top after the clock pass
+     - Rebuilt top
+   * - Setup WNS at SS, hold WNS (worst corner)
+     - +85.4 ps, +6.2 ps
+     - +72.8 ps, +6.8 ps (FF)
+   * - Slew pins over 320 ps
+     - 1 (``input267/A``, 346.3 ps)
+     - 0
+   * - Port register skew
+     - 20.3 ps
+     - 20.1 ps
+   * - Mean clock arrival (``clk``, SS, TT, FF)
+     - 649.1, 488.6, 397.7 ps
+     - 634.6, 478.9, 390.5 ps
+   * - Mean clock arrival (``ring_clk``, SS, TT, FF)
+     - 229.4, 169.7, 137.4 ps
+     - 229.2, 168.3, 135.4 ps
+   * - IR drop (limit 1.6%)
+     - 1.10%
+     - 1.09%
+   * - Power
+     - 206.2 mW
+     - 206.2 mW
+   * - Top cell area without partitions and fill
+     - 1,360 um2
+     - 1,369 um2
+
+The scan flush through the chip top's 12 chains passed on the final netlists (``make scan-shift-expt_top``, 435 s), and ``make measure`` passed its 23 items.

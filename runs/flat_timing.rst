@@ -1,6 +1,24 @@
 Flat timing of the routed levels
 ================================
 
+On the rebuilt top
+------------------
+
+``make flat-timing`` read the sign-off outputs of the three levels: the slice's and the update partition's recorded runs (run record *Partitions after the clock pass*) and the whole sign-off run of the rebuilt top (run record *Top rebuilt with output repeaters, slew repeaters and the partition clock Vt stage*). The check passes at SS and FF in both modes. The table is in ``runs/flat_timing.txt``; the same check on the flow's own outputs (``FLAT_TIMING_OUTPUTS=build/checks/flat_flow``) gave the same figures.
+
+.. code-block:: text
+
+   Corner Mode     Setup (ps)       TNS (ps)    Hold (ps)       TNS (ps) Core skew (ps)    No RC   No load  Result
+   SS     func           40.8            0.0         15.1            0.0           69.5        0      1976  PASS
+   SS     shift         425.1            0.0         15.1            0.0           69.5        0      1976  PASS
+   FF     func          245.2            0.0          0.6            0.0           66.7        0      1976  PASS
+   FF     shift         586.8            0.0          0.6            0.0           66.7        0      1976  PASS
+   PASS flat_timing: slack met, core skew within 100.0 ps and every loaded driver extracted at SS and FF in func and shift
+
+The partitions' registers sit 6.6 to 10.8 ps after the top's own at SS, and 0.7 to 3.2 ps (slices) and 21.0 ps (update partition) at FF. The worst hold path at FF (+0.6 ps) lies inside slice 0, a scan shift path from ``lane_5[154]`` to ``epoch_4[4]/SI``, which the slice's own sign-off reads at the same margin. The update partition's ``op_data[137]`` to ``bus_fields[137]``, at -1.3 ps before, is no longer among the worst paths.
+
+The first read of this top, before the partition clock Vt stage existed, failed with core skew 100.6 ps at SS and hold -5.6 ps at FF (``scan_in[8]`` into the update partition's chain), because the ECO's last route had moved the partitions' clock pins (run record above, section *Partition clocks after the ECO's route*).
+
 After the ECO clock pass
 ------------------------
 

@@ -1,6 +1,26 @@
 Hand-off views against the netlist and the layout
 =================================================
 
+On the rebuilt top
+------------------
+
+``make handoff``, ``make handoff-b0``, ``make handoff-check`` and ``make handoff-check-b0`` on the rebuilt top and on B0 built from it (run record *Top rebuilt with output repeaters, slew repeaters and the partition clock Vt stage*, and run record *B0 interface ECO*, last section). With a repeater at the pin of every output whose driver was more than 50 um away, the models' clock to out agrees with the netlist within 2.2 ps in A0, and within 8.8 ps in B0, whose moved link outputs again have their last buffer along the route rather than at the pin. Both checks pass at SS, TT and FF, and both layout checks pass.
+
+.. code-block:: text
+
+   Rev Corner  clock_to_out (123), worst difference         Over
+   A0  SS      2.21 ps  scan_out[3]                          0
+   A0  TT      2.03 ps  scan_out[3]                          0
+   A0  FF      2.01 ps  scan_out[3]                          0
+   B0  SS      6.29 ps  cpl_valid                            0
+   B0  TT      7.56 ps  cpl_data[11]                         0
+   B0  FF      8.77 ps  cpl_data[11]                         0
+   PASS handoff_check: the A0 models match the netlist within 10.0 ps at SS, TT, FF
+   PASS handoff_check: the B0 models match the netlist within 10.0 ps at SS, TT, FF
+   PASS handoff_layout: the 451 pins and the outline of the abstract match the layout (each revision)
+
+Input setup and hold agree within 0.01 ps. The earliest clock to out, which the check lists but does not hold to the tolerance, is still up to 20.8 ps earlier in the A0 netlist than in the model (``cpl_data[0]`` at SS) and up to 19.3 ps in B0 (``scan_out[10]``): a chip's hold check on these outputs read from the model is that much optimistic.
+
 After the ECO clock pass
 ------------------------
 

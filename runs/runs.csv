@@ -36,3 +36,8 @@ expt_top,expt_top_balanced (sign-off),6_final,80.9,0.0,9.0,0,0,
 expt_slice,partitions_trimmed (ECO clock pass),6_final,1.9,0.0,0.6,0,0,4271
 expt_top,expt_top_trimmed (ECO clock and port pass),6_final,88.5,0.0,6.2,0,0,
 expt_top_b0,expt_top_b0 (A0 after the clock pass),6_final,88.4,0.0,7.3,0,0,1524
+expt_top,expt_top_repeaters (global route),9_global_route,117.7,0.0,7.6,0,,
+expt_top,expt_top_repeaters (final),6_final_preeco,98.2,0.0,-5.5,0,0,
+expt_top,expt_top_repeaters (ECO),6_final_eco,70.0,0.0,1.3,0,0,
+expt_top,expt_top_repeaters (clock Vt),6_final,73.2,0.0,6.8,0,0,
+expt_top,expt_top_repeaters (sign-off),6_final,72.8,0.0,6.8,0,0,1369

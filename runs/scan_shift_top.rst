@@ -135,3 +135,8 @@ After the ECO clock pass
 ------------------------
 
 ``make scan-shift`` ran again on the top's netlist after the ECO clock pass (its 3 port repeaters, 59 slew and 179 hold buffers) and on the slice's netlist after its pass: every chain of the chip top shifted its length through its listed flops (20,991 flops, 349 s for the top), and the partitions' own chains passed.
+
+On the rebuilt top
+------------------
+
+``make scan-shift-expt_top`` on the final netlist of the rebuilt top (run record *Top rebuilt with output repeaters, slew repeaters and the partition clock Vt stage*) with the partitions' current netlists: every listed chain shifts its length through its listed flops (435 s).

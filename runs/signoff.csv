@@ -13,19 +13,19 @@ expt_slice,synth_cells,28716
 expt_slice,timed_endpoints,15850
 expt_slice,wire_length_um,277533
 expt_top,bench_lookups_per_kcycle,600
-expt_top,cell_area_um2,1360.49
+expt_top,cell_area_um2,1368.73
 expt_top,core_area_um2,91413.6
 expt_top,die_area_um2,92807.7
 expt_top,excepted_endpoints,372
 expt_top,exceptions,11
-expt_top,hold_slack_ns,0.006173
+expt_top,hold_slack_ns,0.006843
 expt_top,max_delays_ns,0.8
 expt_top,period_ns,1
-expt_top,power_mw,206.206
-expt_top,setup_slack_ns,0.085415
+expt_top,power_mw,206.211
+expt_top,setup_slack_ns,0.07283
 expt_top,synth_cells,5511
 expt_top,timed_endpoints,9200
-expt_top,wire_length_um,186862
+expt_top,wire_length_um,186874
 expt_top_b0,bench_lookups_per_kcycle,600
 expt_top_b0,cell_area_um2,1370.33
 expt_top_b0,cells_added_or_moved,288
