@@ -66,33 +66,38 @@ signoff-layouts:
 	$(MAKE) final-expt_top
 	$(MAKE) b0
 
-# Sign-off of every level and of B0, each into its own folder
+# Sign-off of every level and of B0, each into its own folder, side by side
+SIGNOFF_RUNS := $(LEVELS) expt_top_b0
+
+signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$*
+
 signoff-runs:
-	status=0; for level in $(LEVELS) expt_top_b0; do \
-	  echo "== signoff run of $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff/$$level || status=1; \
-	done; exit $$status
+	status=0; $(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-run-,$(SIGNOFF_RUNS)) || status=1; \
+	echo "== signoff-runs $$([ $$status = 0 ] && echo PASS || echo FAIL) $$(date -u '+%F %T')"; exit $$status
 
 # Hand-off views of both revisions and their check
 signoff-handoff:
 	status=0; for target in handoff handoff-b0 handoff-check handoff-check-b0; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; exit $$status
+	done; echo "== signoff-handoff $$([ $$status = 0 ] && echo PASS || echo FAIL) $$(date -u '+%F %T')"; exit $$status
 
 signoff-checks:
 	status=0; for check in fourstate measure scan-shift flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; exit $$status
+	done; echo "== signoff-checks $$([ $$status = 0 ] && echo PASS || echo FAIL) $$(date -u '+%F %T')"; exit $$status
 
-# The whole sign-off. Each part runs even when an earlier one fails, and the
-# start, the end and the result of each part are printed for the record.
+# The whole sign-off: the layouts, then the sign-off runs beside the
+# hand-offs, then the project's own checks, which read the runs' outputs.
+# Each part runs even when another fails, and each prints its result and
+# the time it ended, for the record.
 signoff:
 	@echo "== make signoff started $$(date -u '+%F %T') at commit $$(git rev-parse --short HEAD 2>/dev/null || echo none)"
-	status=0; for part in signoff-layouts signoff-runs signoff-handoff signoff-checks; do \
-	  if $(MAKE) --no-print-directory $$part; then result=PASS; else result=FAIL; status=1; fi; \
-	  echo "== $$part $$result $$(date -u '+%F %T')"; \
-	  if [ $$part = signoff-layouts ] && [ $$result = FAIL ]; then break; fi; \
-	done; exit $$status
+	@if $(MAKE) --no-print-directory signoff-layouts; then echo "== signoff-layouts PASS $$(date -u '+%F %T')"; \
+	else echo "== signoff-layouts FAIL $$(date -u '+%F %T')"; exit 1; fi
+	status=0; $(MAKE) --no-print-directory -k -j 2 signoff-runs signoff-handoff || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	echo "== make signoff $$([ $$status = 0 ] && echo PASS || echo FAIL) $$(date -u '+%F %T')"; exit $$status
 
 # Views of the routed top for chip integration
 HANDOFF_DIR := build/handoff/A0

@@ -207,3 +207,41 @@ Run on the A0 top after the clock pass
 The 3 repeaters at the north ``cpl_data`` pins are buffers of the link's chains north of the spine, so they moved south with the rest (153 moved, against 150 before). The 288 cells added or moved are within the 1,500 of B0's goals.
 
 The first whole sign-off run under B0's configuration (``-j 5 --record``, 51 minutes beside the top's run and the hand-off) passed 28 checks, slack at the 520 ps ``key_`` and ``res_`` budgets, IR (1.01%), DRC, LVS and ``levels`` among them (setup +82.3 ps, hold +7.3 ps), and left slew on ``input267/A`` (345.5 ps at SS) open under its pending row. It ended SIGNOFF FAIL on ``frozen``: the 3 port repeaters that the A0 ECO set at the north ``cpl_data`` pins are link buffers north of the spine, which the stage moves, and the configuration's exception list did not name them. The list now names ``port_repeater*`` with the link's other buffers, and ``--only frozen`` passes (runs/expt_top_b0_frozen.txt). The whole run was repeated with the new list (``-j 4 --record``, 79 minutes beside the top's): SIGNOFF OPEN, 29 checks passed, ``frozen`` among them, and the slew pin open under its pending row (runs/expt_top_b0_signoff.txt).
+
+B0 from the rebuilt top
+-----------------------
+
+``make b0`` ran on the rebuilt A0 top (run record *Top rebuilt with output repeaters, slew repeaters and the partition clock Vt stage*), four threads. That top has a repeater at each north ``cpl_data``, ``cpl_valid`` and ``cmd_credit`` pin and slew repeaters on three of the link's north routes; as buffers of the link's chains north of the spine, they move south with the rest. The picture beside this record (``expt_top_b0.png``) is from this run.
+
+.. code-block:: text
+
+   pins moved     164 command-link pins to the south edge, M5 36.924 to 60.396 um
+   route step     161 buffers moved, 325 nets rerouted, 0 more cleared for pin access
+   final step     60 hold buffers added, 116 nets rerouted, 0 more cleared for pin access
+   against A0     60 cells added, 161 moved, 0 resized, 0 removed
+   clock tree     0 clock-tree cells changed
+   setup at SS    worst slack    73.6 ps  TNS      0.0 ps
+   hold  at SS    worst slack    12.7 ps  TNS      0.0 ps
+   hold  at FF    worst slack     6.7 ps  TNS      0.0 ps
+   link setup at SS worst slack   154.9 ps
+   link hold  at FF worst slack    10.5 ps
+
+The 221 cells added or moved are within the 1,500 of B0's goals. The first whole sign-off run failed ``frozen`` on three of the moved slew repeaters (``slew_repeater6`` to ``8``), which the exception list did not name; it was stopped, the list now names ``slew_repeater*`` beside ``port_repeater*``, and ``--only frozen`` passes (runs/expt_top_b0_frozen.txt). The whole run under B0's configuration (``signoff run signoff/expt_top_b0.toml -j 4 --record``, about 64 minutes beside the top's and the partitions' release runs) ended **SIGNOFF PASS**: 30 checks passed, ``frozen``, slack at the 520 ps ``key_`` and ``res_`` budgets, DRC and LVS among them (runs/expt_top_b0_signoff.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B0
+   * - Setup WNS at SS, hold WNS (worst corner)
+     - +73.6 ps, +6.7 ps
+   * - Port register skew
+     - 19.5 ps
+   * - IR drop (limit 1.6%)
+     - 1.09%
+   * - Power
+     - 206.1 mW
+   * - Top cell area without partitions and fill
+     - 1,373 um2
+
+``make handoff-b0`` and ``make handoff-check-b0`` on this B0 pass (run record *Hand-off views against the netlist and the layout*, section *On the rebuilt top*).

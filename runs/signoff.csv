@@ -27,20 +27,20 @@ expt_top,synth_cells,5511
 expt_top,timed_endpoints,9200
 expt_top,wire_length_um,186874
 expt_top_b0,bench_lookups_per_kcycle,600
-expt_top_b0,cell_area_um2,1370.33
-expt_top_b0,cells_added_or_moved,288
+expt_top_b0,cell_area_um2,1373.1
+expt_top_b0,cells_added_or_moved,221
 expt_top_b0,core_area_um2,91413.6
 expt_top_b0,die_area_um2,92807.7
 expt_top_b0,excepted_endpoints,372
 expt_top_b0,exceptions,11
-expt_top_b0,hold_slack_ns,0.007257
+expt_top_b0,hold_slack_ns,0.006699
 expt_top_b0,max_delays_ns,0.8
 expt_top_b0,period_ns,1
-expt_top_b0,power_mw,206.153
-expt_top_b0,setup_slack_ns,0.0823
+expt_top_b0,power_mw,206.126
+expt_top_b0,setup_slack_ns,0.07356
 expt_top_b0,synth_cells,5511
 expt_top_b0,timed_endpoints,9200
-expt_top_b0,wire_length_um,183590
+expt_top_b0,wire_length_um,183139
 expt_update,bench_lookups_per_kcycle,600
 expt_update,cell_area_um2,3487.17
 expt_update,core_area_um2,4743.05

@@ -4,21 +4,21 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level after its ECO](runs/expt_top_eco.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off as a whole, and release 1.0 is not declared.** The slice and the update partition are signed off (SIGNOFF PASS, runs/expt_slice_signoff.txt and runs/expt_update_signoff.txt). The routed ECO now opens with a clock pass on extracted parasitics (runs/partitions_trimmed.rst, runs/expt_top_trimmed.rst): the slice took out 17 delay pads that made its far leaves late and moved 25 clock cells off the rail ends beside an SRAM, which took its spread from 87 to 66 ps at SS and its VSS drop from 0.410% to 0.175%; the top trimmed its partitions' clock pins to its own registers. Flat timing across the levels now meets core skew (67.2 ps at SS and 63.2 ps at FF, against 100 ps; 115.7 ps before) and setup (+41.1 ps), and misses hold by 1.3 ps at FF on one path from the update partition to the top (runs/flat_timing.rst). The top's whole sign-off run ends SIGNOFF OPEN: 28 checks pass (setup +85.4 ps, hold +6.2 ps, IR 1.10%, DRC, LVS and levels among them, port skew 20.3 ps) and one slew pin stays open (`input267/A`, 346.3 ps, runs/expt_top_signoff.txt). B0 was rebuilt by its script from this A0 (135 cells added, 153 moved, no clock-tree cell changed, link setup +114.1 ps and hold +10.1 ps at FF, runs/expt_top_b0.rst). Its whole sign-off run under its own configuration ends SIGNOFF OPEN: 29 checks pass (frozen, slack at its 520 ps budgets, IR 1.01%, DRC, LVS and levels among them; setup +82.3 ps, hold +7.3 ps) and the same slew pin stays open (runs/expt_top_b0_signoff.txt). Every open item stands in `signoff/pending` with its figure and cause, and every figure below names the run that gave it. No clean `make signoff` has been run, so no release is declared.
+**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: every level is signed off, and release 1.0 is not declared.** The slice, the update partition and the top each end their whole sign-off run in SIGNOFF PASS (runs/expt_slice_signoff.txt, runs/expt_update_signoff.txt, runs/expt_top_signoff.txt), and `signoff/pending` is empty. The top was rebuilt from its floorplan with a repeater at the pin of every far output, slew repeaters on long nets in the routed ECO, 20 ps of hold margin on paths that a partition launches, and a stage after the ECO that sets the partitions' clock pins back on target by Vt (runs/expt_top_repeaters.rst). Flat timing across the levels passes at SS and FF in both modes: core skew 69.5 ps at SS and 66.7 ps at FF against 100 ps, setup +40.8 ps, hold +15.1 ps at SS and +0.6 ps at FF (runs/flat_timing.rst). B0 was rebuilt by its script from this top (60 cells added, 161 moved, no clock-tree cell changed; link setup +154.9 ps and hold +10.5 ps at FF) and ends SIGNOFF PASS under its own configuration and 520 ps budgets (30 checks, runs/expt_top_b0.rst, runs/expt_top_b0_signoff.txt). The slice and the update partition also pass `signoff run --release` (runs/expt_slice_release.txt, runs/expt_update_release.txt). Both revisions' hand-off views pass their check against the netlist and the layout (runs/handoff_check.rst). Release 1.0 waits for one `make signoff` from a clean checkout: a clean rebuild of the partitions is under way, whose update partition came out identical to the signed-off one, while the slice's clock-tree stage mirrored 2 cells differently, so that its layout will differ from the signed-off one (see Open items).
 
 ## Targets and results
 
-Figures from the runs after the ECO clock pass (commits 07bb796 to the present; the records name each run). The update partition's layout is the balanced set's, unchanged by the pass.
+Figures from the partitions after the ECO clock pass and from the rebuilt top (commits 07bb796 to the present; the records name each run). The update partition's layout is the balanced set's, unchanged by the pass.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | slice +1.6 ps, update +28.8 ps, top +85.4 ps (sign-off) | runs/partitions_trimmed.rst, runs/partitions_balanced.rst, runs/expt_top_signoff.txt |
-| Hold | no negative slack | slice +0.6 ps, update +5.0 ps, top +6.2 ps (sign-off, worst corner) | same |
-| Slew at SS | 320 ps | slice and update pass; top 1 pin over, 346.3 ps at `input267/A` (open; 6 pins before) | runs/expt_top_trimmed.rst |
-| Static IR drop | 0.4% per partition, 1.6% top | slice 0.194% (VDD, 0.410% on VSS before), update 0.33%, top 1.10% | runs/partitions_trimmed.rst, runs/partitions_balanced.rst, runs/expt_top_signoff.txt |
-| Port register skew | 50 ps | slice 33.5 ps, update 27.1 ps, top 20.3 ps | same |
+| Core clock, setup at SS | 1.0 GHz | slice +1.6 ps, update +28.8 ps, top +72.8 ps (sign-off) | runs/partitions_trimmed.rst, runs/partitions_balanced.rst, runs/expt_top_signoff.txt |
+| Hold | no negative slack | slice +0.6 ps, update +5.0 ps, top +6.8 ps (sign-off, worst corner) | same |
+| Slew at SS | 320 ps | every level passes (the top had 1 pin over before its rebuild, 346.3 ps at `input267/A`) | runs/expt_top_repeaters.rst |
+| Static IR drop | 0.4% per partition, 1.6% top | slice 0.194% (VDD, 0.410% on VSS before), update 0.33%, top 1.09% | runs/partitions_trimmed.rst, runs/partitions_balanced.rst, runs/expt_top_signoff.txt |
+| Port register skew | 50 ps | slice 33.5 ps, update 27.1 ps, top 20.1 ps | same |
 | Router markers and DRC | none beyond a stock block's | 0 at every level; the DRC deck passes at every level | sign-off `routing` and `drc` |
-| Core skew, flat across levels | 100 ps | 67.2 ps at SS, 63.2 ps at FF; flat setup +41.1 ps, hold +3.7 ps at SS and -1.3 ps at FF (open), no loaded driver without RC | runs/flat_timing.rst |
+| Core skew, flat across levels | 100 ps | 69.5 ps at SS, 66.7 ps at FF; flat setup +40.8 ps, hold +15.1 ps at SS and +0.6 ps at FF, no loaded driver without RC | runs/flat_timing.rst, runs/flat_timing.txt |
 | Key-to-result latency | at most 15 cycles | 11 cycles on every result | bench, every run |
 | Lookup rate | 600 results per 1,000 cycles at 3 keys in 5 | 600 | sign-off `bench`, runs/signoff.csv |
 | Slice cells | 28,700 (corrected from 22,000, see the specification) | 28,716 at synthesis | runs/signoff.csv |
@@ -27,9 +27,17 @@ Figures from the runs after the ECO clock pass (commits 07bb796 to the present; 
 | Update partition utilization | 58% at start | 58.0% at start, 74.1% routed (scan flops, clock tree, hold buffers) | runs/partitions_balanced.rst |
 | Slice utilization | 54% at start | 54.3% at start, 58.1% routed | runs/partitions_balanced.rst (the clock pass changed the cell area by -2 um2) |
 | Channels between partitions | at most 12 um | 11.59 um west of the slices | runs/expt_top_balanced.rst |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% and 95%, update 86.7% and 90% | sign-off `mutants` of the balanced set |
-| Coverage | 90% of lines and branches | slice 99.1% and 98.7%, update 100% and 99.5% | sign-off `coverage` of the balanced set |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% and 95%, update 86.7% and 90% (balanced set); top 96.7% and 95% (rebuilt top) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | slice 99.1% and 98.7%, update 100% and 99.5% (balanced set); top 99.8% and 99.4% (rebuilt top) | sign-off `coverage` |
 | Scan shift | every chain flushes | slice, update and the chip top's 12 chains through the partitions on the final netlists | runs/scan_shift_top.rst |
+| Hand-off views | the models give the netlist's port timing within a stated tolerance (10 ps), and the abstract's pins match the GDS | A0 within 2.2 ps, B0 within 8.8 ps; pins and outline match in both | runs/handoff_check.rst |
+
+## Open items and weaknesses
+
+- **Release 1.0** needs one `make signoff` from a clean checkout, which has not been completed. A clean clone of commit bc4c796 rebuilt the update partition bit for bit (same DEF and netlist as the signed-off one). Its slice came out of placement identical, but the clock-tree stage's final legalization mirrored 10,078 cells where the signed-off build mirrored 10,080, so the routes that follow differ, and the slice, whose margins are thin, must pass its own sign-off again in that run. The same thread count (6) was used, so the runs do not repeat exactly at a fixed thread count; the cause is not known.
+- **Thin margins.** The slice passes with setup +1.6 ps and hold +0.6 ps, and flat timing's worst hold at FF (+0.6 ps) is a scan shift path inside slice 0.
+- **Partition clocks at the top.** The top's delay chains to all five partitions hang on one leaf net with about 100 ps of slew, so every reroute near it moves their clock pins (by up to 20 ps after the ECO's last route). A stage after the ECO sets them back by Vt; B0, which may change no clock-tree cell, relies on its small route not moving them (its sign-off passes).
+- **Hand-off models.** The earliest clock to out of an output is up to 20.8 ps earlier in the netlist than in the model (A0; 19.3 ps in B0), because a model keeps one table per output. B0's moved link outputs agree within 8.8 ps, near the 10 ps tolerance.
 
 ## Using it
 
@@ -40,6 +48,7 @@ You need the installed tools that the project runs: OpenROAD-flow-scripts with O
 | `make bench` | the self-checking testbench on the RTL, twelve runs |
 | `make model` | the Murphi models of the command link and the bank pipeline |
 | `make place-expt_slice`, `make place-expt_update`, `make place-expt_top` | synthesis and the project's own stages through detailed placement |
+| `make signoff` | every layout from its sources (both partitions, the A0 top, B0), the sign-off run of each level and of B0, both hand-offs with their check, and the project's own checks, with each part's result and time |
 | `make ci` | what CI runs on every landing (`.ci/run` calls it) |
 | `make fourstate`, `make measure`, `make scan-shift`, `make flat-timing` | the project's own checks beside the sign-off |
 | `make handoff-check`, `make rc-correlation` | the hand-off views against the full netlist, and the flow's parasitics against sign-off's |
