@@ -138,3 +138,8 @@ Sign-off
      - 1,369 um2
 
 The scan flush through the chip top's 12 chains passed on the final netlists (``make scan-shift-expt_top``, 435 s), and ``make measure`` passed its 23 items.
+
+Release bars
+------------
+
+``signoff run signoff/LEVEL.toml --release`` on the same layouts, each into its own folder, ended SIGNOFF PASS at every level and for B0: the slice (29 checks) and the update partition (28) with three threads each, the top (30) and B0 (31) with four threads each, side by side, in about 66 minutes (runs/expt_slice_release.txt, runs/expt_update_release.txt, runs/expt_top_release.txt, runs/expt_top_b0_release.txt). These are not the runs of a clean ``make signoff``, and release 1.0 is not declared on them.
