@@ -34,7 +34,7 @@ Figures from the partitions after the ECO clock pass and from the rebuilt top (c
 
 ## Open items and weaknesses
 
-- **Release 1.0** needs one `make signoff` from a clean checkout, which has not been completed. A clean clone of commit bc4c796 rebuilt the update partition bit for bit (same DEF and netlist as the signed-off one). Its slice came out of placement identical, but the clock-tree stage's final legalization mirrored 10,078 cells where the signed-off build mirrored 10,080, so the routes that follow differ, and the slice, whose margins are thin, must pass its own sign-off again in that run. The same thread count (6) was used, so the runs do not repeat exactly at a fixed thread count; the cause is not known.
+- **Release 1.0** needs one `make signoff` from a clean checkout, which has not been completed. A clean clone of commit bc4c796 rebuilt the update partition bit for bit (same DEF and netlist as the signed-off one). Its slice came out of placement identical, but its clock-tree stage differs from the signed-off build's: the final legalization mirrored 10,078 cells, where the signed-off build's log says 10,080. The clock-tree stage was run again in a scratch folder from the signed-off build's own `7_scan_stitch.odb` with the committed scripts at six threads, and it gave the clean build's database byte for byte. The stage is therefore repeatable, and the signed-off slice's clock-tree database was not made by the committed files as they stand (its record matches them, so it was adopted or rewritten after an earlier run; which earlier input differed is not known). A clean `make signoff` will build and sign off a slice whose layout differs from the signed-off one from the clock tree on. With the slice's thin margins, that slice may need its own closure.
 - **Thin margins.** The slice passes with setup +1.6 ps and hold +0.6 ps, and flat timing's worst hold at FF (+0.6 ps) is a scan shift path inside slice 0.
 - **Partition clocks at the top.** The top's delay chains to all five partitions hang on one leaf net with about 100 ps of slew, so every reroute near it moves their clock pins (by up to 20 ps after the ECO's last route). A stage after the ECO sets them back by Vt; B0, which may change no clock-tree cell, relies on its small route not moving them (its sign-off passes).
 - **Hand-off models.** The earliest clock to out of an output is up to 20.8 ps earlier in the netlist than in the model (A0; 19.3 ps in B0), because a model keeps one table per output. B0's moved link outputs agree within 8.8 ps, near the 10 ps tolerance.
@@ -55,6 +55,8 @@ You need the installed tools that the project runs: OpenROAD-flow-scripts with O
 | `make stamps-adopt` | take an existing build as built from the checked-in files (see flow/README.rst) |
 
 Build output goes to `build/`, which is not committed.
+
+A `make signoff` from an empty `build/` takes about ten hours on this machine (15 cores), estimated from the stages' own runs: the slice about 5.5 hours at six threads (detailed routing 2.5 to 3.5 hours, the routed ECO about 2 hours), with the update partition (about 2 hours) beside it; the top about 2 hours; B0 about 40 minutes; the four sign-off runs side by side about 75 minutes, the hand-offs beside them; the project's checks about 25 minutes. Each stage records the content of what it read, so a `make signoff` that is stopped resumes at the first stage whose inputs changed or that did not finish.
 
 ## Where things are
 
