@@ -34,7 +34,7 @@ Figures from the partitions after the ECO clock pass and from the rebuilt top (c
 
 ## Open items and weaknesses
 
-- **Release 1.0** needs one `make signoff` from a clean checkout, which has not been completed. A clean clone of commit bc4c796 rebuilt the update partition bit for bit (same DEF and netlist as the signed-off one). Its slice came out of placement identical, but its clock-tree stage differs from the signed-off build's: the final legalization mirrored 10,078 cells, where the signed-off build's log says 10,080. The clock-tree stage was run again in a scratch folder from the signed-off build's own `7_scan_stitch.odb` with the committed scripts at six threads, and it gave the clean build's database byte for byte. The stage is therefore repeatable, and the signed-off slice's clock-tree database was not made by the committed files as they stand (its record matches them, so it was adopted or rewritten after an earlier run; which earlier input differed is not known). A clean `make signoff` will build and sign off a slice whose layout differs from the signed-off one from the clock tree on. With the slice's thin margins, that slice may need its own closure.
+- **Release 1.0** needs one `make signoff` from a clean checkout, which has not been completed. A clean clone of commit bc4c796 rebuilt the update partition bit for bit (same DEF and netlist as the signed-off one), and its sign-off run there ended SIGNOFF PASS (27 checks; `lock` does not apply in a clone outside the project's folder, runs/expt_update_clean_signoff.txt). Its slice came out of placement identical, but its clock-tree stage differs from the signed-off build's: the final legalization mirrored 10,078 cells, where the signed-off build's log says 10,080. The clock-tree stage was run again in a scratch folder from the signed-off build's own `7_scan_stitch.odb` with the committed scripts at six threads, and it gave the clean build's database byte for byte. The stage is therefore repeatable, and the signed-off slice's clock-tree database was not made by the committed files as they stand (its record matches them, so it was adopted or rewritten after an earlier run; which earlier input differed is not known). A clean `make signoff` will build and sign off a slice whose layout differs from the signed-off one from the clock tree on. With the slice's thin margins, that slice may need its own closure.
 - **Thin margins.** The slice passes with setup +1.6 ps and hold +0.6 ps, and flat timing's worst hold at FF (+0.6 ps) is a scan shift path inside slice 0.
 - **Partition clocks at the top.** The top's delay chains to all five partitions hang on one leaf net with about 100 ps of slew, so every reroute near it moves their clock pins (by up to 20 ps after the ECO's last route). A stage after the ECO sets them back by Vt; B0, which may change no clock-tree cell, relies on its small route not moving them (its sign-off passes).
 - **Hand-off models.** The earliest clock to out of an output is up to 20.8 ps earlier in the netlist than in the model (A0; 19.3 ps in B0), because a model keeps one table per output. B0's moved link outputs agree within 8.8 ps, near the 10 ps tolerance.
