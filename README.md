@@ -4,7 +4,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level after its ECO](runs/expt_top_eco.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: every level is signed off, and release 1.0 is not declared.** The slice, the update partition and the top each end their whole sign-off run in SIGNOFF PASS (runs/expt_slice_signoff.txt, runs/expt_update_signoff.txt, runs/expt_top_signoff.txt), and `signoff/pending` is empty. The top was rebuilt from its floorplan with a repeater at the pin of every far output, slew repeaters on long nets in the routed ECO, 20 ps of hold margin on paths that a partition launches, and a stage after the ECO that sets the partitions' clock pins back on target by Vt (runs/expt_top_repeaters.rst). Flat timing across the levels passes at SS and FF in both modes: core skew 69.5 ps at SS and 66.7 ps at FF against 100 ps, setup +40.8 ps, hold +15.1 ps at SS and +0.6 ps at FF (runs/flat_timing.rst). B0 was rebuilt by its script from this top (60 cells added, 161 moved, no clock-tree cell changed; link setup +154.9 ps and hold +10.5 ps at FF) and ends SIGNOFF PASS under its own configuration and 520 ps budgets (30 checks, runs/expt_top_b0.rst, runs/expt_top_b0_signoff.txt). All four also pass `signoff run --release`, the release bars with nothing open, on the same layouts (runs/expt_slice_release.txt, runs/expt_update_release.txt, runs/expt_top_release.txt, runs/expt_top_b0_release.txt). Both revisions' hand-off views pass their check against the netlist and the layout (runs/handoff_check.rst). Release 1.0 waits for one `make signoff` from a clean checkout: a clean rebuild of the partitions is under way, whose update partition came out identical to the signed-off one, while the slice's clock-tree stage mirrored 2 cells differently, so that its layout will differ from the signed-off one (see Open items).
+**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: every level is signed off, and release 1.0 is not declared.** The slice, the update partition and the top each end their whole sign-off run in SIGNOFF PASS (runs/expt_slice_signoff.txt, runs/expt_update_signoff.txt, runs/expt_top_signoff.txt), and `signoff/pending` is empty. The top was rebuilt from its floorplan with a repeater at the pin of every far output, slew repeaters on long nets in the routed ECO, 20 ps of hold margin on paths that a partition launches, and a stage after the ECO that sets the partitions' clock pins back on target by Vt (runs/expt_top_repeaters.rst). Flat timing across the levels passes at SS and FF in both modes: core skew 69.5 ps at SS and 66.7 ps at FF against 100 ps, setup +40.8 ps, hold +15.1 ps at SS and +0.6 ps at FF (runs/flat_timing.rst). B0 was rebuilt by its script from this top (60 cells added, 161 moved, no clock-tree cell changed; link setup +154.9 ps and hold +10.5 ps at FF) and ends SIGNOFF PASS under its own configuration and 520 ps budgets (30 checks, runs/expt_top_b0.rst, runs/expt_top_b0_signoff.txt). All four also pass `signoff run --release`, the release bars with nothing open, on the same layouts (runs/expt_slice_release.txt, runs/expt_update_release.txt, runs/expt_top_release.txt, runs/expt_top_b0_release.txt). Both revisions' hand-off views pass their check against the netlist and the layout (runs/handoff_check.rst). Release 1.0 waits for one `make signoff` from a clean checkout: a clean rebuild of the partitions is under way, whose update partition came out identical to the signed-off one and passes its sign-off there. The signed-off slice, however, cannot be rebuilt from the committed files: from its clock tree on, the committed stages give a different slice, which still has to be closed and signed off (see Open items).
 
 ## Targets and results
 
