@@ -19,3 +19,6 @@ set pin_sides {
 # routing and placement
 set max_routing_layer M6
 set place_density 0.60
+
+# clock cells apart, in sites each side (cts.tcl)
+set clock_cell_padding 1

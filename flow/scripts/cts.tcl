@@ -23,6 +23,35 @@ puts "Took [llength $sram_pins] SRAM clock pins off the tree"
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Keep clock cells apart by the level's clock_cell_padding, in sites each
+# side, while the stage legalizes. The slice's gated register words take
+# their data from the bus pins, so their subtrees' leaf buffers and delay
+# buffers crowd one spot by the pins (a fifth of the cell area of a 5 um
+# bin there), and detailed routing could not clear its last markers there.
+proc pad_clock_cells {} {
+  if {![info exists ::clock_cell_padding] || $::clock_cell_padding == 0} {
+    return
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    # dummy loads from the tree builder drive no net
+    set clock [string match clkload* [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} {
+      dpl::set_padding_inst $inst $::clock_cell_padding $::clock_cell_padding
+      incr count
+    }
+  }
+  puts "Clock cells padded by $::clock_cell_padding site(s) each side: $count"
+}
+
 # build the tree
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
@@ -88,6 +117,7 @@ foreach pin $sram_pins {
 }
 
 # legalize the tree
+pad_clock_cells
 detailed_placement
 estimate_parasitics -placement
 
@@ -135,6 +165,7 @@ estimate_parasitics -placement
 # early leaves: delay buffers in front of their drivers
 set pads [pad_clock_leaves $register_pins $target 6.0 12 clock_pad {estimate_parasitics -placement} $input_pins 20.0]
 puts "Delay buffers in the tree: $pads"
+pad_clock_cells
 detailed_placement
 estimate_parasitics -placement
 lassign [arrival_range $register_pins] earliest latest
