@@ -1,0 +1,103 @@
+Slice rebuilt from a clean checkout
+===================================
+
+The signed-off slice's clock-tree database was not made by the committed files (README, Open items). A clean clone of the project (commit bc4c796, later pulled to the commits named below), with an empty ``build/`` under /var/cache, rebuilt both partitions at six threads. Its update partition came out identical to the signed-off one. Its slice differs from the clock tree on, so it has to be closed and signed off as a layout of its own. This record covers that slice. The figures come from the clean build's logs (``build/expt_slice/logs/*.log``) and reports. Where a figure is from the signed-off build, the record says so.
+
+Detailed routing stalled
+------------------------
+
+With the committed scripts as they stood (commit 5d0c199), the clean slice's detailed route ran for 6 h 35 min at six threads and did not finish. The session's stop ended it at iteration 41. The router's own reports read:
+
+.. list-table:: Router markers, by iteration
+   :header-rows: 1
+
+   * - Iteration
+     - Signed-off build (route.log)
+     - Clean, as committed
+     - Clean, clock cells one site apart
+     - Clean, two sites apart (stopped)
+   * - 0
+     - 19,896
+     - 19,252
+     - 19,121
+     - 20,361
+   * - 5
+     - 724
+     - 333
+     - 292
+     - 921
+   * - 10
+     - 30
+     - 95
+     - 40
+     - 240
+   * - 15
+     - 9
+     - 17
+     - 1
+     - 
+   * - 16
+     - 0 (done, 2 h 28 min)
+     - 
+     - 0 (done, 3 h 25 min)
+     - 
+   * - 20, 25, 30
+     - 
+     - 16, 12, 5
+     - 
+     - 
+   * - 35, 40
+     - 
+     - 4, 4
+     - 
+     - 
+
+The clean build's last markers were all at x 100 to 105 um, y 7 to 8.4 um, among the nets of the gated register words' clock subtrees (``clknet_0_u_regs.g_mask[0].g_word[2].gated_clk``, ``clknet_0_u_regs.g_hash_key[1].g_word[0].gated_clk`` against ``clock_padnet330``, and the like). From iteration 11 on, single iterations took 25 to 50 minutes, with CPU time equal to elapsed time: one worker on that spot, and the other threads idle.
+
+Cause
+-----
+
+The slice's configuration words (``u_regs``: hash keys and masks) load from the bus pins on the south edge, so their registers sit in the interface strip. Each word's gated clock has its own subtree. The tree builder put the subtrees' leaf drivers (``BUFx12``) at the corners of their sink groups, and the balancing step put its delay buffers (``clock_pad*``, ``BUFx4``) at each early leaf's own location. In the box x 100 to 107 um, y 5 to 11 um, the clock-tree database held 61 clock cells: 16 leaf drivers of gated subtrees, about 30 delay buffers and the tree builder's dummy loads. In the 5 um bin at x 100 to 105 um, y 5 to 10 um, clock buffers take 20% of the area, and the bin is 75% full. The signed-off build's clock-tree database has the same crowd (62 clock cells in the box, same bin figures). Its router cleared the spot at iteration 16, and an earlier routed slice needed a 13-minute iteration there for its last 16 markers (run record *Partitions routed from the frozen RTL*). So the spot is marginal, and whether the router clears it is a matter of chance in its order of work.
+
+A second crowded spot, at x 84 um, y 8 um, holds little but ``XNOR2x2``, ``XOR2x2`` and ``OR3x1`` cells, at about 78% of its area. In the run with padding, the iteration 10 report has markers at both spots; the one marker left at iteration 15 was at this one (a short on M2 between ``_07823_`` and ``_07825_``), and iteration 16 cleared it.
+
+Fix
+---
+
+``cts.tcl`` now legalizes the clock cells (buffers and inverters that drive a clock net, and the tree builder's dummy loads) with a level's ``clock_cell_padding`` in sites on each side, during both of its legalizations. Only the slice sets it, at one site (``flow/expt_slice/settings.tcl``). The update partition's clock-tree stage ran again for the changed script and wrote the same database byte for byte, so nothing after it changed.
+
+.. list-table:: Slice clock-tree stage
+   :header-rows: 1
+
+   * - Figure
+     - Clean, as committed (same as the signed-off build's stage log)
+     - Clock cells one site apart
+   * - Register arrivals at SS after balancing
+     - 310.0 to 357.2 ps (47.2 ps)
+     - 310.1 to 356.9 ps (46.8 ps)
+   * - Delay buffers in the tree
+     - 697
+     - 695
+   * - Port register skew at SS
+     - 31.0 ps
+     - 31.0 ps
+   * - Setup at SS, hold at SS and FF (flow's estimate)
+     - +51.7, +7.9, +4.3 ps
+     - +46.6, +7.6, +4.2 ps
+   * - Worst clock pin slew at SS
+     - 44.7 ps
+     - 45.2 ps
+
+The padding spaced the clock cells but kept them in the same bin (clock share 19%, bin 75% full). The route then cleared the spot at iteration 16. A second run with two sites of padding was run beside it, as a hedge. It had 240 markers at iteration 10, against 40, and was stopped.
+
+The clean slice's global route gave setup +34.7 ps at SS and hold +5.5 ps at FF after its repair. The signed-off build's gave -0.5 ps and +5.9 ps. Detailed routing took 3 h 25 min, with the hedge run beside it for about 2.5 hours of that time. After routing and the final stage, setup is +12.3 ps at SS and hold -3.9 ps at FF, 5.6 ps in all, before the ECO. The signed-off build had -14.6 ps and -2.3 ps there.
+
+Weakness
+--------
+
+The spot is still crowded: the padding changed which way the router's work went, and nothing shows that it removes the chance of a stall. A fallback was drafted and its mechanics tried on the clock-tree database. It stops the router after 12 iterations, reads the markers, legalizes the cells within 1 um of each marker two sites apart, and clears and routes again every net on a moved cell. It is not in the flow, because the route converged without it, and it was not run through a route. A real cure would lower the strip's density before the tree is built (the configuration words' registers and the compare logic), which means placing the slice again.
+
+ECO and sign-off
+----------------
+
+(to follow)
