@@ -97,7 +97,34 @@ Weakness
 
 The spot is still crowded: the padding changed which way the router's work went, and nothing shows that it removes the chance of a stall. A fallback was drafted and its mechanics tried on the clock-tree database. It stops the router after 12 iterations, reads the markers, legalizes the cells within 1 um of each marker two sites apart, and clears and routes again every net on a moved cell. It is not in the flow, because the route converged without it, and it was not run through a route. A real cure would lower the strip's density before the tree is built (the configuration words' registers and the compare logic), which means placing the slice again.
 
-ECO and sign-off
-----------------
+ECO
+---
 
-(to follow)
+The routed ECO (``eco.tcl``) started at 13:26 on 2026-12-26. Its clock pass took out 8 delay pads in front of late leaves (all in the gated configuration words' subtrees, in the crowded strip) and moved 5 clock cells onto the rails' last via stacks, and routed the 15 nets that changed. That incremental route met the strip again, since the pads taken out sat in front of leaf drivers there. 39 of the 79 markers of its 10th iteration name one net that the pass did not change, ``clknet_0_u_regs.g_hash_key[0].g_word[1].gated_clk``, the root net of a gated subtree, which carries the tree builder's non-default rule ``CTS_NDR_24`` (double spacing) across the strip. All 79 lie in x 85 to 100 um, y 5 to 10 um.
+
+.. list-table:: Clock pass route of the ECO
+   :header-rows: 1
+
+   * - Iterations
+     - Markers
+     - Minutes each
+   * - 0 to 4
+     - 276, 281, 326, 116, 112
+     - 7, 10, 4, 8.5, 7
+   * - 5 to 9
+     - 109, 108, 108, 108, 101
+     - 8, 6, 7, 6, 7
+   * - 10 to 12
+     - 79, 69, 45
+     - 6, 24, 20
+   * - 13 to 15
+     - 33, 28, 26
+     - about 20 each
+
+At 17:08 the route was in its 16th iteration with 26 markers, and the session's end stops it. The stage leaves an empty record, so the next ``make`` runs the ECO again from ``6_final_preeco.odb``. The flow's stages have repeated exactly at six threads wherever that was tried (the update partition, the clock-tree stage), so that run is likely to meet the same route unless the flow changes. The slice's views, its sign-off, and the top and B0 built on it were not run.
+
+Three ideas were tried beside it, and none is in the flow:
+
+- ``XNOR2x2``, ``XOR2x2`` and ``OR3x1`` cells kept one site from their neighbours from detailed placement on, and through the clock-tree stage (a scratch copy, eight threads): the strip's cell area stayed 213 um2 of 360, and the run was stopped in its first routing iteration to free the cores, so it says nothing about routing.
+- Opening up the markers' spots (the fallback above, with the non-default rule dropped on the cleared nets), tried on the routed database before the ECO with the 79 marker boxes of the clock pass's 10th iteration: the legalization moved cells by 1.2 um at most, but the incremental global route of the cleared nets then ran on one thread for over 30 minutes, disabling the non-default rule on the gated root nets one by one, and had not finished when it was stopped after 50 minutes.
+- The clock pass dropping the non-default rule on the nets it routes again (a scratch copy of the ECO at six threads): only 1 of the 15 nets had the rule, and the route's first iteration left 230 markers against 276. That is no clear gain, and the copy was stopped at the session's end.
