@@ -121,10 +121,10 @@ The routed ECO (``eco.tcl``) started at 13:26 on 2026-12-26. Its clock pass took
      - 33, 28, 26
      - about 20 each
 
-At 17:08 the route was in its 16th iteration with 26 markers, and the session's end stops it. The stage leaves an empty record, so the next ``make`` runs the ECO again from ``6_final_preeco.odb``. The flow's stages have repeated exactly at six threads wherever that was tried (the update partition, the clock-tree stage), so that run is likely to meet the same route unless the flow changes. The slice's views, its sign-off, and the top and B0 built on it were not run.
+At 17:08 the route was in its 16th iteration with 26 markers, and it was stopped there. The stage leaves an empty record, so the next ``make`` runs the ECO again from ``6_final_preeco.odb``. The flow's stages have repeated exactly at six threads wherever that was tried (the update partition, the clock-tree stage), so that run is likely to meet the same route unless the flow changes. The slice's views, its sign-off, and the top and B0 built on it were not run.
 
 Three ideas were tried beside it, and none is in the flow:
 
 - ``XNOR2x2``, ``XOR2x2`` and ``OR3x1`` cells kept one site from their neighbours from detailed placement on, and through the clock-tree stage (a scratch copy, eight threads): the strip's cell area stayed 213 um2 of 360, and the run was stopped in its first routing iteration to free the cores, so it says nothing about routing.
 - Opening up the markers' spots (the fallback above, with the non-default rule dropped on the cleared nets), tried on the routed database before the ECO with the 79 marker boxes of the clock pass's 10th iteration: the legalization moved cells by 1.2 um at most, but the incremental global route of the cleared nets then ran on one thread for over 30 minutes, disabling the non-default rule on the gated root nets one by one, and had not finished when it was stopped after 50 minutes.
-- The clock pass dropping the non-default rule on the nets it routes again (a scratch copy of the ECO at six threads): only 1 of the 15 nets had the rule, and the route's first iteration left 230 markers against 276. That is no clear gain, and the copy was stopped at the session's end.
+- The clock pass dropping the non-default rule on the nets it routes again (a scratch copy of the ECO at six threads): only 1 of the 15 nets had the rule, and the route's first iteration left 230 markers against 276. That is no clear gain, and the copy was stopped after that iteration.
