@@ -6,7 +6,7 @@ The signed-off slice's clock-tree database was not made by the committed files (
 Detailed routing stalled
 ------------------------
 
-With the committed scripts as they stood (commit 5d0c199), the clean slice's detailed route ran for 6 h 35 min at six threads and did not finish. The session's stop ended it at iteration 41. The router's own reports read:
+With the committed scripts as they stood (commit 5d0c199), the clean slice's detailed route ran for 6 h 35 min at six threads and did not finish. It was stopped at iteration 41. The router's own reports read:
 
 .. list-table:: Router markers, by iteration
    :header-rows: 1
