@@ -6,9 +6,14 @@
 # block's median register, which set the slice's spread (87 ps at SS) and
 # with it most of the flat core skew. Here a pad in front of such a leaf is
 # taken out again, on the extracted parasitics: its input net then drives
-# the leaf directly. The shift of a removal is the pad's delay from input to
-# output at SS, read before the edit, and a pad stays where its removal
-# would put the leaf's registers more than trim_floor ps before the median.
+# the leaf directly. Only leaves whose registers sit later than the level's
+# own window (trim_over ps after the mean of all its registers, the
+# specification's 30 ps share) are trimmed, because every removal reroutes a
+# clock net, and in the slice those nets run through the crowded strip by
+# the bus pins, where one incremental route of 15 nets took hours. The
+# shift of a removal is the pad's delay from input to output at SS, read
+# before the edit, and a pad stays where its removal would put the leaf's
+# registers more than trim_floor ps before the mean.
 # The caller has opened the incremental route; the nets returned are
 # routed again.
 
@@ -45,11 +50,11 @@ proc trim_late_leaves {block trim_over trim_floor} {
   dict for {driver arrivals} $groups {
     lappend all {*}$arrivals
   }
-  set median [list_median $all]
-  set late_limit [expr {$median + $trim_over}]
-  set floor [expr {$median - $trim_floor}]
-  puts [format "Clock trim: registers at SS %.1f to %.1f ps, median %.1f ps; leaves later than %.1f ps lose a pad" \
-    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $median $late_limit]
+  set level_mean [list_mean $all]
+  set late_limit [expr {$level_mean + $trim_over}]
+  set floor [expr {$level_mean - $trim_floor}]
+  puts [format "Clock trim: registers at SS %.1f to %.1f ps, median %.1f ps, mean %.1f ps; leaves later than %.1f ps lose a pad" \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [list_median $all] $level_mean $late_limit]
 
   # read every shift before the first edit
   set removals {}

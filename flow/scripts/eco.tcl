@@ -135,7 +135,9 @@ set rail_moved {}
 if {$level ne "expt_top"} {
   remove_fillers
   global_route -start_incremental
-  lassign [trim_late_leaves $block 25.0 10.0] trim_pads trim_nets
+  # leaves past the own window of the core skew budget (30 ps after the
+  # level's mean) lose a pad
+  lassign [trim_late_leaves $block 30.0 10.0] trim_pads trim_nets
   set rail_moved [eco_rail_relief]
   foreach inst $rail_moved {
     foreach iterm [$inst getITerms] {
