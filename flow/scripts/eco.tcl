@@ -52,39 +52,25 @@ proc eco_route {touched tag} {
   }
 }
 
-# Move the clock cells on rail ends within a via stack's reach and
-# legalize them with every other cell locked; returns the moved cells.
-proc eco_rail_relief {} {
+# List the clock cells on rail ends, beyond a via stack's half pitch.
+# They are left in place. Moving them took an incremental route, and in
+# the slice any incremental route went through the whole block again: the
+# clean slice's 7 nets of 5 cells moved by 2.1 um at most left 293 router
+# markers after the first iteration, 8.8 minutes long, in the crowded
+# strip by the bus pins. The drop they cause is judged by sign-off's IR
+# check, which the clean slice passed before its ECO without moving them.
+proc eco_rail_report {} {
   global block
 
   set cells [rail_end_clock_cells $block]
-  puts "[llength $cells] clock cells beyond the rail vias' reach"
-  if {[llength $cells] == 0} {
-    return {}
+  puts "[llength $cells] clock cells beyond the rail vias' reach, left in place"
+  foreach entry $cells {
+    lassign $entry inst rail_y reach via_x
+    set box [$inst getBBox]
+    puts [format "  %s at (%.3f, %.3f) um, %.2f um beyond the stacks' half pitch" [$inst getName] \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $reach]
   }
-  set statuses {}
-  foreach inst [$block getInsts] {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  lassign [rail_relief_place $block $cells] moved blockages
-  detailed_placement -max_displacement {40 20}
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $statuses $name]} {
-      $inst setPlacementStatus [dict get $statuses $name]
-    }
-  }
-  set left [rail_end_clock_cells $block]
-  if {[llength $left] > 0} {
-    error "[llength $left] clock cells are still beyond the rail vias' reach after legalization"
-  }
-  return $moved
+  return $cells
 }
 
 proc eco_fill {} {
@@ -127,29 +113,18 @@ read_flow_sdc
 report_corner_timing eco_before
 report_check_types -max_slew -violators > $report_dir/eco_before_electrical.txt
 
-# A partition's clock is trimmed and its rail ends cleared first, in a
+# A partition's clock is trimmed first, in a
 # routed pass of its own, so that its Vt and hold repair below read the
 # new clock on extracted parasitics.
 set trim_pads 0
-set rail_moved {}
+set rail_cells {}
 if {$level ne "expt_top"} {
   remove_fillers
   global_route -start_incremental
   # leaves past the own window of the core skew budget (30 ps after the
   # level's mean) lose a pad
   lassign [trim_late_leaves $block 30.0 10.0] trim_pads trim_nets
-  set rail_moved [eco_rail_relief]
-  foreach inst $rail_moved {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        dict set trim_nets [$net getName] $net
-      }
-    }
-  }
+  set rail_cells [eco_rail_report]
   puts "Clock pass: rerouting [dict size $trim_nets] nets"
   eco_route $trim_nets eco_clock
   if {![design_is_routed]} {
@@ -489,7 +464,7 @@ report_check_types -max_slew -violators > $report_dir/eco_after_electrical.txt
 
 # summary for the run records
 set summary [open $report_dir/eco_summary.txt w]
-puts $summary "[llength $changed] cells new, resized or moved ($resized resized, $hold_count hold buffers, [llength $rail_moved] clock cells moved off rail ends), [dict size $touched] nets rerouted"
+puts $summary "[llength $changed] cells new, resized or moved ($resized resized, $hold_count hold buffers, [llength $rail_cells] clock cells on rail ends left in place), [dict size $touched] nets rerouted"
 foreach {corner kind} {SS max SS min FF min} {
   set scene [sta::find_scene $corner]
   puts $summary [format "%-5s %-2s %-5s worst slack %7.1f ps  TNS %8.1f ps" \

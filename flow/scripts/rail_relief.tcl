@@ -1,16 +1,16 @@
-# Clock cells off the rail ends
+# Clock cells on rail ends
 #
 # The M1 and M2 rails reach the M5 straps through via stacks at a fixed
 # pitch (2.7 um in a block with SRAMs, 5.4 um without), so no cell between
 # two stacks sits farther than half that pitch from one. Where a row ends
 # at an SRAM's halo, the last stack can lie farther from the rail's end,
-# because the strap pair over the halo has no rail under it. The slice's
-# clock tree set its level 2 to 5 BUFx12 drivers in a column on those rail
-# ends beside bank 1, and the largest of them gave the block's worst VSS
-# drop (2.87 mV against 2.8). These procedures find the clock cells whose
-# supply pins lie farther from a via stack than half their rail's pitch
-# and move them along their row towards the last stack. A block without
-# SRAMs is left as it is: its rows end at the core's edge.
+# because the strap pair over the halo has no rail under it. An earlier
+# slice's clock tree set its level 2 to 5 BUFx12 drivers in a column on
+# those rail ends beside bank 1, and the largest of them gave the block's
+# worst VSS drop (2.87 mV against 2.8). These procedures find the clock
+# cells whose supply pins lie farther from a via stack than half their
+# rail's pitch. The routed ECO lists them and leaves them in place (see
+# eco.tcl). A block without SRAMs has none: its rows end at the core's edge.
 
 # Rails are keyed by their y in half rows (135 nm), which absorbs the few
 # DBU between a via's centre and a cell's edge.
@@ -30,9 +30,14 @@ proc rail_via_columns {block net_name} {
       if {![$box isVia]} {
         continue
       }
-      set via_name ""
-      catch {set via_name [[$box getBlockVia] getName]}
-      catch {set via_name [[$box getTechVia] getName]}
+      # a box is either a block via or a technology via; the other getter
+      # gives NULL, which is tested rather than called, since a call on
+      # NULL goes through Tcl's unknown-command search on every box
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      set via_name [expr {$via eq "NULL" ? "" : [$via getName]}]
       if {![string match -nocase VIA23* $via_name]} {
         continue
       }
@@ -163,33 +168,4 @@ proc rail_end_clock_cells {block} {
     }
   }
   return $found
-}
-
-# Move each listed clock cell so that it straddles its nearest via column,
-# block the rail ends for the legalizer and return the moved instances.
-# The caller legalizes with the other cells locked.
-proc rail_relief_place {block cells} {
-  set blockages {}
-  set moved {}
-  foreach entry $cells {
-    lassign $entry inst rail_y reach via_x
-    set box [$inst getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    # keep the part of the row beyond the via free of this cell
-    if {$via_x < $x} {
-      set blockage [odb::dbBlockage_create $block [expr {$via_x + $width / 2}] [$box yMin] [$box xMax] [$box yMax]]
-      set target [expr {$via_x - $width / 2}]
-    } else {
-      set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMin] [expr {$via_x - $width / 2}] [$box yMax]]
-      set target [expr {$via_x - $width / 2}]
-    }
-    lappend blockages $blockage
-    $inst setPlacementStatus PLACED
-    $inst setLocation $target [$box yMin]
-    lappend moved $inst
-    puts [format "  %s from %.3f to %.3f um (%.2f um beyond the stacks' half pitch)" [$inst getName] \
-      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns $target] $reach]
-  }
-  return [list $moved $blockages]
 }
