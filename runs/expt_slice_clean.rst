@@ -128,3 +128,40 @@ Three ideas were tried beside it, and none is in the flow:
 - ``XNOR2x2``, ``XOR2x2`` and ``OR3x1`` cells kept one site from their neighbours from detailed placement on, and through the clock-tree stage (a scratch copy, eight threads): the strip's cell area stayed 213 um2 of 360, and the run was stopped in its first routing iteration to free the cores, so it says nothing about routing.
 - Opening up the markers' spots (the fallback above, with the non-default rule dropped on the cleared nets), tried on the routed database before the ECO with the 79 marker boxes of the clock pass's 10th iteration: the legalization moved cells by 1.2 um at most, but the incremental global route of the cleared nets then ran on one thread for over 30 minutes, disabling the non-default rule on the gated root nets one by one, and had not finished when it was stopped after 50 minutes.
 - The clock pass dropping the non-default rule on the nets it routes again (a scratch copy of the ECO at six threads): only 1 of the 15 nets had the rule, and the route's first iteration left 230 markers against 276. That is no clear gain, and the copy was stopped after that iteration.
+
+ECO again, without a reroute
+----------------------------
+
+Two changes to the routed ECO (commits b5ac87e and d9c9ec7) took every reroute out of the clean slice's ECO.
+
+- **Clock trim.** It had taken out the pad in front of each leaf whose registers arrived more than 25 ps after the block's median at SS. The clean slice's registers sit at 279.0 to 339.7 ps, with a median of 310.4 ps and a mean of 313.4 ps. The 8 trimmed leaves were at 336.1 to 337.9 ps, 22.7 to 24.5 ps after the mean, inside the own window of the specification's core skew budget (30 ps on either side of a level's mean). The trim now takes only leaves past that window, and it took none here.
+- **Rail-end clock cells.** The ECO had moved the clock cells whose supply pins lie beyond half a rail's via pitch onto the last via stack, and routed their nets again. With the trim changed, that left 5 cells (``sram_clock_buffer1`` and ``clock_pad40``, ``clock_pad319``, ``clock_pad419``, ``clock_pad603``, 0.08 to 0.40 um beyond) and 7 nets near x 67 um. The incremental route of those 7 nets had 293 markers after its first iteration, which took 8.8 minutes with six threads, as long as the full route's first iteration. The router went through the whole block again. Where those markers lay was not read: the run was stopped in its second iteration, before its first marker report. The ECO now lists these cells and leaves them in place. Sign-off's IR check judges the drop. On the routed database before the ECO, run with ``--only power,ir,slack,clocks,electrical``, it passed: 0.384% on VDD and 0.364% on VSS against 0.4%, both at ``clkbuf_5_21__f_clk_regs``, which is not one of the 5.
+
+The search for those cells had also taken 1,423 s per call: for each via of the supply nets it called ``getName`` on the NULL that the wrong getter returns, and each failed call went through Tcl's unknown-command search. The ECO calls it twice. It now tests for NULL. On the clean slice's database, the new search took 0.8 s and found the same 5 cells with the same figures.
+
+The ECO then ran in a few minutes (``make signoff`` from /work/release at commit d9c9ec7, started 19:19):
+
+.. list-table:: Clean slice, routed ECO (``reports/eco_summary.txt``)
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - Setup at SS
+     - +12.3 ps
+     - +12.3 ps
+   * - Hold at SS
+     - +6.3 ps
+     - +14.7 ps
+   * - Hold at FF
+     - -3.9 ps (TNS -5.6 ps)
+     - +3.1 ps
+   * - Edits
+     - 
+     - 35 cells to a slower Vt, no hold buffer, no net rerouted
+
+Sign-off
+--------
+
+``signoff run signoff/expt_slice.toml -j 4`` ran on the clean build from a clone of commit d9c9ec7 placed where the project's own checkout sits, so that ``lock`` applied and passed. It ended SIGNOFF PASS: 29 checks passed, and frozen, antenna, rebuilt, levels and faults did not apply (runs/expt_slice_clean_signoff.txt). Figures: setup +12.3 ps (SS), hold +3.1 ps (FF), IR drop 0.384% on VDD and 0.364% on VSS (the same as before the ECO; the Vt swaps did not move it), port register skew 32.0 ps at SS, power 49.08 mW, cell area 4,248.7 um2, wire length 274 mm. The ``record`` check passed against the earlier slice's row of runs/signoff.csv (within 2%). The slice's views for the top were written from this database, and the same ``make signoff`` went on to the top.
+
