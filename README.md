@@ -4,7 +4,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level after its ECO](runs/expt_top_eco.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: the earlier layouts of every level passed sign-off, the committed flow's clean rebuild is not signed off yet, and release 1.0 is not declared.** On those earlier layouts the slice, the update partition and the top each end their whole sign-off run in SIGNOFF PASS (runs/expt_slice_signoff.txt, runs/expt_update_signoff.txt, runs/expt_top_signoff.txt), and `signoff/pending` is empty. The top was rebuilt from its floorplan with a repeater at the pin of every far output, slew repeaters on long nets in the routed ECO, 20 ps of hold margin on paths that a partition launches, and a stage after the ECO that sets the partitions' clock pins back on target by Vt (runs/expt_top_repeaters.rst). Flat timing across the levels passes at SS and FF in both modes: core skew 69.5 ps at SS and 66.7 ps at FF against 100 ps, setup +40.8 ps, hold +15.1 ps at SS and +0.6 ps at FF (runs/flat_timing.rst). B0 was rebuilt by its script from this top (60 cells added, 161 moved, no clock-tree cell changed; link setup +154.9 ps and hold +10.5 ps at FF) and ends SIGNOFF PASS under its own configuration and 520 ps budgets (30 checks, runs/expt_top_b0.rst, runs/expt_top_b0_signoff.txt). All four also pass `signoff run --release`, the release bars with nothing open, on the same layouts (runs/expt_slice_release.txt, runs/expt_update_release.txt, runs/expt_top_release.txt, runs/expt_top_b0_release.txt). Both revisions' hand-off views pass their check against the netlist and the layout (runs/handoff_check.rst). Release 1.0 waits for one `make signoff` from a clean checkout. In the clean rebuild under way, the update partition came out identical to the signed-off one and passes its sign-off there. The signed-off slice cannot be rebuilt from the committed files. The clean slice's detailed route first stalled on a crowd of clock cells by the bus pins. The clock-tree stage now keeps the slice's clock cells one site apart, and the route then converged at iteration 16 (runs/expt_slice_clean.rst). Its routed ECO then met the same crowd in its first incremental route (26 markers after 15 iterations, at about 20 minutes each) and was stopped before it finished, so the clean slice's ECO and sign-off, and the top and B0 built on it, are still to run. The figures below are therefore from the signed-off layouts, which the committed files no longer produce.
+**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: the committed flow's clean rebuild is under way; on it, the slice and the update partition pass sign-off, the top and B0 are being rebuilt, and release 1.0 is not declared.** A `make signoff` from a clean clone of commit d9c9ec7 started at 19:19 on 2026-12-26, resuming a build that earlier commits' clean runs had begun from an empty `build/`. Its slice (rebuilt from the frozen RTL, clock cells spaced at the clock-tree stage) passed its routed ECO with Vt swaps alone and no reroute, and ends SIGNOFF PASS with `lock` compared (setup +12.3 ps, hold +3.1 ps, IR 0.384% against 0.4%; runs/expt_slice_clean.rst, runs/expt_slice_clean_signoff.txt). Its update partition came out identical to the signed-off one and passes its sign-off (runs/expt_update_clean_signoff.txt). The figures in the table below are still from the earlier layouts, which ended SIGNOFF PASS at every level and for B0, and `signoff run --release` with nothing open (runs/expt_slice_release.txt, runs/expt_update_release.txt, runs/expt_top_release.txt, runs/expt_top_b0_release.txt); the committed files no longer make those layouts for the slice and the top. Flat timing on those layouts: core skew 69.5 ps at SS and 66.7 ps at FF against 100 ps, setup +40.8 ps, hold +15.1 ps at SS and +0.6 ps at FF (runs/flat_timing.rst). Both revisions' hand-off views passed their check against the netlist and the layout (runs/handoff_check.rst).
 
 ## Targets and results
 
@@ -34,9 +34,9 @@ Figures from the partitions after the ECO clock pass and from the rebuilt top (c
 
 ## Open items and weaknesses
 
-- **Release 1.0** needs one `make signoff` from a clean checkout, which has not been completed. A clean clone of commit bc4c796, since pulled to the current commits, is rebuilding every level with an empty `build/` to start from. It rebuilt the update partition bit for bit (same DEF and netlist as the signed-off one), and its sign-off run there ended SIGNOFF PASS (27 checks; `lock` does not apply in a clone outside the project's folder, runs/expt_update_clean_signoff.txt). Its slice differs from the signed-off one from the clock tree on. The clock-tree stage, run again from the signed-off build's own `7_scan_stitch.odb` with the same scripts at six threads, gave the clean build's database byte for byte, so the signed-off slice's clock tree was not made by the committed files as they stood. The clean slice's first detailed route stalled at 4 markers for over 6 hours. With its clock cells one site apart it converged (runs/expt_slice_clean.rst: setup +12.3 ps and hold -3.9 ps at FF before its ECO, where the signed-off build had -14.6 ps and -2.3 ps). Its routed ECO's first incremental route met the same crowd and had 26 markers after 15 iterations when it was stopped (runs/expt_slice_clean.rst). The ECO, the slice's sign-off, and the top and B0 built on it are still to run.
-- **Crowded interface strip in the slice.** Along the bus pins (x 80 to 110 um, y 0 to 12 um), `XNOR2x2`, `XOR2x2` and `OR3x1` cells take 72% of the cell area, beside the gated configuration words' clock cells. Each detailed route of the slice has spent its last iterations there, at 20 to 50 minutes each with one thread busy, and the clean slice's ECO met the same spot. Spacing the clock cells let the full route converge, but nothing shows that it will every time. Three other ideas were tried and left out (runs/expt_slice_clean.rst). Placing the slice again with that strip less dense would address the cause.
-- **Thin margins.** The slice passes with setup +1.6 ps and hold +0.6 ps, and flat timing's worst hold at FF (+0.6 ps) is a scan shift path inside slice 0.
+- **Release 1.0** needs one `make signoff` from a clean checkout, which has not been completed. A clean clone of the project, with an empty `build/` to start from, has rebuilt both partitions. The update partition came out bit for bit as the signed-off one (same DEF and netlist). The slice differs from the signed-off one from the clock tree on, since the signed-off slice's clock tree was not made by the committed files as they stood (the clock-tree stage, run again from the signed-off build's own `7_scan_stitch.odb`, gave the clean build's database byte for byte). The clean slice's route converged once its clock cells were spaced, its routed ECO closed hold by Vt alone, and it passes sign-off (runs/expt_slice_clean.rst). The `make signoff` under way at commit d9c9ec7 rebuilds the top and B0 on it, then runs the four sign-offs, the hand-offs and the project's checks.
+- **Crowded interface strip in the slice.** Along the bus pins (x 80 to 110 um, y 0 to 12 um), `XNOR2x2`, `XOR2x2` and `OR3x1` cells take 72% of the cell area, beside the gated configuration words' clock cells. Each detailed route of the slice has spent its last iterations there, at 20 to 50 minutes each with one thread busy. An incremental route in the slice's ECO goes through the whole block again and meets the same spot, even for 7 nets far from it. The ECO now avoids any reroute in the clean slice: its clock trim takes only leaves outside the core skew budget's own window, and clock cells on rail ends are listed and left in place (runs/expt_slice_clean.rst). A slice whose hold could not be closed by Vt alone would need hold buffers, and their route would meet the strip again. Spacing the clock cells let the full route converge, but nothing shows that it will every time. Placing the slice again with that strip less dense would address the cause.
+- **Thin margins.** The clean slice passes with IR drop 0.384% on VDD against 0.4%, at `clkbuf_5_21__f_clk_regs`, and with 5 clock cells on rail ends left 0.08 to 0.40 um beyond the via stacks' half pitch. Its hold at FF is +3.1 ps. The earlier slice passed with setup +1.6 ps and hold +0.6 ps, and flat timing's worst hold at FF (+0.6 ps) on the earlier layouts is a scan shift path inside slice 0.
 - **Partition clocks at the top.** The top's delay chains to all five partitions hang on one leaf net with about 100 ps of slew, so every reroute near it moves their clock pins (by up to 20 ps after the ECO's last route). A stage after the ECO sets them back by Vt; B0, which may change no clock-tree cell, relies on its small route not moving them (its sign-off passes).
 - **Hand-off models.** The earliest clock to out of an output is up to 20.8 ps earlier in the netlist than in the model (A0; 19.3 ps in B0), because a model keeps one table per output. B0's moved link outputs agree within 8.8 ps, near the 10 ps tolerance.
 
