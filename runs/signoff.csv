@@ -1,17 +1,17 @@
 name,figure,value
 expt_slice,bench_lookups_per_kcycle,600
-expt_slice,cell_area_um2,4271.08
+expt_slice,cell_area_um2,4248.74
 expt_slice,core_area_um2,17126.5
 expt_slice,die_area_um2,17344.8
 expt_slice,excepted_endpoints,0
 expt_slice,exceptions,3
-expt_slice,hold_slack_ns,0.000603
+expt_slice,hold_slack_ns,0.003135
 expt_slice,period_ns,1
-expt_slice,power_mw,49.1205
-expt_slice,setup_slack_ns,0.001619
+expt_slice,power_mw,49.0771
+expt_slice,setup_slack_ns,0.012294
 expt_slice,synth_cells,28716
 expt_slice,timed_endpoints,15850
-expt_slice,wire_length_um,277533
+expt_slice,wire_length_um,274004
 expt_top,bench_lookups_per_kcycle,600
 expt_top,cell_area_um2,1368.73
 expt_top,core_area_um2,91413.6
