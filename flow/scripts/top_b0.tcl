@@ -278,9 +278,15 @@ if {$step eq "route"} {
   set span [expr {([llength $order] - 1) * $pin_step}]
   set pin_left [expr {$anchor_mean - $span / 2}]
   set pin_left [expr {max(min($pin_left, $east_limit - $span), $west_limit)}]
+  # Snap to the track grid, towards the east where the west limit would
+  # be crossed: the window between the scan pins can be less than one
+  # track wider than the pins' span.
   set pin_left [expr {$track_origin + floor(($pin_left - $track_origin) / $track_pitch) * $track_pitch}]
+  if {$pin_left < $west_limit} {
+    set pin_left [expr {$pin_left + $track_pitch}]
+  }
   if {$pin_left < $west_limit || $pin_left + $span > $east_limit} {
-    error [format "The command link needs %.1f um of the south edge, which has %.1f um" $span [expr {$east_limit - $west_limit}]]
+    error [format "The command link needs %.3f um of the south edge, which has %.3f um" $span [expr {$east_limit - $west_limit}]]
   }
   puts [format "Command-link pins on %s from %.3f to %.3f um" $pin_layer $pin_left [expr {$pin_left + $span}]]
 
