@@ -4,6 +4,7 @@
 if {$::env(FLOW_LEVEL) eq "expt_top"} {
   source [file join [file dirname [info script]] top_corners.tcl]
   source [file join [file dirname [info script]] top_eco.tcl]
+  source [file join [file dirname [info script]] top_route_block.tcl]
 } else {
   source [file join [file dirname [info script]] corners.tcl]
 }
@@ -15,11 +16,14 @@ set ::clock_tree_built 1
 # route was opened. The router can stop on a pin without access
 # (DRT-1231) on a net that the ECO did not touch. The wires of that pin's
 # cell are then cleared too, and the route is run again.
+# At the top, the partitions are blocked on M7 while the router runs
+# (top_route_block.tcl). A route that leaves a marker stops the stage.
 proc eco_route {touched tag} {
-  global block report_dir
+  global block report_dir build_dir level
 
   global_route -end_incremental -congestion_report_file $report_dir/congestion_$tag.rpt
   for {set attempt 1} {[dict size $touched] > 0} {incr attempt} {
+    set obstructions [expr {$level eq "expt_top" ? [block_partitions_m7 $block] : {}}]
     utl::teeStringBegin
     set failed [catch {
       detailed_route \
@@ -29,8 +33,39 @@ proc eco_route {touched tag} {
         -verbose 1
     } message]
     set route_log [utl::teeStringEnd]
+    if {$level eq "expt_top"} {
+      unblock_partitions_m7 $obstructions
+    }
     if {!$failed} {
-      break
+      set input [open $report_dir/${tag}_route_drc.rpt]
+      set report [read $input]
+      close $input
+      set markers [regexp -all {violation type} $report]
+      if {$markers == 0} {
+        break
+      }
+      # the signal nets named in the markers are routed again, twice at most
+      set marked {}
+      foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set marked $name $net
+        }
+      }
+      if {[dict size $marked] == 0 || $attempt == 3} {
+        write_db $build_dir/6_final_markers_$tag.odb
+        error "The ECO's route left $markers markers (${tag}_route_drc.rpt, 6_final_markers_$tag.odb)"
+      }
+      global_route -start_incremental
+      dict for {name net} $marked {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched $name $net
+      }
+      puts "Route attempt $attempt left $markers markers, routing their [dict size $marked] signal nets again"
+      global_route -end_incremental
+      continue
     }
     set blocked [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {[llength $blocked] == 0 || $attempt == 3} {
@@ -155,6 +190,9 @@ if {$level ne "expt_top"} {
   remove_fillers
   global_route -start_incremental
   lassign [trim_partition_clocks $block] trim_nets trim_resized
+  dict for {name net} [move_far_clock_sinks $block 60.0 10.0] {
+    dict set trim_nets $name $net
+  }
   set repeaters [add_port_repeaters $block 100.0 BUFx4_ASAP7_75t_L]
   lappend repeaters {*}[add_slew_repeaters $block 50.0 BUFx4_ASAP7_75t_L 300.0]
   set pass_cells [concat $repeaters $trim_resized]
@@ -320,6 +358,10 @@ if {$level ne "expt_top"} {
 
 remove_fillers
 global_route -start_incremental
+set undone_nets {}
+if {$level eq "expt_top"} {
+  set undone_nets [undo_worse_slew_repeaters $block]
+}
 
 # repair slew and then setup at SS, by sizing only
 # The slew margin keeps below the limit, because new wires are only
@@ -413,6 +455,9 @@ foreach inst $changed {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $undone_nets {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

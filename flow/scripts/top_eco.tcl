@@ -430,9 +430,163 @@ proc add_slew_repeaters {block reach_um master_name slew_floor} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend added $inst
+    lappend ::slew_repeater_records [list [$inst getName] [$net getName] [$new_net getName] $slew]
     puts [format "  slew_repeater%d on %s from %s (%.1f um to the farthest load, %.1f ps slew at SS), %d loads" \
       $index [$net getName] [[$driver getInst] getName] [ord::dbu_to_microns $far] $slew $moved]
   }
   puts "Added [llength $added] slew repeaters"
   return $added
 }
+
+# Slew repeaters that made their net worse
+# A slew repeater stands at the Manhattan midpoint between its net's driver
+# and farthest load, but the router may take another way round the
+# partitions. In the clean top, net5123 ran up the die's west edge and
+# along its top edge to its repeater in the west channel, and the
+# repeater's input read 419 ps at SS against 310 ps on the net before. Once
+# the clock pass is routed and extracted, a repeater whose input or loads
+# see more slew at SS than its net did before is taken out again, and the
+# net is joined up as it was. The caller has opened the incremental route;
+# the nets returned are routed again.
+set ::slew_repeater_records {}
+
+proc undo_worse_slew_repeaters {block} {
+  set nets {}
+  set undone 0
+  foreach record $::slew_repeater_records {
+    lassign $record name net_name new_name before
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    set new_net [$block findNet $new_name]
+    if {$inst eq "NULL" || $net eq "NULL" || $new_net eq "NULL"} {
+      continue
+    }
+    set after 0.0
+    set pins [list [get_pins $name/A]]
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend pins [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    foreach pin [concat {*}$pins] {
+      foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value]} {
+          set after [expr {max($after, $value)}]
+        }
+      }
+    }
+    if {$after <= $before} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach wired [list $net $new_net] {
+      if {[$wired getWire] ne "NULL"} {
+        odb::dbWire_destroy [$wired getWire]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $new_net
+    dict set nets $net_name $net
+    incr undone
+    puts [format "  %s taken out: %.1f ps at SS with it, %.1f ps on %s before" $name $after $before $net_name]
+  }
+  puts "Took out $undone slew repeaters"
+  return $nets
+}
+
+# Far clock sinks
+# The top's clock tree put line_valid[6] on a leaf whose other registers
+# sit 81 um away, and its clock pin read 79.2 ps at SS and 66.0 ps at TT,
+# over sign-off's 60 ps. The flow times SS and FF only, and SS is the
+# slowest, so a register whose clock pin exceeds slew_limit ps at SS is
+# moved onto the nearest other leaf of the same tree whose output arrives
+# within arrival_window ps of its own leaf's output at SS. Returns the
+# clock nets to route again.
+proc move_far_clock_sinks {block slew_limit arrival_window} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set nets {}
+  set moved 0
+  foreach pin [top_eco_register_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $slew_limit} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set old_net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$old_net eq "NULL"} {
+      puts "  [get_full_name $pin]: [format %.1f $slew] ps, its clock net is not found"
+      continue
+    }
+    set iterm ""
+    set old_leaf ""
+    foreach candidate [$old_net getITerms] {
+      if {[$candidate getInst] eq $inst} {
+        set iterm $candidate
+      } elseif {[$candidate isOutputSignal]} {
+        set old_leaf [$candidate getInst]
+      }
+    }
+    if {$iterm eq "" || $old_leaf eq ""} {
+      puts "  [get_full_name $pin]: [format %.1f $slew] ps, no leaf driver found"
+      continue
+    }
+    set old_arrival [get_property [get_pins [$old_leaf getName]/Y] arrival_max_rise]
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      if {$leaf eq $old_leaf} {
+        continue
+      }
+      set arrival [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
+      if {abs($arrival - $old_arrival) > $arrival_window} {
+        continue
+      }
+      set box [$leaf getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "  [get_full_name $pin]: [format %.1f $slew] ps, no leaf within $arrival_window ps"
+      continue
+    }
+    set new_net ""
+    foreach candidate [$best getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set new_net [$candidate getNet]
+      }
+    }
+    $iterm disconnect
+    $iterm connect $new_net
+    foreach wired [list $old_net $new_net] {
+      if {[$wired getWire] ne "NULL"} {
+        odb::dbWire_destroy [$wired getWire]
+      }
+      dict set nets [$wired getName] $wired
+    }
+    incr moved
+    puts [format "  %s: %.1f ps at SS, moved from %s to %s, %.1f um away" [get_full_name $pin] $slew \
+      [$old_leaf getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+  puts "Moved $moved far clock sinks"
+  return $nets
+}
+

@@ -1,11 +1,13 @@
 # Top detailed route
 
 source [file join [file dirname [info script]] top_corners.tcl]
+source [file join [file dirname [info script]] top_route_block.tcl]
 set ::clock_tree_built 1
 load_corners 9_global_route
 set_flow_layers
 
 # route
+set obstructions [block_partitions_m7 [ord::get_db_block]]
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log \
@@ -19,6 +21,12 @@ if {[check_antennas -report_file $report_dir/route_antennas.txt] > 0} {
     -output_drc $report_dir/route_drc.rpt \
     -verbose 1
   check_antennas -report_file $report_dir/route_antennas.txt
+}
+unblock_partitions_m7 $obstructions
+set markers [route_markers_left $report_dir/route_drc.rpt]
+if {$markers > 0} {
+  write_db $build_dir/10_route_markers.odb
+  error "The detailed route left $markers markers (route_drc.rpt, 10_route_markers.odb)"
 }
 
 if {![design_is_routed]} {
