@@ -4,7 +4,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level after its ECO](runs/expt_top_eco.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: the committed flow's clean rebuild is under way; on it, the slice and the update partition pass sign-off, the top and B0 are being rebuilt, and release 1.0 is not declared.** A `make signoff` from a clean clone of commit d9c9ec7 started at 19:19 on 2026-12-26, resuming a build that earlier commits' clean runs had begun from an empty `build/`. Its slice (rebuilt from the frozen RTL, clock cells spaced at the clock-tree stage) passed its routed ECO with Vt swaps alone and no reroute, and ends SIGNOFF PASS with `lock` compared (setup +12.3 ps, hold +3.1 ps, IR 0.384% against 0.4%; runs/expt_slice_clean.rst, runs/expt_slice_clean_signoff.txt). Its update partition came out identical to the signed-off one and passes its sign-off (runs/expt_update_clean_signoff.txt). The figures in the table below are still from the earlier layouts, which ended SIGNOFF PASS at every level and for B0, and `signoff run --release` with nothing open (runs/expt_slice_release.txt, runs/expt_update_release.txt, runs/expt_top_release.txt, runs/expt_top_b0_release.txt); the committed files no longer make those layouts for the slice and the top. Flat timing on those layouts: core skew 69.5 ps at SS and 66.7 ps at FF against 100 ps, setup +40.8 ps, hold +15.1 ps at SS and +0.6 ps at FF (runs/flat_timing.rst). Both revisions' hand-off views passed their check against the netlist and the layout (runs/handoff_check.rst).
+**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off, and release 1.0 is not declared. The committed flow's clean rebuild passes sign-off for the slice and the update partition; its top and B0 fail three sign-off checks, whose causes the latest flow changes address but which no full run has closed yet.** A `make signoff` from a clean clone (commit 383fa67, started 21:10 on 2026-12-26, resuming a build that earlier commits' clean runs had begun from an empty `build/`) built every layout (PASS at 21:55) and both revisions' hand-off views with their check (PASS at 22:03). Its slice (setup +12.3 ps, hold +3.1 ps, IR 0.384% against 0.4%) and update partition end SIGNOFF PASS, with `lock` compared (runs/expt_slice_clean.rst, runs/expt_slice_clean_signoff.txt); both also pass `signoff run --release` (runs/expt_slice_clean_release.txt, runs/expt_update_clean_release.txt). The top rebuilt on them fails `routing` (one short at slice 0's west edge), `electrical` (one slew repeater's input at 419 ps against 320 ps) and `clocks` (one register's clock pin at 66.0 ps against 60 ps at TT), and B0 built from it carries the same misses (runs/expt_top_clean.rst, signoff/pending). The flow now blocks M7 over the partitions for the top's detailed routes and stops a route that leaves a marker, takes out a slew repeater that makes its net worse, and moves a register off a far clock leaf; in a scratch run the top's route then ended with no marker, and the rest of that run was still going when this was written. The figures in the table below are from the earlier layouts, which ended SIGNOFF PASS at every level and for B0, and `signoff run --release` with nothing open (runs/expt_slice_release.txt, runs/expt_update_release.txt, runs/expt_top_release.txt, runs/expt_top_b0_release.txt); the committed files no longer make those layouts for the slice and the top. Flat timing on those layouts: core skew 69.5 ps at SS and 66.7 ps at FF against 100 ps, setup +40.8 ps, hold +15.1 ps at SS and +0.6 ps at FF (runs/flat_timing.rst).
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Figures from the partitions after the ECO clock pass and from the rebuilt top (c
 
 ## Open items and weaknesses
 
-- **Release 1.0** needs one `make signoff` from a clean checkout, which has not been completed. A clean clone of the project, with an empty `build/` to start from, has rebuilt both partitions. The update partition came out bit for bit as the signed-off one (same DEF and netlist). The slice differs from the signed-off one from the clock tree on, since the signed-off slice's clock tree was not made by the committed files as they stood (the clock-tree stage, run again from the signed-off build's own `7_scan_stitch.odb`, gave the clean build's database byte for byte). The clean slice's route converged once its clock cells were spaced, its routed ECO closed hold by Vt alone, and it passes sign-off (runs/expt_slice_clean.rst). The `make signoff` under way at commit d9c9ec7 rebuilds the top and B0 on it, then runs the four sign-offs, the hand-offs and the project's checks.
+- **Release 1.0** needs one `make signoff` from a clean checkout that passes. The clean clone's run at commit 383fa67 rebuilt the top and B0 on the clean partitions, and both fail `routing`, `electrical` and `clocks` on one item each (runs/expt_top_clean.rst). The fixes in the flow have run once through the top's route and clock pass in a scratch copy; the top's ECO, B0, the four sign-off runs and the project's checks remain to be run on them, about four hours. The update partition came out bit for bit as the signed-off one. The slice differs from the signed-off one from the clock tree on, since the signed-off slice's clock tree was not made by the committed files as they stood; the clean slice's route converged once its clock cells were spaced, its routed ECO closed hold by Vt alone, and it passes sign-off (runs/expt_slice_clean.rst).
 - **Crowded interface strip in the slice.** Along the bus pins (x 80 to 110 um, y 0 to 12 um), `XNOR2x2`, `XOR2x2` and `OR3x1` cells take 72% of the cell area, beside the gated configuration words' clock cells. Each detailed route of the slice has spent its last iterations there, at 20 to 50 minutes each with one thread busy. An incremental route in the slice's ECO goes through the whole block again and meets the same spot, even for 7 nets far from it. The ECO now avoids any reroute in the clean slice: its clock trim takes only leaves outside the core skew budget's own window, and clock cells on rail ends are listed and left in place (runs/expt_slice_clean.rst). A slice whose hold could not be closed by Vt alone would need hold buffers, and their route would meet the strip again. Spacing the clock cells let the full route converge, but nothing shows that it will every time. Placing the slice again with that strip less dense would address the cause.
 - **Thin margins.** The clean slice passes with IR drop 0.384% on VDD against 0.4%, at `clkbuf_5_21__f_clk_regs`, and with 5 clock cells on rail ends left 0.08 to 0.40 um beyond the via stacks' half pitch. Its hold at FF is +3.1 ps. The earlier slice passed with setup +1.6 ps and hold +0.6 ps, and flat timing's worst hold at FF (+0.6 ps) on the earlier layouts is a scan shift path inside slice 0.
 - **Partition clocks at the top.** The top's delay chains to all five partitions hang on one leaf net with about 100 ps of slew, so every reroute near it moves their clock pins (by up to 20 ps after the ECO's last route). A stage after the ECO sets them back by Vt; B0, which may change no clock-tree cell, relies on its small route not moving them (its sign-off passes).
