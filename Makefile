@@ -66,14 +66,20 @@ signoff-layouts:
 	$(MAKE) final-expt_top
 	$(MAKE) b0
 
-# Sign-off of every level and of B0, each into its own folder, side by side
+# Sign-off of every level and of B0, each into its own folder: the two
+# partitions side by side, then the top and B0 side by side. The top's
+# levels check reads the partitions' runs under build/signoff, and its
+# power counts theirs, so they must end first: run beside them, the clean
+# top's run found no partition run of this GDS and read 5.1 mW for 206.
 SIGNOFF_RUNS := $(LEVELS) expt_top_b0
+SIGNOFF_PARTITION_RUNS := expt_slice expt_update
 
 signoff-run-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$*
 
 signoff-runs:
-	status=0; $(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-run-,$(SIGNOFF_RUNS)) || status=1; \
+	status=0; $(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-run-,$(SIGNOFF_PARTITION_RUNS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-run-,$(filter-out $(SIGNOFF_PARTITION_RUNS),$(SIGNOFF_RUNS))) || status=1; \
 	echo "== signoff-runs $$([ $$status = 0 ] && echo PASS || echo FAIL) $$(date -u '+%F %T')"; exit $$status
 
 # Hand-off views of both revisions and their check
