@@ -6,6 +6,8 @@ The clean slice and update partition (run record *Slice rebuilt from a clean che
 Stages
 ------
 
+The layout after the final stage, before the ECO, is runs/expt_top_clean_final.png (written by the final stage).
+
 .. list-table:: Clean top, by stage
    :header-rows: 1
 

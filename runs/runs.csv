@@ -45,3 +45,5 @@ expt_slice,expt_slice_clean (clock cells one site apart),8_cts,46.6,0.0,4.2,,,
 expt_slice,expt_slice_clean (clock cells one site apart),9_global_route,34.7,0.0,5.5,0,,
 expt_slice,expt_slice_clean (clock cells one site apart),6_final_preeco,12.3,0.0,-3.9,0,0,4303
 expt_slice,expt_slice_clean (clock cells one site apart),6_final,12.3,0.0,3.1,,0,
+expt_top,expt_top_clean (clean partitions),6_final_preeco,74.0,0.0,2.2,,1,
+expt_top,expt_top_clean (clean partitions),6_final,13.5,0.0,2.2,,2,
