@@ -57,7 +57,7 @@ You need the installed tools that the project runs: OpenROAD-flow-scripts with O
 
 Build output goes to `build/`, which is not committed.
 
-The clean clone's `make signoff` of 2026-12-26, from the partitions' routed databases on, took 4 h 11 min in two invocations (runs/make_signoff_clean.rst). A `make signoff` from an empty `build/` takes about ten hours on this machine (15 cores), estimated from the stages' own runs: the slice about 5.5 hours at six threads (detailed routing 2.5 to 3.5 hours; its routed ECO now takes minutes, since it reroutes nothing there), with the update partition (about 2 hours) beside it; the top about 2 hours; B0 about 40 minutes; the partitions' sign-off runs about 25 minutes and then the top's and B0's about 80 minutes, the hand-offs beside them; the project's checks about 25 minutes. Each stage records the content of what it read, so a `make signoff` that is stopped resumes at the first stage whose inputs changed or that did not finish.
+The clean clone's `make signoff` of 2026-12-26, from the partitions' routed databases on, took 4 h 11 min in two invocations (runs/make_signoff_clean.rst). A `make signoff` from an empty `build/` takes about nine hours on this machine (15 cores), estimated from the stages' own runs: the slice about 4 hours at six threads (detailed routing 2.5 to 3.5 hours; its routed ECO now takes minutes, since it reroutes nothing there), with the update partition (about 2 hours) beside it; the top about 2 hours; B0 about 40 minutes; the partitions' sign-off runs about 25 minutes and then the top's and B0's about 80 minutes, the hand-offs beside them; the project's checks about 25 minutes. Each stage records the content of what it read, so a `make signoff` that is stopped resumes at the first stage whose inputs changed or that did not finish.
 
 ## Where things are
 
