@@ -56,7 +56,7 @@ The flow was changed at each cause (``top_route_block.tcl``, ``top_route.tcl``, 
 
 - The detailed router gets an M7 obstruction over each partition's outline while it runs, at the route stage and in every ECO route, as the global router already blocks M7 there. The obstructions are taken out before the database is saved. The top's route stage, and every ECO route, now stop when the router leaves a marker; an ECO route first routes the signal nets named in the markers again, twice at most.
 - After the ECO's clock pass is routed and extracted, a slew repeater whose input or loads see more slew at SS than its net did before is taken out again, and the net joined up as it was.
-- The clock pass moves a register whose clock pin exceeds 60 ps of slew at SS onto the nearest other leaf whose output arrives within 10 ps of its own leaf's. SS is the slowest corner, so a pin within 60 ps there is within sign-off's 60 ps at TT.
+- The clock pass moves a register whose clock pin exceeds 60 ps of slew at SS onto the nearest other leaf that clocks the top's own registers. SS is the slowest corner, so a pin within 60 ps there is within sign-off's 60 ps at TT.
 
 These ran once, in a scratch copy of the clean build (the partitions' stages taken as built, since their ECO has no route and the changed ``eco.tcl`` does not act there; the top's stages from the detailed route on, six threads):
 
@@ -74,14 +74,17 @@ These ran once, in a scratch copy of the clean build (the partitions' stages tak
      - setup +62.4 ps, hold +2.2 ps
    * - Clock pass
      - route ended with 1 marker
-     - ``line_tag[18]`` (65.3 ps at SS) moved to a leaf 4.4 um away; ``line_valid[6]`` was not over 60 ps at SS on this route; 15 slew repeaters set; route ended with 0 markers
+     - ``line_tag[18]`` (65.3 ps at SS) moved to a leaf 4.4 um away; ``line_valid[6]`` (79.2 ps at SS) not moved, since no leaf's output arrived within 10 ps of its own leaf's; 15 slew repeaters set; route ended with 0 markers
    * - Slew repeaters taken out
      - (none checked)
      - 0 of 15
    * - ECO route
      - ended with 2 markers
-     - 3,455 markers after the first iteration, 1 from the 13th on: a short on M3 between ``net3870`` and VDD at x 33.0, y 108.3 um. The run was stopped there, and the retry of marked nets was added then.
+     - first run: 3,455 markers after the first iteration, 1 from the 13th on (a short on M3 between ``net3870`` and VDD at x 33.0, y 108.3 um); it was stopped there, and the retry of marked nets was added. Second run, the same route: the marker held from iteration 19 to 34 and cleared at the last, 0 markers, so no retry was needed
+   * - After the ECO and the Vt stage
+     - setup +13.5 ps, hold +2.2 ps at FF
+     - setup +66.5 ps, hold +22.4 ps at SS and +5.7 ps at FF; 223 hold buffers, 536 nets rerouted
 
-The scratch ECO was started again with the retry. Its result, and whether the top's sign-off then passes routing, electrical and clocks, are not in this record. The marker check stops a route that earlier went on with a short, so a top whose markers the retry does not clear now stops at its ECO, where before it reached sign-off and failed there.
+``signoff run signoff/expt_top.toml --only routing,electrical,clocks,slack`` on the scratch top (a partial run, not a sign-off): routing, electrical and slack passed (setup +61.0 ps, hold +5.7 ps); clocks failed on the same pin, ``line_valid[6]`` at 65.9 ps at TT. The ECO's log says why: ``line_valid[6]$_SDFF_PN0_/CLK: 79.2 ps, no leaf within 10.0 ps``. That first version of the sink move took only leaves whose output arrives within 10 ps of the register's own leaf's. It now takes the nearest other leaf that clocks the top's own registers, so the register arrives inside the range of the top's registers. The scratch ECO was started again with it; its result is not in this record.
 
 B0, the sign-off runs, the hand-offs and the project's checks on this top are in the run record *Clean make signoff*.

@@ -190,7 +190,7 @@ if {$level ne "expt_top"} {
   remove_fillers
   global_route -start_incremental
   lassign [trim_partition_clocks $block] trim_nets trim_resized
-  dict for {name net} [move_far_clock_sinks $block 60.0 10.0] {
+  dict for {name net} [move_far_clock_sinks $block 60.0] {
     dict set trim_nets $name $net
   }
   set repeaters [add_port_repeaters $block 100.0 BUFx4_ASAP7_75t_L]

@@ -509,14 +509,26 @@ proc undo_worse_slew_repeaters {block} {
 # sit 81 um away, and its clock pin read 79.2 ps at SS and 66.0 ps at TT,
 # over sign-off's 60 ps. The flow times SS and FF only, and SS is the
 # slowest, so a register whose clock pin exceeds slew_limit ps at SS is
-# moved onto the nearest other leaf of the same tree whose output arrives
-# within arrival_window ps of its own leaf's output at SS. Returns the
-# clock nets to route again.
-proc move_far_clock_sinks {block slew_limit arrival_window} {
+# moved onto the nearest other leaf that clocks the top's own registers.
+# It then arrives with that leaf's registers, inside the range of the
+# top's registers, so the top's spread does not grow. A first version
+# took only leaves whose output arrives within 10 ps of the register's own
+# leaf's, and found none for line_valid[6]. Returns the clock nets to route
+# again.
+proc move_far_clock_sinks {block slew_limit} {
+  # leaves that clock the top's own registers, by their output net
   set leaves {}
-  foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
-      lappend leaves $inst
+  foreach pin [top_eco_register_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1} {
+      set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[string match clkbuf_leaf_* [$leaf getName]]} {
+        dict set leaves [$leaf getName] $leaf
+      }
     }
   }
   set nets {}
@@ -545,16 +557,11 @@ proc move_far_clock_sinks {block slew_limit arrival_window} {
       puts "  [get_full_name $pin]: [format %.1f $slew] ps, no leaf driver found"
       continue
     }
-    set old_arrival [get_property [get_pins [$old_leaf getName]/Y] arrival_max_rise]
     lassign [$iterm getAvgXY] ok x y
     set best ""
     set best_distance 0
-    foreach leaf $leaves {
+    dict for {name leaf} $leaves {
       if {$leaf eq $old_leaf} {
-        continue
-      }
-      set arrival [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
-      if {abs($arrival - $old_arrival) > $arrival_window} {
         continue
       }
       set box [$leaf getBBox]
@@ -565,7 +572,7 @@ proc move_far_clock_sinks {block slew_limit arrival_window} {
       }
     }
     if {$best eq ""} {
-      puts "  [get_full_name $pin]: [format %.1f $slew] ps, no leaf within $arrival_window ps"
+      puts "  [get_full_name $pin]: [format %.1f $slew] ps, no other leaf"
       continue
     }
     set new_net ""
@@ -589,4 +596,3 @@ proc move_far_clock_sinks {block slew_limit arrival_window} {
   puts "Moved $moved far clock sinks"
   return $nets
 }
-
