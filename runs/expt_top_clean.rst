@@ -85,6 +85,6 @@ These ran once, in a scratch copy of the clean build (the partitions' stages tak
      - setup +13.5 ps, hold +2.2 ps at FF
      - setup +66.5 ps, hold +22.4 ps at SS and +5.7 ps at FF; 223 hold buffers, 536 nets rerouted
 
-``signoff run signoff/expt_top.toml --only routing,electrical,clocks,slack`` on the scratch top (a partial run, not a sign-off): routing, electrical and slack passed (setup +61.0 ps, hold +5.7 ps); clocks failed on the same pin, ``line_valid[6]`` at 65.9 ps at TT. The ECO's log says why: ``line_valid[6]$_SDFF_PN0_/CLK: 79.2 ps, no leaf within 10.0 ps``. That first version of the sink move took only leaves whose output arrives within 10 ps of the register's own leaf's. It now takes the nearest other leaf that clocks the top's own registers, so the register arrives inside the range of the top's registers. The scratch ECO was started again with it; its result is not in this record. The partial run's output is runs/expt_top_scratch_partial.txt.
+``signoff run signoff/expt_top.toml --only routing,electrical,clocks,slack`` on the scratch top (a partial run, not a sign-off): routing, electrical and slack passed (setup +61.0 ps, hold +5.7 ps); clocks failed on the same pin, ``line_valid[6]`` at 65.9 ps at TT. The ECO's log says why: ``line_valid[6]$_SDFF_PN0_/CLK: 79.2 ps, no leaf within 10.0 ps``. That first version of the sink move took only leaves whose output arrives within 10 ps of the register's own leaf's. It now takes the nearest other leaf that clocks the top's own registers, so the register arrives inside the range of the top's registers. The partial run's output is runs/expt_top_scratch_partial.txt. The scratch ECO was then run again with the committed scripts of commit f8c40a1: it moved ``line_tag[18]`` (65.3 ps at SS) to a leaf 4.4 um away and ``line_valid[6]`` (79.2 ps at SS) from ``clkbuf_leaf_54_clk_regs`` to ``clkbuf_leaf_73_clk_regs``, 1.9 um away, took out no slew repeater, and its routes ended with 0 markers; after the Vt stage, setup +58.0 ps, hold +23.6 ps at SS and +7.2 ps at FF in the flow. The same partial run then passed all four checks: routing, electrical, clocks (16 of 16) and slack, with setup +52.6 ps and hold +7.3 ps (runs/expt_top_scratch_partial2.txt). This is not a sign-off: the other checks, B0 on this top, and the record were not run. The scratch top's folder, stamps included, was copied into the clean build for the next ``make signoff``, which takes it as built, since its stamps match the committed scripts and the partitions' views.
 
 B0, the sign-off runs, the hand-offs and the project's checks on this top are in the run record *Clean make signoff*.
