@@ -18,26 +18,26 @@ expt_top,core_area_um2,91413.6
 expt_top,die_area_um2,92807.7
 expt_top,excepted_endpoints,372
 expt_top,exceptions,11
-expt_top,hold_slack_ns,0.006843
+expt_top,hold_slack_ns,0.00725
 expt_top,max_delays_ns,0.8
 expt_top,period_ns,1
 expt_top,power_mw,206.211
-expt_top,setup_slack_ns,0.07283
+expt_top,setup_slack_ns,0.052615
 expt_top,synth_cells,5511
 expt_top,timed_endpoints,9200
 expt_top,wire_length_um,186874
 expt_top_b0,bench_lookups_per_kcycle,600
 expt_top_b0,cell_area_um2,1373.1
-expt_top_b0,cells_added_or_moved,221
+expt_top_b0,cells_added_or_moved,333
 expt_top_b0,core_area_um2,91413.6
 expt_top_b0,die_area_um2,92807.7
 expt_top_b0,excepted_endpoints,372
 expt_top_b0,exceptions,11
-expt_top_b0,hold_slack_ns,0.006699
+expt_top_b0,hold_slack_ns,0.007467
 expt_top_b0,max_delays_ns,0.8
 expt_top_b0,period_ns,1
 expt_top_b0,power_mw,206.126
-expt_top_b0,setup_slack_ns,0.07356
+expt_top_b0,setup_slack_ns,0.052886
 expt_top_b0,synth_cells,5511
 expt_top_b0,timed_endpoints,9200
 expt_top_b0,wire_length_um,183139
