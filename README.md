@@ -4,7 +4,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level after its ECO](runs/expt_top_eco.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off, and release 1.0 is not declared. The committed flow's clean rebuild passes sign-off for the slice and the update partition; its top and B0 fail three sign-off checks, whose causes the latest flow changes address but which no full run has closed yet.** A `make signoff` from a clean clone (commit 383fa67, started 21:10 on 2026-12-26, resuming a build that earlier commits' clean runs had begun from an empty `build/`) built every layout (PASS at 21:55) and both revisions' hand-off views with their check (PASS at 22:03), and the project's own checks passed on that set (flat core skew 67.4 ps at SS, hold +2.2 ps at FF; runs/make_signoff_clean.rst). Its slice (setup +12.3 ps, hold +3.1 ps, IR 0.384% against 0.4%) and update partition end SIGNOFF PASS, with `lock` compared (runs/expt_slice_clean.rst, runs/expt_slice_clean_signoff.txt); both also pass `signoff run --release` (runs/expt_slice_clean_release.txt, runs/expt_update_clean_release.txt). The top rebuilt on them fails `routing` (one short at slice 0's west edge), `electrical` (one slew repeater's input at 419 ps against 320 ps) and `clocks` (one register's clock pin at 66.0 ps against 60 ps at TT), and B0 built from it carries the same misses (runs/expt_top_clean.rst, signoff/pending). The flow now blocks M7 over the partitions for the top's detailed routes and stops a route that leaves a marker, takes out a slew repeater that makes its net worse, and moves a register off a far clock leaf; in a scratch copy of the build the top's route and ECO then ended with no marker, and once the sink move was widened, a partial sign-off run of the top on it passed routing, electrical, clocks and slack (runs/expt_top_clean.rst); B0 and the whole sign-off runs on that top are still to run. The figures in the table below are from the earlier layouts, which ended SIGNOFF PASS at every level and for B0, and `signoff run --release` with nothing open (runs/expt_slice_release.txt, runs/expt_update_release.txt, runs/expt_top_release.txt, runs/expt_top_b0_release.txt); the committed files no longer make those layouts for the slice and the top. Flat timing on those layouts: core skew 69.5 ps at SS and 66.7 ps at FF against 100 ps, setup +40.8 ps, hold +15.1 ps at SS and +0.6 ps at FF (runs/flat_timing.rst).
+**RTL frozen at commit 273f6fa** (latency 11 cycles). **Status: not signed off, and release 1.0 is not declared. In the latest `make signoff` every level and B0 end SIGNOFF PASS and the hand-offs pass, and the project's flat timing check misses hold by 0.1 ps at FF.** The run (commit 8bb3ba6, clean clone, 02:13 to 04:00 on 2026-12-27, every layout taken as built by its content stamps) gave SIGNOFF PASS for the slice (29 checks), the update partition (28), the top (30: setup +52.6 ps, hold +7.3 ps, IR 1.14%) and B0 (31: 333 cells added or moved), both hand-offs within their 10 ps tolerance, and passing four-state, measure and scan shift checks. Flat timing passed setup (+13.1 ps) and core skew (68.1 ps at SS, 66.0 ps at FF) and missed hold at FF by 0.1 ps on the port `scan_in[8]` into the update partition (runs/make_signoff_release.rst, runs/make_signoff_8bb3ba6.txt, signoff/pending). The top's ECO now holds paths into a partition to the same 20 ps margin as paths out of one; the run that checks it follows. The figures in the table below are from the earlier layouts, which ended SIGNOFF PASS at every level and for B0, and `signoff run --release` with nothing open (runs/expt_slice_release.txt, runs/expt_update_release.txt, runs/expt_top_release.txt, runs/expt_top_b0_release.txt); the committed files no longer make those layouts for the slice and the top.
 
 ## Targets and results
 
