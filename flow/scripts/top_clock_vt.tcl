@@ -106,12 +106,76 @@ foreach name $partitions {
     [expr {[llength $changes] > 0 ? [join $changes ", "] : "kept"}] $after [expr {$after - $top_mean}]]
 }
 puts "Swapped the Vt of [dict size $swaps] delay buffers"
+
+# Hold at FF on paths that end at a partition pin, by the Vt of the top's
+# data cells. The set-back above is judged at SS, and the delay chains hang
+# on a leaf net whose wire delay does not scale with the corner, so the
+# update partition's registers stay later than the top's at FF: flat timing
+# read them 18.1 ps after the top's mean at FF against 2.2 ps at SS, and
+# the port scan_in[8] into its scan input at -0.1 ps of hold at FF, where
+# the top's own session read +6.9 ps on the partition's view. Each such
+# endpoint under hold_vt_margin has the top cells on its worst path given
+# their next slower twin (SLVT to LVT, LVT to RVT), one at a time from the
+# partition pin back, until it reaches the margin. A twin keeps the
+# footprint, pins and wires. A swap that takes the setup slack through the
+# cell at SS under hold_vt_setup_margin is undone.
+set hold_vt_margin 20.0
+set hold_vt_setup_margin 5.0
+set hold_endpoints {}
+foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 400 \
+    -endpoint_path_count 1 -slack_max $hold_vt_margin -sort_by_slack] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {[lindex [split $endpoint /] 0] in $partitions} {
+    lappend hold_endpoints $endpoint
+  }
+}
+set hold_swaps {}
+foreach endpoint $hold_endpoints {
+  set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes FF] 0]
+  set before [get_property $path slack]
+  set drivers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && [llength [split [get_full_name $pin] /]] == 2} {
+      set drivers [linsert $drivers 0 [get_full_name $pin]]
+    }
+  }
+  set changes {}
+  foreach driver $drivers {
+    set cell [get_cells -of_objects [get_pins $driver]]
+    set name [get_full_name $cell]
+    if {$name in $partitions || [dict exists $hold_swaps $name] || [dict exists $swaps $name]
+        || [string match *clk* $name] || [string match *clock* $name]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L twin] && ![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R twin]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    if {[get_property [get_pins $driver] slack_max] < $hold_vt_setup_margin} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      continue
+    }
+    dict set hold_swaps $name $twin
+    lappend changes "$name $master to $twin"
+    set slack [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes FF] 0] slack]
+    if {$slack >= $hold_vt_margin} {
+      break
+    }
+  }
+  set after [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes FF] 0] slack]
+  puts [format "  hold into a partition: %s at %.1f ps; %s; now %.1f ps" $endpoint $before \
+    [expr {[llength $changes] > 0 ? [join $changes ", "] : "no top cell to swap"}] $after]
+}
+puts "Swapped [dict size $hold_swaps] data cells to a slower Vt for hold into the partitions"
 report_corner_timing clock_vt_after
 report_partition_clocks
 report_check_types -max_slew -violators > $report_dir/clock_vt_electrical.txt
 
 set summary [open $report_dir/clock_vt_summary.txt w]
-puts $summary "[dict size $swaps] delay buffers given another Vt"
+puts $summary "[dict size $swaps] delay buffers given another Vt, [dict size $hold_swaps] data cells a slower Vt for hold into the partitions"
 foreach {corner kind} {SS max SS min FF min} {
   set scene [sta::find_scene $corner]
   puts $summary [format "%-5s %-2s %-5s worst slack %7.1f ps  TNS %8.1f ps" \

@@ -290,62 +290,42 @@ proc add_port_repeaters {block reach_um master_name {slew_floor 320.0}} {
   return $added
 }
 
-# Hold on paths launched in a partition or ending in one
+# Hold on paths launched in a partition
 # Flat timing read the update partition's op_data[137] to the top's
 # bus_fields[137] at -1.3 ps at FF, where the top's ECO had read +6.2 ps on
 # the partition's FF view after routing, and the hold round before the
 # route had read it above 12 ps: the route took about 6 ps and the flat
 # read 7.5 ps more. Paths that a partition launches are therefore buffered
-# up to top_boundary_hold_margin, the others up to the ECO's margin.
-# The same holds the other way: the port scan_in[8] into the update
-# partition's scan input read +6.9 ps at FF on the view after the ECO's
-# route, and -0.1 ps in flat timing, where the register that the input
-# delay counts from is one of a slice's and the capture flop's clock comes
-# through the top's leaf net instead of the view's arc. Paths that end at a
-# partition pin get top_boundary_hold_margin too, unless the endpoint has
-# less than top_boundary_setup_floor ps of setup slack at SS, which a hold
-# buffer (about 15 ps there) could take. Each endpoint counts once, with
-# its worst path of either kind.
+# up to top_boundary_hold_margin, the others up to the ECO's margin. Each
+# endpoint counts once, with its worst path of either kind.
 set top_boundary_hold_margin 20.0
-set top_boundary_setup_floor 40.0
 
 proc top_hold_paths {margin} {
-  global north_row south_row top_boundary_hold_margin top_boundary_setup_floor
+  global north_row south_row top_boundary_hold_margin
   set partitions [concat $north_row $south_row]
   set search [expr {max($margin, $top_boundary_hold_margin)}]
   set chosen {}
-  set left {}
-  set into 0
   foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 400 \
       -endpoint_path_count 4 -slack_max $search -sort_by_slack] {
     set endpoint [get_full_name [get_property $path endpoint]]
-    if {[dict exists $chosen $endpoint] || [dict exists $left $endpoint]} {
+    if {[dict exists $chosen $endpoint]} {
       continue
     }
     set slack [get_property $path slack]
     set start [lindex [split [get_full_name [get_property $path startpoint]] /] 0]
-    set end [lindex [split $endpoint /] 0]
     if {$slack < $margin || ($start in $partitions && $slack < $top_boundary_hold_margin)} {
       dict set chosen $endpoint $path
-    } elseif {$end in $partitions && $slack < $top_boundary_hold_margin} {
-      set setup_path [lindex [find_timing_paths -to [get_property $path endpoint] -path_delay max -scenes SS] 0]
-      if {$setup_path ne "" && [get_property $setup_path slack] >= $top_boundary_setup_floor} {
-        dict set chosen $endpoint $path
-        incr into
-      } else {
-        dict set left $endpoint 1
-        puts [format "  %s left at %.1f ps: setup slack at SS under %.1f ps" $endpoint $slack $top_boundary_setup_floor]
-      }
     }
   }
   set boundary 0
   dict for {endpoint path} $chosen {
-    if {[get_property $path slack] >= $margin} {
+    set start [lindex [split [get_full_name [get_property $path startpoint]] /] 0]
+    if {$start in $partitions && [get_property $path slack] >= $margin} {
       incr boundary
     }
   }
-  puts [format "Hold: %d endpoints to buffer, %d under %.1f ps and %d more under the %.1f ps of paths from or into a partition (%d into one)" \
-    [dict size $chosen] [expr {[dict size $chosen] - $boundary}] $margin $boundary $top_boundary_hold_margin $into]
+  puts [format "Hold: %d endpoints to buffer, %d under %.1f ps and %d more under the %.1f ps of paths from a partition" \
+    [dict size $chosen] [expr {[dict size $chosen] - $boundary}] $margin $boundary $top_boundary_hold_margin]
   return [dict values $chosen]
 }
 
