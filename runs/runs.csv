@@ -47,3 +47,5 @@ expt_slice,expt_slice_clean (clock cells one site apart),6_final_preeco,12.3,0.0
 expt_slice,expt_slice_clean (clock cells one site apart),6_final,12.3,0.0,3.1,,0,
 expt_top,expt_top_clean (clean partitions),6_final_preeco,74.0,0.0,2.2,,1,
 expt_top,expt_top_clean (clean partitions),6_final,13.5,0.0,2.2,,2,
+expt_top,make_signoff_release (f335de8),6_final,58.0,0.0,7.2,,0,
+expt_top_b0,make_signoff_release (f335de8),6_final,58.8,0.0,7.5,,0,
