@@ -245,3 +245,43 @@ The 221 cells added or moved are within the 1,500 of B0's goals. The first whole
      - 1,373 um2
 
 ``make handoff-b0`` and ``make handoff-check-b0`` on this B0 pass (run record *Hand-off views against the netlist and the layout*, section *On the rebuilt top*).
+
+Release run
+-----------
+
+``make signoff`` at commit f335de8 built B0 by ``flow/scripts/top_b0.tcl`` from the release's A0 top (run record *Make signoff toward release 1.0*), at six threads. Its summary (build/expt_top_b0/reports/b0_summary.txt):
+
+.. code-block:: text
+
+   pins moved     164 command-link pins to the south edge, M5 36.924 to 60.396 um
+   route step     210 buffers moved, 374 nets rerouted, 0 more cleared for pin access
+   final step     123 hold buffers added, 223 nets rerouted, 0 more cleared for pin access
+   against A0     123 cells added, 210 moved, 0 resized, 0 removed
+   clock tree     0 clock-tree cells changed
+   setup at SS    worst slack    58.8 ps  TNS      0.0 ps
+   hold  at FF    worst slack     7.5 ps  TNS      0.0 ps
+   link setup at SS worst slack   169.0 ps
+   link hold  at SS worst slack    21.1 ps
+   link hold  at FF worst slack    10.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B0
+   * - Sign-off
+     - SIGNOFF PASS, 31 checks, and ``--release`` PASS (runs/expt_top_b0_release_f335de8.txt)
+   * - Setup WNS at SS, hold WNS at FF
+     - +52.9 ps, +7.5 ps
+   * - Cells added or moved (goal at most 1,500)
+     - 333
+   * - Port register skew
+     - 22.1 ps
+   * - IR drop (limit 1.6%)
+     - 1.14%
+   * - Power
+     - 205.8 mW
+   * - Hand-off check
+     - latest clock to out within 8.39 ps of the netlist
+
+The picture beside this record (``expt_top_b0.png``) is from this run; the command-link pins are the cluster on the south edge west of slice 2, and runs/expt_top_eco.png shows the A0 top it started from, with those pins on the north edge.
