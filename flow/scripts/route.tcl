@@ -1,6 +1,7 @@
 # Detailed route
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] route_markers.tcl]
 set ::clock_tree_built 1
 load_corners 9_global_route
 set_flow_layers
@@ -19,6 +20,11 @@ if {[check_antennas -report_file $report_dir/route_antennas.txt] > 0} {
     -output_drc $report_dir/route_drc.rpt \
     -verbose 1
   check_antennas -report_file $report_dir/route_antennas.txt
+}
+set markers [route_markers_left $report_dir/route_drc.rpt]
+if {$markers > 0} {
+  write_db $build_dir/10_route_markers.odb
+  error "The detailed route left $markers markers (route_drc.rpt, 10_route_markers.odb)"
 }
 
 if {![design_is_routed]} {
