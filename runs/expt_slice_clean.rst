@@ -1,7 +1,7 @@
 Slice rebuilt from a clean checkout
 ===================================
 
-The signed-off slice's clock-tree database was not made by the committed files (README, Open items). A clean clone of the project (commit bc4c796, later pulled to the commits named below), with an empty ``build/`` under /var/cache, rebuilt both partitions at six threads. Its update partition came out identical to the signed-off one. Its slice differs from the clock tree on, so it has to be closed and signed off as a layout of its own. This record covers that slice. The figures come from the clean build's logs (``build/expt_slice/logs/*.log``) and reports. Where a figure is from the signed-off build, the record says so.
+The signed-off slice's clock-tree database was not made by the committed files (README, Open items). A clean clone of the project (commit bc4c796, later pulled to the commits named below), with an empty ``build/`` of its own, rebuilt both partitions at six threads. Its update partition came out identical to the signed-off one. Its slice differs from the clock tree on, so it has to be closed and signed off as a layout of its own. This record covers that slice. The figures come from the clean build's logs (``build/expt_slice/logs/*.log``) and reports. Where a figure is from the signed-off build, the record says so.
 
 Detailed routing stalled
 ------------------------
@@ -139,7 +139,7 @@ Two changes to the routed ECO (commits b5ac87e and d9c9ec7) took every reroute o
 
 The search for those cells had also taken 1,423 s per call: for each via of the supply nets it called ``getName`` on the NULL that the wrong getter returns, and each failed call went through Tcl's unknown-command search. The ECO calls it twice. It now tests for NULL. On the clean slice's database, the new search took 0.8 s and found the same 5 cells with the same figures.
 
-The ECO then ran in a few minutes (``make signoff`` from /work/release at commit d9c9ec7, started 19:19):
+The ECO then ran in a few minutes (``make signoff`` from the clean clone at commit d9c9ec7, started 19:19):
 
 .. list-table:: Clean slice, routed ECO (``reports/eco_summary.txt``)
    :header-rows: 1

@@ -1,7 +1,7 @@
 Make signoff toward release 1.0
 ===============================
 
-``make signoff`` ran in the clean clone of the project (/work/release, placed where the project's own checkout sits so that the ``lock`` check applies), with ``build/`` linked to the clean build of the run record *Clean make signoff*. Each stage was redone where the content of its inputs had changed and taken as built where it had not. The quoted lines are picked by grep from the full output (runs/make_signoff_8bb3ba6.txt and the files named below).
+``make signoff`` ran in the clean clone of the project (placed where the project's own checkout sits so that the ``lock`` check applies), with ``build/`` linked to the clean build of the run record *Clean make signoff*. Each stage was redone where the content of its inputs had changed and taken as built where it had not. The quoted lines are picked by grep from the full output (runs/make_signoff_8bb3ba6.txt and the files named below).
 
 Where the layouts come from
 ---------------------------
