@@ -29,7 +29,7 @@ Levels
    * - Top
      - ``expt_top``
      -
-     - 10,000 of its own
+     - 5,500 of its own
      - four slices, one update partition
 
 Eight wildcard classes group the expectations by mask, two in each slice. Each class is a two-way cuckoo table, one ``fakeram_256x128`` per way with one 128-bit entry per word, so the table holds 4,096 entries plus the stash. One hardened slice layout serves all four copies: each slice learns its two classes from the static input ``slice_id[1:0]``, which the top ties.
@@ -52,11 +52,11 @@ Eight wildcard classes group the expectations by mask, two in each slice. Each c
      - 18,863
      - at ``STASH_DEPTH`` = 8, with a mask in every stash entry
    * - Top, own cells
-     - 10,000
+     - 10,000, corrected to 5,500
      - 5,609
      - 1,804 flip-flops, 6,567 cells once placed
 
-No level was padded or cut to meet its estimate. The slice's plan of 22,000 cells was an estimate made before synthesis. ASAP7 maps every flop, mux bit and XOR of the key hashes to a cell of its own, and the first synthesis gave 28,652 cells, so the slice's planned size is corrected to its synthesized 28.7k cells. The size limits in the sign-off configuration (1.5 times a ceiling of 44,000 cells) are unchanged. With the slice wider than planned, the die grows from about 405 um to 433.5 um while keeping its aspect near 2:1 (section Floorplan).
+No level was padded or cut to meet its estimate. The slice's plan of 22,000 cells was an estimate made before synthesis. ASAP7 maps every flop, mux bit and XOR of the key hashes to a cell of its own, and the first synthesis gave 28,652 cells, so the slice's planned size is corrected to its synthesized 28.7k cells. The top's plan of 10,000 own cells was also an estimate made before synthesis. Its own logic is mostly registers (the key and bus stages, the result merge, the response path, the ring node and its two clock-crossing FIFOs, 1,804 flip-flops) with little logic between them, and the netlist frozen with the RTL synthesizes to 5,511 cells, so the top's planned size is corrected to 5.5k cells. The size limits in the sign-off configuration (1.5 times a ceiling of 44,000 cells) are unchanged. With the slice wider than planned, the die grows from about 405 um to 433.5 um while keeping its aspect near 2:1 (section Floorplan).
 
 Throughput and latency
 ----------------------
