@@ -14,9 +14,9 @@ proc clock_input {inst} {
   return NULL
 }
 
-# latest arrival at SS on the given clock pins, by leaf driver, and the
-# leaves that hold one of the lead pins
-proc leaf_arrivals {pins {lead_pins {}}} {
+# latest (or with measure min, earliest) arrival at SS on the given clock
+# pins, by leaf driver, and the leaves that hold one of the lead pins
+proc leaf_arrivals {pins {lead_pins {}} {measure max}} {
   set leads {}
   foreach pin $lead_pins {
     dict set leads [get_full_name $pin] 1
@@ -36,8 +36,8 @@ proc leaf_arrivals {pins {lead_pins {}}} {
     set arrival [get_property $pin arrival_max_rise]
     set lead [dict exists $leads [get_full_name $pin]]
     if {[dict exists $leaves $name]} {
-      lassign [dict get $leaves $name] - latest leaf_lead
-      set arrival [expr {max($arrival, $latest)}]
+      lassign [dict get $leaves $name] - other leaf_lead
+      set arrival [expr {$measure eq "min" ? min($arrival, $other) : max($arrival, $other)}]
       set lead [expr {$lead || $leaf_lead}]
     }
     dict set leaves $name [list $inst $arrival $lead]
@@ -54,6 +54,14 @@ proc arrival_range {pins} {
   return [list [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
+proc arrival_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
 proc leaf_percentile {pins fraction} {
   set values {}
   dict for {name leaf} [leaf_arrivals $pins] {
@@ -65,18 +73,19 @@ proc leaf_percentile {pins fraction} {
 
 # Delay the early leaves of the given clock pins, one buffer a leaf a round,
 # and return the number of buffers added. A leaf counts as early once its
-# latest register is more than the tolerance before the target, and a leaf
-# that holds one of the lead pins aims that much earlier. The refresh
-# command brings the parasitics up to date after each round.
+# latest register (earliest, with measure min) is more than the tolerance
+# before the target, and a leaf that holds one of the lead pins aims that
+# much earlier. The refresh command brings the parasitics up to date after
+# each round.
 proc pad_clock_leaves {pins target tolerance rounds prefix {refresh {estimate_parasitics -placement}}
-    {lead_pins {}} {lead 0.0}} {
+    {lead_pins {}} {lead 0.0} {measure max}} {
   set block [ord::get_db_block]
   set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set index 0
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set inserted 0
-    dict for {name leaf} [leaf_arrivals $pins $lead_pins] {
+    dict for {name leaf} [leaf_arrivals $pins $lead_pins $measure] {
       lassign $leaf inst arrival leaf_lead
       set input [clock_input $inst]
       set leaf_target [expr {$leaf_lead ? $target - $lead : $target}]

@@ -53,6 +53,7 @@ proc pad_clock_cells {} {
 }
 
 # build the tree
+place_screen_on
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -174,6 +175,26 @@ puts [format "Register clock arrivals at SS after balancing: %.1f to %.1f ps (%.
 lassign [arrival_range $input_pins] earliest latest
 puts [format "Input port registers at SS: %.1f to %.1f ps" $earliest $latest]
 
+# Every register and SRAM must end within 30 ps of the level's mean (the
+# specification's own window). Routing put the early port leaves up to
+# 10 ps further out than the estimates here, so leaves whose earliest
+# register is still more than window_early before the mean get one more
+# delay buffer.
+set window_early 20.0
+for {set round 1} {$round <= 2} {incr round} {
+  set mean [arrival_mean $register_pins]
+  set pads [pad_clock_leaves $register_pins [expr {$mean - $window_early}] 0.0 1 clock_window_pad \
+    {estimate_parasitics -placement} {} 0.0 min]
+  puts [format "Window round %d: mean %.1f ps, %d delay buffers" $round $mean $pads]
+}
+pad_clock_cells
+detailed_placement
+estimate_parasitics -placement
+set mean [arrival_mean $register_pins]
+lassign [arrival_range $register_pins] earliest latest
+puts [format "Registers and SRAMs at SS against their mean of %.1f ps: %+.1f to %+.1f ps" \
+  $mean [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+
 # port registers against the mean, as the sign-off judges them
 read_flow_sdc
 estimate_parasitics -placement
@@ -199,6 +220,7 @@ repair_timing -hold -hold_margin 6 -max_utilization 90 -max_buffer_percent 30
 unset_clock_uncertainty -hold $input_clock_pins
 detailed_placement
 optimize_mirroring
+place_screen_off
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

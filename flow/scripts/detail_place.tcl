@@ -6,6 +6,7 @@ set_flow_layers
 set_flow_dont_use
 
 # legalize
+place_screen_on
 detailed_placement
 estimate_parasitics -placement
 report_timing_summary legalized
@@ -14,6 +15,7 @@ report_timing_summary legalized
 repair_timing -setup -repair_tns 100 -max_utilization 90
 detailed_placement
 optimize_mirroring
+place_screen_off
 check_placement -verbose
 estimate_parasitics -placement
 report_timing_summary detail_place
