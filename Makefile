@@ -55,6 +55,15 @@ early-expt_top: build/expt_top/1_synth.v
 
 ci-early: early-expt_slice early-expt_update early-expt_top
 
+# What CI runs on every landing, each part even when another fails
+CI_PARTS := ci-function ci-mutants ci-flow ci-early ci-checks
+
+ci:
+	@status=0; for part in $(CI_PARTS); do \
+	  echo "== $$part"; \
+	  if $(MAKE) --no-print-directory $$part; then echo "PASS $$part"; else echo "FAIL $$part"; status=1; fi; \
+	done; echo "== make ci $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
+
 # Every level from its sources to GDS, then the sign-off and the project's own checks
 
 
