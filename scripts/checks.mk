@@ -98,10 +98,16 @@ scan-shift-top-bad:
 # Flat timing of the routed levels from their sign-off outputs
 checks_sta = sta -exit -no_init -no_splash
 
-.PHONY: flat-timing flat-timing-early flat-timing-placed flat-timing-small flat-timing-bad flat-timing-skew-bad flat-timing-rc-bad
+.PHONY: flat-timing flat-timing-b0 flat-timing-early flat-timing-placed flat-timing-small flat-timing-bad \
+	flat-timing-skew-bad flat-timing-rc-bad flat-timing-share-bad
 
 flat-timing:
 	$(checks_sta) scripts/flat_timing.tcl
+
+# B0 on the same partitions, its partition clk pins against the last A0 run
+flat-timing-b0:
+	FLAT_TIMING_TOP=expt_top_b0 FLAT_TIMING_WORK=$(CHECKS_BUILD)/flat_timing_b0 \
+	FLAT_TIMING_REFERENCE=$(CHECKS_BUILD)/flat_timing $(checks_sta) scripts/flat_timing.tcl
 
 # Trials on the netlists of the early sign-off runs, which have no parasitics, and on the
 # placed databases with estimated parasitics. Neither has a clock tree, so both fail on slack and skew.
@@ -121,7 +127,11 @@ flat-timing-placed:
 FLAT_SMALL := $(CHECKS_BUILD)/flat_small
 
 flat_small = tclsh tests/cases/flat_timing_small.tcl $(FLAT_SMALL)/$(1) $(1) && \
-	FLAT_TIMING_OUTPUTS=$(FLAT_SMALL)/$(1) FLAT_TIMING_CONSTRAINTS=$(FLAT_SMALL)/$(1)/constraints \
+	for level in expt_slice expt_update; do for corner in SS FF; do \
+	  FLOW_HOME=$(FLOW_HOME) SMALL_DIR=$(FLAT_SMALL)/$(1) SMALL_LEVEL=$$level SMALL_CORNER=$$corner \
+	  $(checks_sta) tests/cases/flat_timing_small_views.tcl > $(FLAT_SMALL)/$(1)/views_$${level}_$$corner.log 2>&1 || exit 1; \
+	done; done && \
+	FLAT_TIMING_OUTPUTS=$(FLAT_SMALL)/$(1) FLAT_TIMING_CONSTRAINTS=$(FLAT_SMALL)/$(1)/constraints FLAT_TIMING_VIEWS=$(FLAT_SMALL)/$(1) \
 	FLAT_TIMING_WORK=$(FLAT_SMALL)/$(1)/work $(checks_sta) scripts/flat_timing.tcl > $(FLAT_SMALL)/$(1)/result.txt; \
 	status=$$?; cat $(FLAT_SMALL)/$(1)/result.txt
 
@@ -129,7 +139,8 @@ flat_small = tclsh tests/cases/flat_timing_small.tcl $(FLAT_SMALL)/$(1) $(1) && 
 flat-timing-small:
 	$(call flat_small,good); test $$status -eq 0
 
-# With the update partition behind four more buffers, core skew must fail at SS and only there
+# With the update partition behind four more buffers, core skew must fail at SS and only there,
+# and the update partition's balance with it
 flat-timing-skew-bad:
 	$(call flat_small,skew); test $$status -eq 1
 	@grep -Eq '^FAIL SS func: core skew [0-9.]+ ps, over 100 ps$$' $(FLAT_SMALL)/skew/result.txt || \
@@ -138,8 +149,8 @@ flat-timing-skew-bad:
 	  { echo "FAIL flat-timing-skew-bad: the latest clock pin is not in u_update"; exit 1; }
 	@grep -Eq '^SS +func +u_slice0 +3 ' $(FLAT_SMALL)/skew/result.txt || \
 	  { echo "FAIL flat-timing-skew-bad: the slice should count its three flops and not its clock gate"; exit 1; }
-	@! grep -Eq '^FAIL (FF|.*parasitics)' $(FLAT_SMALL)/skew/result.txt || \
-	  { echo "FAIL flat-timing-skew-bad: the check failed on more than core skew at SS"; exit 1; }
+	@! grep -Eq '^FAIL (FF [a-z]+: core skew|.*parasitics|.*own window|.*flow to sign-off|.* u_slice)' $(FLAT_SMALL)/skew/result.txt || \
+	  { echo "FAIL flat-timing-skew-bad: the check failed on more than core skew at SS and the update partition's balance"; exit 1; }
 	@echo "PASS flat-timing-skew-bad: the check failed on core skew at SS, latest at u_update"
 
 # With the net of one loaded driver missing from the slice's SPEF, every slice copy must fail on it
@@ -153,8 +164,36 @@ flat-timing-rc-bad:
 	  { echo "FAIL flat-timing-rc-bad: the balanced design failed on core skew"; exit 1; }
 	@echo "PASS flat-timing-rc-bad: the check failed on the drivers without parasitics"
 
+# Each share of the core skew budget must fail on its own while core skew stays within 100 ps:
+# the balance with the update partition behind two more buffers, the own window with one
+# slice flop clocked ahead of the slice's root buffer, and the flow to sign-off with the
+# update partition's pin on a weak driver
+flat-timing-share-bad:
+	$(call flat_small,balance); test $$status -eq 1
+	@grep -Eq '^FAIL SS func u_update: balance [0-9.]+ ps after the top.s registers, over 15 ps$$' $(FLAT_SMALL)/balance/result.txt || \
+	  { echo "FAIL flat-timing-share-bad: the check did not fail on the update partition's balance at SS"; exit 1; }
+	@grep -Eq '^SS +func +total +[0-9.]+ +PASS$$' $(FLAT_SMALL)/balance/result.txt || \
+	  { echo "FAIL flat-timing-share-bad: core skew of the balance case is not within 100 ps at SS"; exit 1; }
+	@! grep -Eq '^FAIL (.*core skew|.*parasitics|.*own window|.*flow to sign-off|.* u_slice|.* top:)' $(FLAT_SMALL)/balance/result.txt || \
+	  { echo "FAIL flat-timing-share-bad: the balance case failed on more than the update partition's balance"; exit 1; }
+	$(call flat_small,window); test $$status -eq 1
+	@grep -Eq '^FAIL SS func u_slice0: own window [0-9.]+ ps before the mean, over 30 ps$$' $(FLAT_SMALL)/window/result.txt || \
+	  { echo "FAIL flat-timing-share-bad: the check did not fail on the slice's own window at SS"; exit 1; }
+	@grep -Eq '^SS +func +total +[0-9.]+ +PASS$$' $(FLAT_SMALL)/window/result.txt || \
+	  { echo "FAIL flat-timing-share-bad: core skew of the window case is not within 100 ps at SS"; exit 1; }
+	@! grep -Eq '^FAIL (.*core skew|.*parasitics|.*balance|.*flow to sign-off|.* u_update|.* top:)' $(FLAT_SMALL)/window/result.txt || \
+	  { echo "FAIL flat-timing-share-bad: the window case failed on more than the slices' own window"; exit 1; }
+	$(call flat_small,flow); test $$status -eq 1
+	@grep -Eq '^FAIL SS func u_update: flow to sign-off [0-9.]+ ps, over 10 ps$$' $(FLAT_SMALL)/flow/result.txt || \
+	  { echo "FAIL flat-timing-share-bad: the check did not fail on the update partition's flow to sign-off at SS"; exit 1; }
+	@grep -Eq '^SS +func +total +[0-9.]+ +PASS$$' $(FLAT_SMALL)/flow/result.txt || \
+	  { echo "FAIL flat-timing-share-bad: core skew of the flow case is not within 100 ps at SS"; exit 1; }
+	@! grep -Eq '^FAIL (.*core skew|.*parasitics|.*own window|.*balance|.* u_slice|.* top:)' $(FLAT_SMALL)/flow/result.txt || \
+	  { echo "FAIL flat-timing-share-bad: the flow case failed on more than the update partition's flow to sign-off"; exit 1; }
+	@echo "PASS flat-timing-share-bad: the check failed on the balance, the own window and the flow to sign-off, each with core skew within 100 ps"
+
 # With no sign-off outputs to read the check must fail at once, and the small bad designs must fail
-flat-timing-bad: flat-timing-skew-bad flat-timing-rc-bad
+flat-timing-bad: flat-timing-skew-bad flat-timing-rc-bad flat-timing-share-bad
 	mkdir -p $(CHECKS_BUILD)
 	FLAT_TIMING_RUN=.missing $(checks_sta) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_bad.txt; \
 	status=$$?; cat $(CHECKS_BUILD)/flat_timing_bad.txt; test $$status -eq 1

@@ -2,13 +2,20 @@
 
 set out [lindex $argv 0]
 set variant [expr {[llength $argv] > 1 ? [lindex $argv 1] : "good"}]
-if {$out eq "" || $variant ni {good skew no_rc}} {
-  puts stderr "usage: tclsh flat_timing_small.tcl OUT \[good|skew|no_rc\]"
+if {$out eq "" || $variant ni {good skew no_rc balance window flow}} {
+  puts stderr "usage: tclsh flat_timing_small.tcl OUT \[good|skew|no_rc|balance|window|flow\]"
   exit 2
 }
 
-# Clock the update partition four buffers late in the skew variant
-set delay_stages [expr {$variant eq "skew" ? 4 : 0}]
+# Clock the update partition four buffers late in the skew variant, and two in the balance variant
+set delay_stages [dict get {good 0 skew 4 no_rc 0 balance 2 window 0 flow 0} $variant]
+
+# Clock one slice flop ahead of the slice's root buffer in the window variant
+set early_clock [expr {$variant eq "window" ? "clk" : "clk_regs"}]
+
+# Drive the update partition's pin from a weak buffer in the flow variant, so
+# that its slow edge there slows its root buffer against its own run
+set update_driver [expr {$variant eq "flow" ? "BUFx2_ASAP7_75t_R" : "BUFx12_ASAP7_75t_R"}]
 
 # Escape a name for Verilog and for SPEF
 proc verilog_name {name} {
@@ -142,7 +149,7 @@ start expt_slice $ports(expt_slice)
 cell TIELOx1_ASAP7_75t_R tie_low {L scan_off O}
 cell TIEHIx1_ASAP7_75t_R tie_high {H enable O}
 cell BUFx4_ASAP7_75t_R clkbuf_root {A clk I Y clk_regs O}
-flop {lane_4[120]$_SDFF_PP0_} clk_regs {lane_q[0]}
+flop {lane_4[120]$_SDFF_PP0_} $early_clock {lane_q[0]}
 flop {payload_3[88]$_DFF_P_} clk_regs payload_q
 cell ICGx1_ASAP7_75t_R {u_regs.g_word[0].u_gate.u_icg} {CLK clk_regs I ENA enable I SE scan_off I GCLK u_regs.gated_clk O}
 flop {u_regs.g_word[0].value[3]$_DFF_P_} u_regs.gated_clk value_q
@@ -158,24 +165,35 @@ flop {state[0]$_DFF_P_} clk_regs {state_q[0]}
 flop {state[1]$_DFF_P_} clk_regs {state_q[1]}
 cell BUFx2_ASAP7_75t_R clkload0 {A clk_regs I Y {} O}
 
-# Top: its flops behind a buffer like the partitions' root, the update partition behind the chain
+# Top: its flops behind two buffers like each partition's driver and root,
+# one of them behind a clock gate like the slice's, the update partition
+# behind the chain. A strong driver at each partition pin keeps its slew near
+# the ideal edge of the partition's own run. The top's BUFx5 sets its mean
+# between the update partition's and the slice's, whose clock gate pulls its
+# mean late.
 set ports(expt_top) {clk I}
 start expt_top $ports(expt_top)
 cell TIELOx1_ASAP7_75t_R tie_low {L scan_off O}
+cell TIEHIx1_ASAP7_75t_R tie_high {H enable O}
 cell BUFx4_ASAP7_75t_R clkbuf_0 {A clk I Y clk_top O}
-cell BUFx4_ASAP7_75t_R clkbuf_regs {A clk_top I Y clk_regs O}
+cell BUFx12_ASAP7_75t_R clkbuf_top {A clk_top I Y clk_top_regs O}
+cell BUFx5_ASAP7_75t_R clkbuf_regs {A clk_top_regs I Y clk_regs O}
 flop {bus_fields[0]$_DFF_P_} clk_regs {bus_q[0]}
 flop {bus_fields[1]$_DFF_P_} clk_regs {bus_q[1]}
+cell ICGx1_ASAP7_75t_R {u_config.u_gate.u_icg} {CLK clk_regs I ENA enable I SE scan_off I GCLK u_config.gated_clk O}
+flop {u_config.value[0]$_DFF_P_} u_config.gated_clk config_q
 cell BUFx2_ASAP7_75t_R clkload0 {A clk_regs I Y {} O}
+foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
+  cell BUFx12_ASAP7_75t_R clkbuf_$instance [list A clk_top I Y clk_$instance O]
+  cell expt_slice $instance [list clk clk_$instance I]
+}
 set previous clk_top
 for {set stage 0} {$stage < $delay_stages} {incr stage} {
   cell BUFx2_ASAP7_75t_R u_update_clock_delay$stage [list A $previous I Y update_clk$stage O]
   set previous update_clk$stage
 }
-foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
-  cell expt_slice $instance {clk clk_top I}
-}
-cell expt_update u_update [list clk $previous I]
+cell $update_driver clkbuf_u_update [list A $previous I Y clk_u_update O]
+cell expt_update u_update {clk clk_u_update I}
 
 # Write the levels as the sign-off outputs are laid out. The no_rc variant
 # leaves the net of one loaded driver out of the slice's SPEF.
