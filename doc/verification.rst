@@ -167,3 +167,97 @@ Scan shift on the final netlists
 --------------------------------
 
 ``make scan-shift`` flushes a pattern through every scan chain of the routed netlists after the ECO (``6_final.v``) in Icarus, with ``scan_en`` high and both clocks running together. The top is simulated with the partitions' netlists under it, so chains 0 to 9 run through the slices (slice *s* on chains 2\ *s* and 2\ *s* + 1) and the update partition (chains 8 and 9), while chains 10 and 11 stay in the top. Each chain must return the pattern after its listed length and with its listed polarity, and every listed flop must hold the bit that its place in the chain gives. The simulation has no delays, so hold on the scan paths is left to timing in the ``shift`` mode. You can point the top at copies of the partitions with ``SCAN_SLICE_NETLIST``, ``SCAN_UPDATE_NETLIST``, ``SCAN_SLICE_CHAINS`` and ``SCAN_UPDATE_CHAINS``. ``make scan-shift-top-bad`` must fail on a copy of the top with one flop of chain 10 bypassed. The top run takes about 6 minutes (*Scan shift through the chip top*, section Results).
+
+Flat timing across levels
+-------------------------
+
+``make flat-timing`` times the chip flat in OpenSTA. The top's final netlist is linked with the four slice copies and the update partition under it, and each copy is given its own level's parasitics. The check reads ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` of each level under ``build/signoff/``, and the partition views under ``build/expt_slice/views/`` and ``build/expt_update/views/``. It times SS and FF in the ``func`` and ``shift`` modes, each in a session of its own, and then times the top alone on the partition views, as the top's own run does. The logs go to ``build/checks/flat_timing/``. A run takes about 8 minutes with two threads (run record *Core skew shares of release 1.0*).
+
+The check fails on negative setup or hold slack, on a loaded driver without parasitics, on a warning from ``read_spef`` and on an instance without a Liberty cell other than a fill or tap cell. It also checks each share of the core skew budget (*Minelauva-EXPT specification*, section Core skew budget) on its own, for every level, corner and mode. Core skew is taken on the late arrival of the rising ``clk`` edge at every register and SRAM clock pin, clock gates left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Figure the check holds to the share's limit
+   * - Own window
+     - Mean arrival of the level less its earliest register, and its latest register less the mean
+   * - Balance
+     - Mean arrival of a partition copy less the mean at the top's own registers, either way
+   * - Flow to sign-off
+     - Largest move of the level's earliest, mean or latest arrival from its own runs to flat timing
+   * - Core skew
+     - Latest arrival less earliest, over every level, held to the sum that the shares give
+
+The limits are set once, at the head of ``scripts/flat_timing.tcl``, and the check stops if the shares add up to more than the specification's core skew. For the top, the own runs are the top alone on the partition views. For a partition copy, they are its ``clk`` pin's arrival in the top alone plus the earliest, mean and latest insertion delay that the partition's view session wrote to ``LEVEL_CORNER_clock.txt``. Note that the view session times the partition with an ideal edge at ``clk``, because its constraints leave out ``set_driving_cell``, so a slow edge at the pin in the top shows up in this share. The balance does not apply to the top, whose mean is the reference.
+
+The output holds these tables:
+
+- slack, core skew, drivers without parasitics and the result, by corner and mode
+- arrivals by level: pins, earliest, latest, mean, spread and offset from the top's mean
+- the shares by level, with a total row for core skew
+- the own-run and flat arrivals behind the flow share
+- the arrival at each partition's ``clk`` pin, alone and flat
+
+A line follows for every miss, such as ``FAIL SS func u_slice0: own window 34.4 ps before the mean, over 30 ps``, and the last line reads ``FAIL flat_timing`` or ``PASS flat_timing``.
+
+OpenSTA keeps no arrival at a hierarchical pin, so the flat figure for a ``clk`` pin is taken at the earliest cell input that the pin feeds inside the partition, which the table names.
+
+``make flat-timing-b0`` runs the same check on B0 (``build/signoff/expt_top_b0``) with the same partitions, and writes its logs to ``build/checks/flat_timing_b0/``. B0 may change no clock-tree cell, but its route can move the partitions' ``clk`` pins. The pin table therefore sets each pin's arrival in B0 against the A0 logs in ``build/checks/flat_timing/`` and gives the difference. Run ``make flat-timing`` first, because the check fails when those logs are missing.
+
+You can point the check at other inputs with these variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``FLAT_TIMING_OUTPUTS``
+     - ``build/signoff``
+     - Folder holding a folder of sign-off outputs for each level
+   * - ``FLAT_TIMING_TOP``
+     - ``expt_top``
+     - Folder of the top's outputs under ``FLAT_TIMING_OUTPUTS``
+   * - ``FLAT_TIMING_RUN``
+     - empty
+     - Suffix of every level's folder (``.early`` for the early sign-off runs)
+   * - ``FLAT_TIMING_VIEWS``
+     - ``build``
+     - Folder holding ``LEVEL/views/`` of each partition
+   * - ``FLAT_TIMING_CONSTRAINTS``
+     - ``constraints``
+     - Folder of the top's SDC files
+   * - ``FLAT_TIMING_WORK``
+     - ``build/checks/flat_timing``
+     - Folder for logs and the Liberty copies
+   * - ``FLAT_TIMING_REFERENCE``
+     - empty
+     - Work folder of a run whose ``clk`` pin arrivals the pin table compares against
+
+The check is tested on small flat designs that ``tests/cases/flat_timing_small.tcl`` writes in the layout of the sign-off outputs, with views that ``tests/cases/flat_timing_small_views.tcl`` writes from each small partition alone. ``make flat-timing-small`` must pass on the balanced design. ``make flat-timing-bad`` runs the bad cases below, and each passes only when the check fails for the stated reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Expected failure
+   * - ``flat-timing-skew-bad``
+     - Update partition behind four more buffers
+     - Core skew over 100 ps at SS only, and the update partition's balance
+   * - ``flat-timing-rc-bad``
+     - The net of one loaded driver left out of the slice's SPEF
+     - Four loaded drivers without parasitics
+   * - ``flat-timing-share-bad``
+     - Update partition behind two more buffers
+     - Its balance only, with core skew within 100 ps
+   * - ``flat-timing-share-bad``
+     - One slice flop clocked ahead of the slice's root buffer
+     - The slices' own window only, with core skew within 100 ps
+   * - ``flat-timing-share-bad``
+     - Update partition's pin on a ``BUFx2``
+     - Its flow to sign-off at SS only, with core skew within 100 ps
+   * - ``flat-timing-bad``
+     - No sign-off outputs
+     - Missing netlists, before any session

@@ -19,7 +19,7 @@ Figures from `make signoff` in a clean clone at commit f335de8 (the sign-off run
 | Static IR drop | 0.4% per partition, 1.6% top | slice 0.384% (VDD), update 0.330% (VSS), top 1.14% (VDD) | sign-off `ir` |
 | Port register skew | 50 ps | slice 32.0 ps, update 27.1 ps, top 23.2 ps | sign-off `clocks` |
 | Router markers and DRC | none beyond a stock block's | 0 markers at every level; the DRC deck passes at every level | sign-off `routing` and `drc` |
-| Core skew, flat across levels | 100 ps | 68.1 ps at SS, 66.0 ps at FF; flat setup +13.1 ps, hold +16.5 ps at SS and +3.1 ps at FF, every loaded driver extracted | `make flat-timing` |
+| Core skew, flat across levels | 100 ps | 68.1 ps at SS, 66.0 ps at FF, with the own window and balance shares missed (see Open items); flat setup +13.1 ps, hold +16.5 ps at SS and +3.1 ps at FF, every loaded driver extracted | `make flat-timing` |
 | Key-to-result latency | at most 15 cycles | 11 cycles on every result | sign-off `bench` |
 | Lookup rate | 600 results per 1,000 cycles at 3 keys in 5 | 600 | sign-off `bench`, runs/signoff.csv |
 | Slice cells | 28,700 (corrected from 22,000, see the specification) | 28,716 at synthesis | runs/signoff.csv |
@@ -40,6 +40,7 @@ Figures from `make signoff` in a clean clone at commit f335de8 (the sign-off run
 - **Crowded interface strip in the slice.** Along the bus pins (x 80 to 110 um, y 0 to 12 um), `XNOR2x2`, `XOR2x2` and `OR3x1` cells take 72% of the cell area, beside the gated configuration words' clock cells. Each detailed route of the slice has spent its last iterations there, at 20 to 50 minutes each with one thread busy. An incremental route in the slice's ECO goes through the whole block again and meets the same spot, even for 7 nets far from it. The ECO now avoids any reroute in the clean slice: its clock trim takes only leaves outside the core skew budget's own window, and clock cells on rail ends are listed and left in place (runs/expt_slice_clean.rst). A slice whose hold could not be closed by Vt alone would need hold buffers, and their route would meet the strip again. Spacing the clock cells let the full route converge, but nothing shows that it will every time. Placing the slice again with that strip less dense would address the cause.
 - **Thin margins.** The slice passes with IR drop 0.384% on VDD against 0.4%, at `clkbuf_5_21__f_clk_regs`, and with 5 clock cells on rail ends left 0.08 to 0.40 um beyond the via stacks' half pitch. Its hold at FF is +3.1 ps, and flat timing's worst hold at FF (+3.1 ps) is that slice path in slice 1.
 - **Partition clocks at the top.** The top's delay chains to all five partitions hang on one leaf net with about 100 ps of slew, so every reroute near it moves their clock pins (by up to 20 ps after the ECO's last route). A stage after the ECO sets them back by Vt, judged at SS; at FF the update partition's registers stay 18.1 ps after the top's mean (flat timing), and the same stage gives the top's data cells on paths into a partition a slower Vt for hold (2 cells in the release). B0, which may change no clock-tree cell, relies on its small route not moving them (its sign-off passes). Driving the chains from a leaf of their own would remove the cause; it needs the top rebuilt from its clock tree.
+- **Core skew shares.** `make flat-timing` now holds each share of the core skew budget on its own, and it fails on the release 1.0 build although core skew is 68.1 ps. At SS every level's earliest registers sit outside the 30 ps own window (the top's 40.8 ps before its mean, the slices' 34.4 ps, the update partition's 31.8 ps), and at FF the update partition's mean is 18.1 ps after the top's, over the 15 ps balance. B0 misses the same shares, and its route moved no partition `clk` pin by more than 0.5 ps (runs/flat_timing_shares.rst). `make signoff` runs this check, so its own checks will fail on these layouts until the trees are balanced again.
 - **Hand-off models.** The earliest clock to out of an output is up to 20.4 ps earlier in the netlist than in the model (A0; 19.1 ps in B0), because a model keeps one table per output. B0's link outputs agree within 8.39 ps, near the 10 ps tolerance. The models' clock tree path arcs do not follow the mean arrivals (at SS up to 712 ps against 305 ps at TT); the cause is not traced, and doc/integration.rst gives the means as the balancing target.
 
 ## Using it
@@ -53,7 +54,7 @@ You need the installed tools that the project runs: OpenROAD-flow-scripts with O
 | `make place-expt_slice`, `make place-expt_update`, `make place-expt_top` | synthesis and the project's own stages through detailed placement |
 | `make signoff` | every layout from its sources (both partitions, the A0 top, B0), the sign-off run of each level and of B0, both hand-offs with their check, and the project's own checks, with each part's result and time |
 | `make ci` | what CI runs on every landing (`.ci/run` calls it) |
-| `make fourstate`, `make measure`, `make scan-shift`, `make flat-timing` | the project's own checks beside the sign-off |
+| `make fourstate`, `make measure`, `make scan-shift`, `make flat-timing`, `make flat-timing-b0` | the project's own checks beside the sign-off |
 | `make handoff-check`, `make rc-correlation` | the hand-off views against the full netlist, and the flow's parasitics against sign-off's |
 | `make stamps-adopt` | take an existing build as built from the checked-in files (see flow/README.rst) |
 
