@@ -258,6 +258,12 @@ The check is tested on small flat designs that ``tests/cases/flat_timing_small.t
    * - ``flat-timing-share-bad``
      - Update partition's pin on a ``BUFx2``
      - Its flow to sign-off at SS only, with core skew within 100 ps
+   * - ``flat-timing-inputs-bad``
+     - Balanced design without partition views
+     - Missing views, before any session
+   * - ``flat-timing-inputs-bad``
+     - Balanced design against a reference folder without logs
+     - No reference arrival at each of the 20 pin rows, and no share missed
    * - ``flat-timing-bad``
      - No sign-off outputs
      - Missing netlists, before any session

@@ -99,7 +99,7 @@ scan-shift-top-bad:
 checks_sta = sta -exit -no_init -no_splash
 
 .PHONY: flat-timing flat-timing-b0 flat-timing-early flat-timing-placed flat-timing-small flat-timing-bad \
-	flat-timing-skew-bad flat-timing-rc-bad flat-timing-share-bad
+	flat-timing-skew-bad flat-timing-rc-bad flat-timing-share-bad flat-timing-inputs-bad
 
 flat-timing:
 	$(checks_sta) scripts/flat_timing.tcl
@@ -192,8 +192,32 @@ flat-timing-share-bad:
 	  { echo "FAIL flat-timing-share-bad: the flow case failed on more than the update partition's flow to sign-off"; exit 1; }
 	@echo "PASS flat-timing-share-bad: the check failed on the balance, the own window and the flow to sign-off, each with core skew within 100 ps"
 
+# Without the partitions' views the check must fail before timing, and with a reference run
+# that left no logs the pin table must fail on every pin
+flat-timing-inputs-bad:
+	tclsh tests/cases/flat_timing_small.tcl $(FLAT_SMALL)/inputs good
+	FLAT_TIMING_OUTPUTS=$(FLAT_SMALL)/inputs FLAT_TIMING_CONSTRAINTS=$(FLAT_SMALL)/inputs/constraints \
+	FLAT_TIMING_VIEWS=$(FLAT_SMALL)/inputs/missing FLAT_TIMING_WORK=$(FLAT_SMALL)/inputs/work \
+	  $(checks_sta) scripts/flat_timing.tcl > $(FLAT_SMALL)/inputs/no_views.txt; \
+	status=$$?; cat $(FLAT_SMALL)/inputs/no_views.txt; test $$status -eq 1
+	@grep -q '^FAIL flat_timing: no view or clock arrivals of the partitions' $(FLAT_SMALL)/inputs/no_views.txt || \
+	  { echo "FAIL flat-timing-inputs-bad: the check did not stop on the missing views"; exit 1; }
+	for level in expt_slice expt_update; do for corner in SS FF; do \
+	  FLOW_HOME=$(FLOW_HOME) SMALL_DIR=$(FLAT_SMALL)/inputs SMALL_LEVEL=$$level SMALL_CORNER=$$corner \
+	  $(checks_sta) tests/cases/flat_timing_small_views.tcl > $(FLAT_SMALL)/inputs/views_$${level}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	FLAT_TIMING_OUTPUTS=$(FLAT_SMALL)/inputs FLAT_TIMING_CONSTRAINTS=$(FLAT_SMALL)/inputs/constraints \
+	FLAT_TIMING_VIEWS=$(FLAT_SMALL)/inputs FLAT_TIMING_WORK=$(FLAT_SMALL)/inputs/work \
+	FLAT_TIMING_REFERENCE=$(FLAT_SMALL)/inputs/missing $(checks_sta) scripts/flat_timing.tcl > $(FLAT_SMALL)/inputs/no_reference.txt; \
+	status=$$?; cat $(FLAT_SMALL)/inputs/no_reference.txt; test $$status -eq 1
+	@test $$(grep -c '^FAIL [SF][SF] [a-z]*: no arrival at u_[a-z0-9]*/clk in the logs of ' $(FLAT_SMALL)/inputs/no_reference.txt) -eq 20 || \
+	  { echo "FAIL flat-timing-inputs-bad: the check did not fail on each of the 20 pins without a reference"; exit 1; }
+	@! grep -Eq '^FAIL [SF][SF] [a-z]+ (top|u_)' $(FLAT_SMALL)/inputs/no_reference.txt || \
+	  { echo "FAIL flat-timing-inputs-bad: the balanced design failed on a share"; exit 1; }
+	@echo "PASS flat-timing-inputs-bad: the check stopped without views and failed on every pin without a reference"
+
 # With no sign-off outputs to read the check must fail at once, and the small bad designs must fail
-flat-timing-bad: flat-timing-skew-bad flat-timing-rc-bad flat-timing-share-bad
+flat-timing-bad: flat-timing-skew-bad flat-timing-rc-bad flat-timing-share-bad flat-timing-inputs-bad
 	mkdir -p $(CHECKS_BUILD)
 	FLAT_TIMING_RUN=.missing $(checks_sta) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_bad.txt; \
 	status=$$?; cat $(CHECKS_BUILD)/flat_timing_bad.txt; test $$status -eq 1
