@@ -127,7 +127,7 @@ handoff:
 	  FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
 	  openroad -exit -no_init -no_splash -threads 4 -log build/expt_top/logs/handoff_$$corner.log \
 	    scripts/handoff.tcl > /dev/null || exit 1; \
-	  grep '^Wrote' build/expt_top/logs/handoff_$$corner.log; \
+	  grep -E '^(Wrote|Set) ' build/expt_top/logs/handoff_$$corner.log; \
 	done
 	cp build/expt_top/6_final.gds $(HANDOFF_DIR)/expt_top.gds
 	cp build/expt_top/6_final.v $(HANDOFF_DIR)/expt_top.v

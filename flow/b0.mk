@@ -93,7 +93,7 @@ handoff-b0: $(B0_BUILD)/6_final.gds
 	  FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner HANDOFF_DIR=$(FLOW_ROOT)/$(B0_HANDOFF_DIR) \
 	  openroad -exit -no_init -no_splash -threads $(B0_THREADS) -log $(B0_BUILD)/logs/handoff_$$corner.log \
 	    scripts/handoff.tcl > /dev/null || exit 1; \
-	  grep '^Wrote' $(B0_BUILD)/logs/handoff_$$corner.log; \
+	  grep -E '^(Wrote|Set) ' $(B0_BUILD)/logs/handoff_$$corner.log; \
 	done
 	cd $(FLOW_ROOT) && cp $(B0_BUILD)/6_final.gds $(B0_HANDOFF_DIR)/$(TOP).gds
 	cd $(FLOW_ROOT) && cp $(B0_BUILD)/6_final.v $(B0_HANDOFF_DIR)/$(TOP).v

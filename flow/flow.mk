@@ -311,7 +311,7 @@ $(addprefix final-,$(FLOW_LEVELS)): final-%: build/%/6_final.gds views-%
 
 # The views and the GDS copy for the top, which marks a complete set
 flow_views = for corner in SS TT FF; do $(call flow_view,$(1),$$corner) > /dev/null || exit 1; \
-	  grep '^Wrote' build/$(1)/logs/final_views_$$corner.log; done
+	  grep -E '^(Wrote|Set) ' build/$(1)/logs/final_views_$$corner.log; done
 define flow_views_rules
 views-$(1): build/$(1)/views/$(1).gds
 

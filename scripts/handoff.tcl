@@ -1,6 +1,7 @@
 # Top-level views for chip integration
 
 source [file join $::env(FLOW_ROOT) flow scripts corners.tcl]
+source [file join $::env(FLOW_ROOT) flow scripts clock_arcs.tcl]
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(HANDOFF_DIR)
 file mkdir $view_dir
@@ -37,6 +38,26 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${
 limit_input_slew $view_dir/${level}_$corner.lib 320
 puts "Wrote $view_dir/${level}_$corner.lib"
 file delete -force $sdc_copy_dir
+
+# Set the clock tree arcs from the registers and SRAMs of every level
+# write_timing_model picks the sink by its whole insertion, a partition's
+# internal clock tree included, but writes only the arrival at the sink's
+# pin, so a partition that held the earliest or latest sink gave the arc of
+# its clk pin. The arcs are rewritten from the arrivals at the top's
+# registers and at each partition pin plus the arcs of its view, without
+# derating as the model is written.
+set block_arcs [dict create]
+foreach part {expt_slice expt_update} library $block_libraries {
+  dict set block_arcs $part clk [read_clock_tree_arcs $library clk]
+}
+unset_timing_derate
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set changes [set_clock_tree_arcs $view_dir/${level}_$corner.lib [get_full_name $source] \
+      [clock_sink_arrivals [get_name $clock] $block_arcs] scripts/handoff.tcl]
+    puts "Set $changes of the 4 clock tree arcs of [get_full_name $source] in $view_dir/${level}_$corner.lib"
+  }
+}
 
 # Write the abstract once
 if {$corner eq "SS"} {

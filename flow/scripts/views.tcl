@@ -1,6 +1,7 @@
 # Routed partition views
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_arcs.tcl]
 set corner $::env(VIEW_CORNER)
 set view_dir $build_dir/views
 file mkdir $view_dir
@@ -39,9 +40,9 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $lib_file
 limit_input_slew $lib_file 320
 puts "Wrote $lib_file from 6_final"
 
-# Write the clock arrival at the registers and SRAMs, earliest, mean and
-# latest, for the top's balance. The view's clock tree arcs are not used
-# there, since its min_clock_tree_path reaches the clock gates' pins.
+# Write the late clock arrival at the registers and SRAMs, earliest, mean
+# and latest, for the top's balance and ECO. They are derated as the top's
+# timing is, so they run 5% later than the view's arcs.
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
   lappend arrivals [get_property $pin arrival_max_rise]
@@ -54,6 +55,20 @@ puts $output [format "%.1f %.1f %.1f" [lindex $arrivals 0] $mean [lindex $arriva
 close $output
 puts [format "Wrote %s: registers at %.1f to %.1f ps, mean %.1f ps" $clock_file \
   [lindex $arrivals 0] [lindex $arrivals end] $mean]
+
+# Check the clock tree arcs against the registers and SRAMs
+# write_timing_model takes the sinks from the registers' and SRAMs' clock
+# pins, not the clock gates', so its arcs are kept as written while they
+# agree. They are set from the arrivals, without derating as the model is
+# written, only where they would print otherwise.
+unset_timing_derate
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set changes [set_clock_tree_arcs $lib_file [get_full_name $source] \
+      [clock_sink_arrivals [get_name $clock] {}] views.tcl]
+    puts "Set $changes of the 4 clock tree arcs of [get_full_name $source] in $lib_file"
+  }
+}
 
 # write abstract once, from the slow session
 if {$corner eq "SS"} {
