@@ -240,7 +240,7 @@ handoff_timing = FLOW_HOME=$(FLOW_HOME) HANDOFF_CHECK_REVISION=$(1) HANDOFF_CHEC
 	HANDOFF_CHECK_CORNERS='$(4)' $(checks_sta) scripts/handoff_check.tcl
 handoff_layout = $(HANDOFF_PYTHON) scripts/handoff_check.py $(1)/expt_top.lef $(1)/expt_top.gds $(HANDOFF_LAYER_MAP)
 
-.PHONY: handoff-check handoff-check-b0 handoff-check-bad
+.PHONY: handoff-check handoff-check-b0 handoff-check-bad handoff-check-arc-bad handoff-check-view-arc-bad
 
 handoff-check:
 	status=0; \
@@ -264,6 +264,32 @@ handoff-check-bad:
 	@grep -q '^FAIL pin res_hit M4 (.*) has no pin shape in the layout' $(HANDOFF_BAD)/layout.txt || \
 	  { echo "FAIL handoff-check-bad: the check missed the moved res_hit pin"; exit 1; }
 	@echo "PASS handoff-check-bad: the check rejected the key_valid arc and the moved res_hit pin"
+
+# Move one clock tree arc at SS: the A0 model's latest clk arrival 30 ps
+# early, or the slice view's earliest 30 ps late. The check must fail on
+# that arc and on nothing else.
+HANDOFF_ARC_BAD := $(CHECKS_BUILD)/handoff_arc_bad
+HANDOFF_ARC_BAD_SLICE_SOURCE ?= build/expt_slice/views
+handoff_arc_failure = grep -q '^FAIL $(2)' $(1)/failures.txt && test $$(wc -l < $(1)/failures.txt) -eq 1
+
+handoff-check-arc-bad:
+	bash tests/cases/clock_arc_bad.sh $(HANDOFF_CHECK_INPUT)/A0 $(HANDOFF_ARC_BAD)/top/views \
+	  expt_top_SS.lib clk max_clock_tree_path rise -30
+	$(call handoff_timing,arc_bad,$(HANDOFF_ARC_BAD)/top/views,$(HANDOFF_ARC_BAD)/top/timing,SS) \
+	  > $(HANDOFF_ARC_BAD)/top/timing.txt; status=$$?; cat $(HANDOFF_ARC_BAD)/top/timing.txt; test $$status -eq 1
+	@$(call handoff_arc_failure,$(HANDOFF_ARC_BAD)/top/timing,SS: expt_top clk max_clock_tree_path rise differs by ) || \
+	  { echo "FAIL handoff-check-arc-bad: the check did not fail on the clk arc alone"; exit 1; }
+	@echo "PASS handoff-check-arc-bad: the check rejected the model's max_clock_tree_path of clk and nothing else"
+
+handoff-check-view-arc-bad: HANDOFF_CHECK_SLICE_VIEWS = $(HANDOFF_ARC_BAD)/slice/views
+handoff-check-view-arc-bad:
+	bash tests/cases/clock_arc_bad.sh $(HANDOFF_ARC_BAD_SLICE_SOURCE) $(HANDOFF_ARC_BAD)/slice/views \
+	  expt_slice_SS.lib clk min_clock_tree_path rise 30
+	$(call handoff_timing,A0,$(HANDOFF_CHECK_INPUT)/A0,$(HANDOFF_ARC_BAD)/slice/timing,SS) \
+	  > $(HANDOFF_ARC_BAD)/slice/timing.txt; status=$$?; cat $(HANDOFF_ARC_BAD)/slice/timing.txt; test $$status -eq 1
+	@$(call handoff_arc_failure,$(HANDOFF_ARC_BAD)/slice/timing,SS: expt_slice clk min_clock_tree_path rise differs by -30.0 ps) || \
+	  { echo "FAIL handoff-check-view-arc-bad: the check did not fail on the slice view's arc alone"; exit 1; }
+	@echo "PASS handoff-check-view-arc-bad: the check rejected the slice view's min_clock_tree_path and nothing else"
 
 # Top parasitics against sign-off's extraction
 RC_FLOW ?= build/expt_top/6_final
@@ -295,7 +321,8 @@ rc-correlation-bad:
 # Every check and bad case
 .PHONY: checks checks-bad ci-checks
 checks: fourstate measure scan-shift flat-timing
-checks-bad: fourstate-bad measure-bad scan-shift-bad scan-shift-top-bad flat-timing-bad handoff-check-bad rc-correlation-bad
+checks-bad: fourstate-bad measure-bad scan-shift-bad scan-shift-top-bad flat-timing-bad handoff-check-bad \
+	handoff-check-arc-bad handoff-check-view-arc-bad rc-correlation-bad
 
 # What CI runs: the checks that need no layout from the flow
 ci-checks: fourstate fourstate-bad scan-shift-small scan-shift-bad flat-timing-bad flat-timing-small

@@ -12,8 +12,12 @@ set views [file normalize [setting HANDOFF_CHECK_VIEWS $root/build/handoff/$revi
 set slice_views [file normalize [setting HANDOFF_CHECK_SLICE_VIEWS $root/build/expt_slice/views]]
 set update_views [file normalize [setting HANDOFF_CHECK_UPDATE_VIEWS $root/build/expt_update/views]]
 set work [file normalize [setting HANDOFF_CHECK_WORK $root/build/checks/handoff/$revision]]
+set slice_layout [file normalize [setting HANDOFF_CHECK_SLICE_LAYOUT $root/build/expt_slice]]
+set update_layout [file normalize [setting HANDOFF_CHECK_UPDATE_LAYOUT $root/build/expt_update]]
+set constraints [file normalize [setting HANDOFF_CHECK_CONSTRAINTS $root/constraints]]
 set corners [setting HANDOFF_CHECK_CORNERS {SS TT FF}]
 set level expt_top
+set partitions {expt_slice expt_update}
 set tolerance 10.0
 set kinds {setup hold clock_to_out clock_to_out_min}
 
@@ -34,6 +38,53 @@ proc partition_libraries {corner} {
   return [list $slice_views/expt_slice_$corner.lib $update_views/expt_update_$corner.lib]
 }
 
+proc partition_layout {part} {
+  global slice_layout update_layout
+  return [expr {$part eq "expt_slice" ? $slice_layout : $update_layout}]
+}
+
+# Each clock tree arc must agree with the netlist's arrival within 1% of
+# the mean clk insertion at that corner (ps). A partition's view is timed on
+# its own netlist with an ideal clock at its pin, as it was written. The
+# top's model adds the views' arcs to the arrival at each partition pin,
+# which in the full netlist also carries the partition's own clock wire and
+# the top's slew, so the two differ by a few ps.
+set arc_tolerance {SS 6.0 TT 5.0 FF 4.0}
+
+# Read the clock tree path arcs of a model, as a dict from pin to "min rise"
+# and so on to ps. Every value must be a scalar under a pin and a timing type.
+proc clock_tree_arcs {lib_file} {
+  set input [open $lib_file]
+  set text [read $input]
+  close $input
+  set arcs [dict create]
+  set pin ""
+  set type ""
+  set edge ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+      set edge ""
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\)} $line -> edge template]} {
+      if {[string match *_clock_tree_path $type] && $template ne "scalar"} {
+        error "$pin $type $edge in $lib_file is a table, not a scalar"
+      }
+    } elseif {[string match *_clock_tree_path $type] && [string match cell_* $edge]
+              && [regexp {^\s*values\("([^"]*)"\);} $line -> value]} {
+      if {![string is double -strict $value]} {
+        error "unparsed value '$value' of $pin $type in $lib_file"
+      }
+      set key "[string range $type 0 2] [string range $edge 5 end]"
+      if {[dict exists $arcs $pin $key]} {
+        error "$pin has two $type arcs for $edge in $lib_file"
+      }
+      dict set arcs $pin $key $value
+    }
+  }
+  return $arcs
+}
+
 proc cell_libraries {corner} {
   global flow_home
   set libraries {}
@@ -52,6 +103,10 @@ if {![info exists ::env(HANDOFF_CHECK_SESSION)]} {
   set missing {}
   set inputs [list $views/$level.v $views/$level.spef $views/${level}_func.sdc $views/${level}_common.sdc \
     $flow_home/platforms/asap7/lib/NLDM/fakeram_256x128.lib]
+  foreach part $partitions {
+    lappend inputs [partition_layout $part]/6_final.v [partition_layout $part]/6_final.spef \
+      $constraints/${part}_func.sdc $constraints/${part}_common.sdc
+  }
   foreach corner $corners {
     lappend inputs [model_library $corner] {*}[partition_libraries $corner]
     if {[llength [cell_libraries $corner]] != 15} {
@@ -75,9 +130,9 @@ if {![info exists ::env(HANDOFF_CHECK_SESSION)]} {
   # Copy the SDC without port delays, drive and derating, which the model was written without.
   # The SDC sources the common file from its own folder, so both are copied.
   file mkdir $work/sdc
-  foreach mode {func common} {
-    set input [open $views/${level}_$mode.sdc]
-    set output [open $work/sdc/${level}_$mode.sdc w]
+  foreach {design mode} [list $level func $level common {*}[concat {*}[lmap part $partitions {list $part func $part common}]]] {
+    set input [open [expr {$design eq $level ? $views : $constraints}]/${design}_$mode.sdc]
+    set output [open $work/sdc/${design}_$mode.sdc w]
     foreach line [split [read $input] \n] {
       if {![regexp {^\s*(set_input_delay|set_output_delay|set_driving_cell|set_timing_derate)\M} $line]} {
         puts $output $line
@@ -206,7 +261,112 @@ if {![info exists ::env(HANDOFF_CHECK_SESSION)]} {
       [llength $untimed] [join $untimed {, }] [expr {$ok ? "PASS" : "FAIL"}]]
   }
 
-  # print the table
+  # Time the clock of the full netlist, with the partitions' own netlists and
+  # parasitics instead of their views, and of each partition alone
+  set arc_rows {}
+  foreach corner $corners {
+    set limit [dict get $arc_tolerance $corner]
+    foreach {session model} [list flat [model_library $corner] {*}[concat {*}[lmap part $partitions library [partition_libraries $corner] {list $part $library}]]] {
+      set design [expr {$session eq "flat" ? $level : $session}]
+      set log $work/${corner}_$session.log
+      set table $work/${corner}_$session.txt
+      file delete -force $table
+      puts "Timing the clock of the $design netlist at $corner, log in $log"
+      set ::env(HANDOFF_CHECK_SESSION) $session
+      set ::env(HANDOFF_CHECK_CORNER) $corner
+      set status [catch {exec timeout 3600 sta -exit -no_init -no_splash [info script] > $log 2>@1} message]
+      if {$status != 0 || ![file exists $table]} {
+        lappend failures "$corner $design: the clock session failed, see $log"
+        lappend arc_rows [list $corner $design - - - - FAIL]
+        continue
+      }
+
+      # read the arrivals, every line of which must parse
+      set input [open $table]
+      set lines [split [string trimright [read $input] \n] \n]
+      close $input
+      set arrivals [dict create]
+      set complete 0
+      set broken 0
+      foreach line $lines {
+        if {[regexp {^sinks (\S+) (\S+) (\d+)$} $line -> pin clock sink_count]} {
+          puts "  $clock at $pin reaches $sink_count register and SRAM clock pins"
+        } elseif {[regexp {^arrival (\S+) (min|max) (rise|fall) (-?[0-9.]+) (.+)$} $line -> pin side edge value sink]} {
+          dict set arrivals $pin "$side $edge" [list $value $sink]
+        } elseif {[regexp {^parasitics (\d+) (\d+)$} $line -> unannotated instances]} {
+          puts "  $unannotated drivers without parasitics among $instances instances"
+        } elseif {$line eq "end"} {
+          set complete 1
+        } else {
+          lappend failures "$corner $design: unparsed line '$line' in $table"
+          set broken 1
+        }
+      }
+      if {!$complete} {
+        lappend failures "$corner $design: $table stops before its end line"
+        set broken 1
+      }
+      if {[catch {clock_tree_arcs $model} arcs]} {
+        lappend failures "$corner $design: $arcs"
+        set broken 1
+      }
+      if {$broken} {
+        lappend arc_rows [list $corner $design - - - - FAIL]
+        continue
+      }
+
+      # compare each arc with the arrival, both ways
+      set report [open $work/${corner}_${session}_clock.txt w]
+      puts $report [format "%-9s %-20s %-5s %11s %12s %10s  %s" Pin Arc Edge "Model (ps)" "Netlist (ps)" "Diff (ps)" "Sink in the netlist"]
+      set ok 1
+      foreach pin [lsort -unique [concat [dict keys $arcs] [dict keys $arrivals]]] {
+        if {![dict exists $arcs $pin]} {
+          lappend failures "$corner: $design $pin clocks registers in the netlist and has no clock tree arcs in [file tail $model]"
+          set ok 0
+          continue
+        }
+        if {![dict exists $arrivals $pin]} {
+          lappend failures "$corner: $design $pin has clock tree arcs in [file tail $model] and clocks no register in the netlist"
+          set ok 0
+          continue
+        }
+        set arc_worst 0.0
+        foreach key {{min rise} {min fall} {max rise} {max fall}} {
+          lassign $key side edge
+          if {![dict exists $arcs $pin $key] || ![dict exists $arrivals $pin $key]} {
+            lappend failures "$corner: $design $pin ${side}_clock_tree_path $edge is missing in the [expr {[dict exists $arcs $pin $key] ? "netlist" : "model"}]"
+            set ok 0
+            continue
+          }
+          set value [dict get $arcs $pin $key]
+          lassign [dict get $arrivals $pin $key] arrival sink
+          set difference [expr {$arrival - $value}]
+          set flag ""
+          if {abs($difference) > $limit} {
+            set flag "  over"
+            set ok 0
+            lappend failures [format "%s: %s %s %s_clock_tree_path %s differs by %.1f ps (model %.1f ps, netlist %.1f ps at %s)" \
+              $corner $design $pin $side $edge $difference $value $arrival $sink]
+          }
+          if {abs($difference) > abs($arc_worst)} {
+            set arc_worst $difference
+          }
+          puts $report [format "%-9s %-20s %-5s %11.1f %12.1f %10.1f  %s%s" $pin ${side}_clock_tree_path $edge $value $arrival $difference $sink $flag]
+        }
+        set range [format "%.1f to %.1f" [tcl::mathfunc::min {*}[dict values [dict get $arcs $pin]]] [tcl::mathfunc::max {*}[dict values [dict get $arcs $pin]]]]
+        lappend arc_rows [list $corner $design $pin $range [format %.2f $arc_worst] $limit [expr {$ok ? "PASS" : "FAIL"}]]
+      }
+      close $report
+    }
+  }
+
+  # print the tables
+  puts ""
+  set layout "%-6s %-11s %-9s %-20s %15s %15s  %s"
+  puts [format $layout Corner Model Pin "Arcs (ps)" "Worst diff (ps)" "Tolerance (ps)" Result]
+  foreach row $arc_rows {
+    puts [format $layout {*}$row]
+  }
   puts ""
   set layout "%-6s %-16s %7s %16s  %-26s %5s"
   puts [format $layout Corner Figure Count "Worst diff (ps)" At Over]
@@ -233,7 +393,7 @@ if {![info exists ::env(HANDOFF_CHECK_SESSION)]} {
     puts "FAIL handoff_check: [llength $failures] [expr {[llength $failures] == 1 ? "problem" : "problems"}] in $revision"
     exit 1
   }
-  puts "PASS handoff_check: the $revision models match the netlist within $tolerance ps at [join $corners {, }]"
+  puts "PASS handoff_check: the $revision models match the netlist within $tolerance ps, and their and the partition views' clock tree arcs within [join [lmap corner $corners {format "%s ps at %s" [dict get $arc_tolerance $corner] $corner}] {, }]"
   exit 0
 }
 
@@ -243,6 +403,114 @@ set view $::env(HANDOFF_CHECK_SESSION)
 sta::set_thread_count 2
 suppress_msg 1212
 set table [open $work/${corner}_$view.txt.tmp w]
+
+# Drop the ICG when condition in a copy of the SEQ Liberty, so that clocks pass the gates
+proc read_cell_libraries {corner} {
+  global work flow_home
+  foreach library [cell_libraries $corner] {
+    if {[string match *_SEQ_* [file tail $library]]} {
+      set copy $work/liberty/[file tail $library]
+      if {![file exists $copy]} {
+        file mkdir $work/liberty
+        exec awk {/timing_type : combinational/ {arc = NR}
+                  /when : "\(ENA\) \+ \(!ENA \* SE\)";/ && NR == arc + 1 {next}
+                  {print}} $library > $copy.tmp
+        file rename -force $copy.tmp $copy
+      }
+      set library $copy
+    }
+    read_liberty $library
+  }
+  read_liberty $flow_home/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+}
+
+# Stop on a SPEF that leaves more drivers without parasitics than one in a hundred instances
+proc check_annotation {table} {
+  with_output_to_variable annotation {
+    report_parasitic_annotation
+  }
+  puts $annotation
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "no unannotated driver count in report_parasitic_annotation"
+  }
+  set instances [llength [get_cells -hierarchical *]]
+  if {$unannotated > 0.01 * $instances} {
+    error "$unannotated drivers among $instances instances have no parasitics"
+  }
+  puts $table "parasitics $unannotated $instances"
+}
+
+if {$view ni {model netlist}} {
+
+  # Link the full netlist with each partition's own netlist and parasitics, or one partition alone
+  read_cell_libraries $corner
+  if {$view eq "flat"} {
+    set design $level
+    read_verilog $views/$level.v
+    foreach part $partitions {
+      read_verilog [partition_layout $part]/6_final.v
+    }
+    link_design $level
+    read_spef $views/$level.spef
+    foreach cell [get_cells *] {
+      set part [get_property $cell ref_name]
+      if {$part in $partitions} {
+        puts "Reading [partition_layout $part]/6_final.spef into [get_full_name $cell]"
+        read_spef -path [get_full_name $cell] [partition_layout $part]/6_final.spef
+      }
+    }
+  } else {
+    set design $view
+    read_verilog [partition_layout $view]/6_final.v
+    link_design $view
+    read_spef [partition_layout $view]/6_final.spef
+  }
+  check_annotation $table
+
+  # Read the constraints without port delays, drive and derating, as the models were written
+  set ::clock_tree_built 1
+  read_sdc $work/sdc/${design}_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  unset_timing_derate
+  set_propagated_clock [all_clocks]
+
+  # Take the earliest and latest arrival of each clock edge at the registers and SRAMs
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sources [get_property $clock sources]
+    if {[llength $sources] != 1} {
+      error "clock $name has [llength $sources] sources"
+    }
+    set port [get_full_name [lindex $sources 0]]
+    set pins [all_registers -clock $clock -clock_pins]
+    puts $table "sinks $port $name [llength $pins]"
+    set extremes [dict create]
+    foreach pin $pins {
+      foreach side {min max} {
+        foreach edge {rise fall} {
+          set arrival [get_property $pin arrival_${side}_$edge]
+          if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "[get_full_name $pin] has no $edge arrival of $name"
+          }
+          set arrival [expr {$arrival - [sta::time_sta_ui [[sta::find_clock $name] time $edge]]}]
+          if {![dict exists $extremes "$side $edge"]
+              || ($side eq "min" ? $arrival < [lindex [dict get $extremes "$side $edge"] 0] : $arrival > [lindex [dict get $extremes "$side $edge"] 0])} {
+            dict set extremes "$side $edge" [list $arrival [get_full_name $pin]]
+          }
+        }
+      }
+    }
+    dict for {key extreme} $extremes {
+      puts $table [format "arrival %s %s %.2f %s" $port $key {*}$extreme]
+    }
+    puts "Clock $name from $port: [llength $pins] register and SRAM clock pins"
+  }
+  puts $table "end"
+  close $table
+  file rename -force $work/${corner}_$view.txt.tmp $work/${corner}_$view.txt
+  puts "Wrote $work/${corner}_$view.txt"
+  exit 0
+}
 
 if {$view eq "model"} {
 
@@ -290,42 +558,14 @@ if {$view eq "model"} {
   link_design ${level}_model
 } else {
 
-  # Drop the ICG when condition in a copy of the SEQ Liberty, so that clocks pass the gates
-  foreach library [cell_libraries $corner] {
-    if {[string match *_SEQ_* [file tail $library]]} {
-      set copy $work/liberty/[file tail $library]
-      if {![file exists $copy]} {
-        file mkdir $work/liberty
-        exec awk {/timing_type : combinational/ {arc = NR}
-                  /when : "\(ENA\) \+ \(!ENA \* SE\)";/ && NR == arc + 1 {next}
-                  {print}} $library > $copy.tmp
-        file rename -force $copy.tmp $copy
-      }
-      set library $copy
-    }
-    read_liberty $library
-  }
-  read_liberty $flow_home/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+  read_cell_libraries $corner
   foreach library [partition_libraries $corner] {
     read_liberty $library
   }
   read_verilog $views/$level.v
   link_design $level
   read_spef $views/$level.spef
-
-  # Stop on a SPEF that leaves more drivers without parasitics than one in a hundred instances
-  with_output_to_variable annotation {
-    report_parasitic_annotation
-  }
-  puts $annotation
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    error "no unannotated driver count in report_parasitic_annotation"
-  }
-  set instances [llength [get_cells -hierarchical *]]
-  if {$unannotated > 0.01 * $instances} {
-    error "$unannotated drivers among $instances instances have no parasitics in $views/$level.spef"
-  }
-  puts $table "parasitics $unannotated $instances"
+  check_annotation $table
 }
 
 # Read the hand-off constraints as the hand-off script does, with scan_en free
