@@ -318,24 +318,24 @@ if {![info exists ::env(HANDOFF_CHECK_SESSION)]} {
       # compare each arc with the arrival, both ways
       set report [open $work/${corner}_${session}_clock.txt w]
       puts $report [format "%-9s %-20s %-5s %11s %12s %10s  %s" Pin Arc Edge "Model (ps)" "Netlist (ps)" "Diff (ps)" "Sink in the netlist"]
-      set ok 1
       foreach pin [lsort -unique [concat [dict keys $arcs] [dict keys $arrivals]]] {
         if {![dict exists $arcs $pin]} {
           lappend failures "$corner: $design $pin clocks registers in the netlist and has no clock tree arcs in [file tail $model]"
-          set ok 0
+          lappend arc_rows [list $corner $design $pin - - $limit FAIL]
           continue
         }
         if {![dict exists $arrivals $pin]} {
           lappend failures "$corner: $design $pin has clock tree arcs in [file tail $model] and clocks no register in the netlist"
-          set ok 0
+          lappend arc_rows [list $corner $design $pin - - $limit FAIL]
           continue
         }
         set arc_worst 0.0
+        set pin_ok 1
         foreach key {{min rise} {min fall} {max rise} {max fall}} {
           lassign $key side edge
           if {![dict exists $arcs $pin $key] || ![dict exists $arrivals $pin $key]} {
             lappend failures "$corner: $design $pin ${side}_clock_tree_path $edge is missing in the [expr {[dict exists $arcs $pin $key] ? "netlist" : "model"}]"
-            set ok 0
+            set pin_ok 0
             continue
           }
           set value [dict get $arcs $pin $key]
@@ -344,7 +344,7 @@ if {![info exists ::env(HANDOFF_CHECK_SESSION)]} {
           set flag ""
           if {abs($difference) > $limit} {
             set flag "  over"
-            set ok 0
+            set pin_ok 0
             lappend failures [format "%s: %s %s %s_clock_tree_path %s differs by %.1f ps (model %.1f ps, netlist %.1f ps at %s)" \
               $corner $design $pin $side $edge $difference $value $arrival $sink]
           }
@@ -354,7 +354,7 @@ if {![info exists ::env(HANDOFF_CHECK_SESSION)]} {
           puts $report [format "%-9s %-20s %-5s %11.1f %12.1f %10.1f  %s%s" $pin ${side}_clock_tree_path $edge $value $arrival $difference $sink $flag]
         }
         set range [format "%.1f to %.1f" [tcl::mathfunc::min {*}[dict values [dict get $arcs $pin]]] [tcl::mathfunc::max {*}[dict values [dict get $arcs $pin]]]]
-        lappend arc_rows [list $corner $design $pin $range [format %.2f $arc_worst] $limit [expr {$ok ? "PASS" : "FAIL"}]]
+        lappend arc_rows [list $corner $design $pin $range [format %.2f $arc_worst] $limit [expr {$pin_ok ? "PASS" : "FAIL"}]]
       }
       close $report
     }

@@ -58,14 +58,14 @@ puts [format "Wrote %s: registers at %.1f to %.1f ps, mean %.1f ps" $clock_file 
 
 # Check the clock tree arcs against the registers and SRAMs
 # write_timing_model takes the sinks from the registers' and SRAMs' clock
-# pins, not the clock gates', so its arcs are kept as written while they
-# agree. They are set from the arrivals, without derating as the model is
-# written, only where they would print otherwise.
+# pins, not the clock gates', so its arcs are kept while they agree with
+# the arrivals without derating, as the model is written. An arc 0.01 ps
+# or more away is rewritten from the arrivals.
 unset_timing_derate
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set changes [set_clock_tree_arcs $lib_file [get_full_name $source] \
-      [clock_sink_arrivals [get_name $clock] {}] views.tcl]
+      [clock_sink_arrivals [get_name $clock] {}] flow/scripts/views.tcl]
     puts "Set $changes of the 4 clock tree arcs of [get_full_name $source] in $lib_file"
   }
 }
