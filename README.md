@@ -41,7 +41,7 @@ Figures from `make signoff` in a clean clone at commit f335de8 (the sign-off run
 - **Thin margins.** The slice passes with IR drop 0.384% on VDD against 0.4%, at `clkbuf_5_21__f_clk_regs`, and with 5 clock cells on rail ends left 0.08 to 0.40 um beyond the via stacks' half pitch. Its hold at FF is +3.1 ps, and flat timing's worst hold at FF (+3.1 ps) is that slice path in slice 1.
 - **Partition clocks at the top.** The top's delay chains to all five partitions hang on one leaf net with about 100 ps of slew, so every reroute near it moves their clock pins (by up to 20 ps after the ECO's last route). A stage after the ECO sets them back by Vt, judged at SS; at FF the update partition's registers stay 18.1 ps after the top's mean (flat timing), and the same stage gives the top's data cells on paths into a partition a slower Vt for hold (2 cells in the release). B0, which may change no clock-tree cell, relies on its small route not moving them (its sign-off passes). Driving the chains from a leaf of their own would remove the cause; it needs the top rebuilt from its clock tree.
 - **Core skew shares.** `make flat-timing` now holds each share of the core skew budget on its own, and it fails on the release 1.0 build although core skew is 68.1 ps. At SS every level's earliest registers sit outside the 30 ps own window (the top's 40.8 ps before its mean, the slices' 34.4 ps, the update partition's 31.8 ps), and at FF the update partition's mean is 18.1 ps after the top's, over the 15 ps balance. B0 misses the same shares, and its route moved no partition `clk` pin by more than 0.5 ps (runs/flat_timing_shares.rst). `make signoff` runs this check, so its own checks will fail on these layouts until the trees are balanced again.
-- **Hand-off models.** The earliest clock to out of an output is up to 20.4 ps earlier in the netlist than in the model (A0; 19.1 ps in B0), because a model keeps one table per output. B0's link outputs agree within 8.39 ps, near the 10 ps tolerance. The models' clock tree path arcs do not follow the mean arrivals (at SS up to 712 ps against 305 ps at TT); the cause is not traced, and doc/integration.rst gives the means as the balancing target.
+- **Hand-off models.** The earliest clock to out of an output is up to 20.4 ps earlier in the netlist than in the model (A0; 19.1 ps in B0), because a model keeps one table per output. B0's link outputs agree within 8.39 ps, near the 10 ps tolerance. The release's models ended their `clk` clock tree path arcs at a partition's pin whenever a partition held the earliest or latest register, which left out that partition's own tree (at TT 251.1 to 304.6 ps against registers at 422.4 to 535.8 ps). The hand-off script now sets the arcs from the arrivals at every level's registers and SRAMs, and `make handoff-check` compares them with the full netlist. Models written by it from the release layouts agree within 3.5 ps (A0) and 4.0 ps (B0), and the release's own A0 models fail that check on 10 arcs (runs/clock_tree_arcs.rst).
 
 ## Using it
 
