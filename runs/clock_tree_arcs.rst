@@ -134,10 +134,14 @@ Check
 
 ``make handoff-check-b0`` passed the same way, with the ``clk`` arcs within 3.97 ps at SS (``u_update/u_regs.read_e4[20]``), 3.45 ps at TT and 2.79 ps at FF. The port figures of both revisions are unchanged from the release run (A0 clock to out within 1.98 ps, B0 within 8.39 ps). The difference left at the top comes from the partition pins: in the full netlist the top's driver also carries the partition's own clock wire and gives the pin its slew, while the view was written with an ideal clock at the pin.
 
-On the release's own A0 models the check fails on every ``clk`` arc but the two of ``max_clock_tree_path`` at SS:
+On the release's own A0 models the check fails on every ``clk`` arc but the two of ``max_clock_tree_path`` at SS. Its ``ring_clk`` arcs and the partition views pass:
 
 .. code-block:: text
 
+   Corner Model       Pin       Arcs (ps)            Worst diff (ps)  Tolerance (ps)  Result
+   SS     expt_top    clk       334.8 to 712.2                250.04             6.0  FAIL
+   TT     expt_top    clk       251.1 to 304.6                231.21             5.0  FAIL
+   FF     expt_top    clk       203.1 to 256.3                185.17             4.0  FAIL
    FAIL SS: expt_top clk min_clock_tree_path rise differs by 224.3 ps (model 334.8 ps, netlist 559.1 ps at u_slice2/resp_out[28]$_SDFF_PP0_/CLK)
    FAIL TT: expt_top clk max_clock_tree_path rise differs by 214.0 ps (model 284.1 ps, netlist 498.1 ps at u_update/u_regs.read_e4[20]$_SDFF_PN0_/CLK)
    FAIL FF: expt_top clk min_clock_tree_path rise differs by 141.6 ps (model 203.1 ps, netlist 344.7 ps at u_slice2/lane_4[61]$_DFF_P_/CLK)
