@@ -36,7 +36,7 @@ runs=(
 )
 
 echo "building into $obj"
-if ! verilator --binary --timing --timescale 1ns/1ps -j 4 --build-jobs 4 -Wno-fatal --top-module expt_tb \
+if ! verilator --binary --timing --timescale 1ns/1ps -j "${BENCH_JOBS:-4}" --build-jobs "${BENCH_JOBS:-4}" -Wno-fatal --top-module expt_tb \
      --Mdir "$obj" -o expt_tb "${rtl[@]}" "${bench[@]}" > "$logs/build.log" 2>&1; then
   tail -30 "$logs/build.log"
   echo "build failed"
