@@ -15,6 +15,16 @@ module fakeram_256x128 (
 
   integer i;
 
+  // The bench's fault: with +sram_fault_key=HEX, every word written whose
+  // bits 31:0 equal HEX is stored with bit 127 inverted.
+  reg [31:0] fault_key;
+  reg fault_armed;
+
+  initial begin
+    fault_key = 32'd0;
+    fault_armed = $value$plusargs("sram_fault_key=%h", fault_key);
+  end
+
   always @(posedge clk) begin
     if (ce_in === 1'b1) begin
       if ((^addr_in === 1'bx) || (we_in !== 1'b0 && we_in !== 1'b1)) begin
@@ -24,7 +34,7 @@ module fakeram_256x128 (
         rd_out <= {128{1'bx}};
       end else begin
         if (we_in) begin
-          mem[addr_in] <= wd_in;
+          mem[addr_in] <= (fault_armed && wd_in[31:0] == fault_key) ? {~wd_in[127], wd_in[126:0]} : wd_in;
         end
         rd_out <= mem[addr_in];
       end

@@ -173,6 +173,12 @@ package expt_model_pkg;
     bit [15:0]  delete_count;
     bit [15:0]  expire_count;
 
+    // Words stored with bad parity, and what the slices count of them
+    bit         fault_armed;
+    bit [31:0]  fault_key;
+    bit         bad_word [CLASSES][2][BUCKETS];
+    bit [7:0]   parity_count [CLASSES/2];
+
     // Filled by lookup
     class_vector_t found;
     place_t        found_place [CLASSES];
@@ -189,8 +195,11 @@ package expt_model_pkg;
         for (int b = 0; b < BUCKETS; b++) begin
           table_entry[c][0][b] = '0;
           table_entry[c][1][b] = '0;
+          bad_word[c][0][b] = 1'b0;
+          bad_word[c][1][b] = 1'b0;
         end
       end
+      foreach (parity_count[s]) parity_count[s] = '0;
       for (int s = 0; s < STASH_DEPTH; s++) begin
         stash_entry[s] = '0;
         stash_class[s] = '0;
@@ -237,6 +246,35 @@ package expt_model_pkg;
     function void set_entry(place_t p, entry_t e);
       if (p.stash) stash_entry[p.index] = e;
       else table_entry[p.cls][p.way][p.index] = e;
+    endfunction
+
+    // Store a word in the SRAM, which corrupts every word that carries the fault key
+    function void write_word(place_t p, entry_t e);
+      bit corrupt = !p.stash && fault_armed && e.key[31:0] == fault_key;
+      if (!p.stash) bad_word[p.cls][p.way][p.index] = corrupt;
+      if (corrupt) e = '0;
+      set_entry(p, e);
+    endfunction
+
+    // Count the bad words that a lookup of key reads, saturating at 255
+    function bit count_parity(bit [103:0] key);
+      bit changed = 1'b0;
+      for (int c = 0; c < CLASSES; c++)
+        for (int w = 0; w < 2; w++)
+          if (bad_word[c][w][bucket(c, w, key & mask[c])] && parity_count[c / 2] != 8'hFF) begin
+            parity_count[c / 2]++;
+            changed = 1'b1;
+          end
+      return changed;
+    endfunction
+
+    function bit [31:0] parity_register();
+      return {parity_count[3], parity_count[2], parity_count[1], parity_count[0]};
+    endfunction
+
+    function bit any_bad_word();
+      foreach (bad_word[c, w, b]) if (bad_word[c][w][b]) return 1'b1;
+      return 1'b0;
     endfunction
 
     // Live entry of masked key mk in class c, table or stash
@@ -297,7 +335,7 @@ package expt_model_pkg;
         o.footprint.push_back(table_place(c, next_w, next_b));
         if (!table_entry[c][next_w][next_b].live) begin
           for (int i = path.size() - 1; i > 0; i--) begin
-            set_entry(path[i], entry_at(path[i-1]));
+            write_word(path[i], entry_at(path[i-1]));
           end
           table_entry[c][w][b] = '0;
           return 1'b1;
@@ -360,7 +398,7 @@ package expt_model_pkg;
             end
         end
         if (target.valid) begin
-          set_entry(target, fresh);
+          write_word(target, fresh);
           insert_count++;
         end else begin
           fail_count++;

@@ -380,6 +380,12 @@ module expt_tb;
     for (int c = 0; c < CLASSES; c++)
       if (base[c].live && base[c].oneshot && places[c].stash)
         void'(history_push(SLOT_LIVE + int'(places[c].index), 0, edge_time, edge_time + LATENCY * period_ps));
+
+    // Count the corrupted words that the key reads
+    if (model.count_parity(key)) begin
+      if (cmd_pending.size() > 0) fail("bench: a key reads a corrupted word while a command is in flight");
+      void'(history_push(A_PARITY_COUNT, model.parity_register(), edge_time, edge_time + LATENCY * period_ps));
+    end
     return e;
   endfunction
 
@@ -861,6 +867,7 @@ module expt_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    model.fault_armed = $value$plusargs("sram_fault_key=%h", model.fault_key);
     period_ps = longint'(period_ns * 1000.0);
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 20) ^ 64'(name_hash(test_name));
     void'(rand32());
@@ -1581,6 +1588,90 @@ module expt_tb;
     keys_drain();
     wait_commands();
     read_all_registers();
+    corrupted_words();
+  endtask
+
+  // The SRAM model stores every word whose key begins with the fault key
+  // with its parity bit inverted. Such an entry reads as not live, and each
+  // lookup that reads it adds one to its slice's byte of PARITY_COUNT.
+  function automatic bit [103:0] faulty_key();
+    return {rand32(), rand32(), 8'(rand32()), model.fault_key};
+  endfunction
+
+  task automatic read_parity_count(bit [31:0] want);
+    bit [31:0] value;
+    if (model.parity_register() != want)
+      fail($sformatf("bench: the model counts %08h parity errors, the test expects %08h", model.parity_register(), want));
+    reg_read(A_PARITY_COUNT, value);
+    note($sformatf("PARITY_COUNT reads %08h", value));
+  endtask
+
+  task automatic random_lookups(int count);
+    for (int i = 0; i < count; i++) begin
+      send_key(random_key());
+      send_gap(rand_below(3));
+    end
+    keys_drain();
+  endtask
+
+  task automatic corrupted_words();
+    bit [103:0] bad[$];
+    bit [103:0] good[$];
+
+    if (!model.fault_armed) fail("test=ring needs +sram_fault_key=HEX, the key word that the SRAM model corrupts");
+    restart_core();
+    for (int i = 0; i < 5; i++) bad.push_back(faulty_key());
+    for (int i = 0; i < 3; i++) good.push_back(random_key());
+
+    note("a corrupted word in slice 0, read by one lookup");
+    insert(0, bad[0], 16'hBAD0, 1'b0);
+    wait_commands();
+    expect_outcome(sent_log[$], ST_INSERTED, "insert of a corrupted word");
+    send_key(bad[0]);
+    keys_drain();
+    read_parity_count(32'h0000_0001);
+
+    note("both ways of both classes of slice 1 corrupted");
+    insert(2, good[0], 16'h6001, 1'b0);
+    insert(2, bad[1], 16'hBAD1, 1'b0);
+    insert(3, good[1], 16'h6002, 1'b0);
+    insert(3, bad[2], 16'hBAD2, 1'b0);
+    remove(3, good[1]);
+    insert(3, bad[3], 16'hBAD3, 1'b0);
+    remove(2, good[0]);
+    insert(2, bad[4], 16'hBAD4, 1'b0);
+    wait_commands();
+    for (int i = sent_log.size() - 8; i < sent_log.size(); i++)
+      if (sent_log[i].status != ST_INSERTED && sent_log[i].status != ST_DELETED)
+        fail($sformatf("bench: set-up command %0d gave %s", i, status_name(sent_log[i].status)));
+    random_lookups(4);
+    read_parity_count(32'h0000_1005);
+
+    note("slice 1 saturates at 255 while slice 0 counts on");
+    random_lookups(70);
+    read_parity_count(32'h0000_FF4B);
+    random_lookups(5);
+    read_parity_count(32'h0000_FF50);
+
+    note("corrupted keys miss and cannot be deleted");
+    send_keys('{bad[1], bad[2], bad[3], bad[4]});
+    keys_drain();
+    remove(2, bad[1]);
+    wait_commands();
+    expect_outcome(sent_log[$], ST_NOT_FOUND, "delete of a corrupted entry");
+
+    note("a good word written over the corrupted one in slice 0");
+    insert(0, good[2], 16'h6003, 1'b0);
+    wait_commands();
+    send_key(good[2]);
+    random_lookups(3);
+    read_parity_count(32'h0000_FF54);
+
+    note("a core reset clears the counts and the corrupted words");
+    restart_core();
+    read_parity_count(32'h0000_0000);
+    random_lookups(4);
+    read_parity_count(32'h0000_0000);
   endtask
 
   // Class c laid out so that inserting the returned key needs a chain of

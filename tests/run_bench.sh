@@ -24,7 +24,7 @@ runs=(
   "+test=workload +seed=1"
   "+test=oneshot +seed=2"
   "+test=priority +seed=3"
-  "+test=ring +seed=4"
+  "+test=ring +seed=4 +sram_fault_key=0badf417"
   "+test=kicks +seed=5"
   "+test=reset_core +seed=6"
   "+test=reset_ring +seed=7"
