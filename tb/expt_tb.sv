@@ -2092,7 +2092,44 @@ module expt_tb;
     for (int i = 0; i < members.size(); i++) send_key(members[i]);
     keys_drain();
     read_all_registers();
+    full_completions();
   endtask
+
+  // With zero hash keys every key of class 0 meets the same two buckets, so
+  // once they and the stash are taken each insert loops in both chains and
+  // completes FULL. 2,048 of them set bit 11 of FAIL_COUNT.
+  task automatic full_completions();
+    bit [103:0] keys[$];
+    bit [31:0] value;
+    int first;
+
+    note("2,048 inserts into a full class");
+    restart_core();
+    for (int i = 0; i < 2 + STASH_DEPTH; i++) begin
+      keys.push_back(random_key());
+      insert(0, keys[i], 16'(16'hF000 + i), 1'b0);
+    end
+    wait_commands();
+    expect_outcome(sent_log[$], ST_STASHED, "last stash slot");
+    key_pool = keys;
+    pool_percent = 90;
+    auto_mode = 1;
+    first = sent_log.size();
+    for (int i = 0; i < 2048; i++) begin
+      insert(0, random_key(), 16'(i), 1'b0);
+      throttle_commands();
+      if (i % 512 == 511) void'(ring_send(2'd0, A_FAIL_COUNT));
+    end
+    wait_commands();
+    for (int i = first; i < sent_log.size(); i++) expect_outcome(sent_log[i], ST_FULL, "insert into a full class");
+    if (model.fail_count != 16'd2048) fail($sformatf("bench: the model counts %0d FULL completions, expected 2048", model.fail_count));
+    auto_mode = 0;
+    keys_drain();
+    reg_read(A_FAIL_COUNT, value);
+    note($sformatf("FAIL_COUNT reads %0d", value));
+    read_all_registers();
+  endtask
+
 
   task automatic test_overwrite();
     bit [103:0] a = random_key();
