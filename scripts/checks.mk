@@ -321,11 +321,11 @@ rc-correlation-bad:
 # Every check and bad case
 .PHONY: checks checks-bad ci-checks
 checks: fourstate measure scan-shift flat-timing
-checks-bad: fourstate-bad measure-bad scan-shift-bad scan-shift-top-bad flat-timing-bad handoff-check-bad \
+checks-bad: fourstate-bad bench-bad measure-bad scan-shift-bad scan-shift-top-bad flat-timing-bad handoff-check-bad \
 	handoff-check-arc-bad handoff-check-view-arc-bad rc-correlation-bad
 
 # What CI runs: the checks that need no layout from the flow
-ci-checks: fourstate fourstate-bad scan-shift-small scan-shift-bad flat-timing-bad flat-timing-small
+ci-checks: fourstate fourstate-bad bench-bad scan-shift-small scan-shift-bad flat-timing-bad flat-timing-small
 
 # Pictures of the slice and the top after their ECO, for the run records
 # (the update partition's picture is over 1 MB)
@@ -336,3 +336,26 @@ pictures:
 	    openroad -exit -no_init -no_splash -threads 2 scripts/layout_picture.tcl > build/$$level/logs/picture.log 2>&1 || exit 1; \
 	  grep '^Wrote' build/$$level/logs/picture.log; \
 	done
+
+# Bench bad cases: each patched copy of the RTL must fail the named run on a
+# read of the register that the patch spoils
+BENCH_BAD_RUN_fail_count := test=kicks
+BENCH_BAD_REGISTER_fail_count := 064
+BENCH_BAD_RUN_parity_count := test=ring
+BENCH_BAD_REGISTER_parity_count := 067
+
+.PHONY: bench-bad
+
+bench-bad: bench-bad-fail_count bench-bad-parity_count
+
+bench-bad-%:
+	rm -rf $(CHECKS_BUILD)/bench_bad_$*
+	mkdir -p $(CHECKS_BUILD)/bench_bad_$*
+	cp -r rtl $(CHECKS_BUILD)/bench_bad_$*/rtl
+	patch -s -d $(CHECKS_BUILD)/bench_bad_$* -p1 < tests/cases/bench_$*_bad.patch
+	BENCH_RTL=$(CHECKS_BUILD)/bench_bad_$*/rtl BENCH_BUILD=$(CHECKS_BUILD)/bench_bad_$* BENCH_ONLY="$(BENCH_BAD_RUN_$*) " \
+	  bash tests/run_bench.sh > $(CHECKS_BUILD)/bench_bad_$*/result.txt; \
+	status=$$?; cat $(CHECKS_BUILD)/bench_bad_$*/result.txt; test $$status -eq 1
+	@grep -q "^FAIL +$(BENCH_BAD_RUN_$*) .*BENCH FAIL: ring  *read of $(BENCH_BAD_REGISTER_$*) " $(CHECKS_BUILD)/bench_bad_$*/result.txt || \
+	  { echo "FAIL bench-bad-$*: the run did not fail on a read of register $(BENCH_BAD_REGISTER_$*)"; exit 1; }
+	@echo "PASS bench-bad-$*: $(BENCH_BAD_RUN_$*) rejected the patched copy on a read of register $(BENCH_BAD_REGISTER_$*)"

@@ -3,18 +3,19 @@
 set -u
 
 cd "$(dirname "$0")/.."
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 obj=$build/obj
 logs=$build/logs
 mkdir -p "$obj" "$logs"
 
 # Use the stand-in top until the RTL has one
-rtl=(rtl/expt_pkg.sv)
-for f in rtl/*.sv; do
-  [ "$f" = rtl/expt_pkg.sv ] || rtl+=("$f")
+source_dir=${BENCH_RTL:-rtl}
+rtl=("$source_dir/expt_pkg.sv")
+for f in "$source_dir"/*.sv; do
+  [ "$f" = "$source_dir/expt_pkg.sv" ] || rtl+=("$f")
 done
 rtl+=(sim/fakeram_256x128.v sim/ICGx1_ASAP7_75t_R.v)
-if [ ! -f rtl/expt_top.sv ] || [ "${BENCH_STUB:-0}" = 1 ]; then
+if [ ! -f "$source_dir/expt_top.sv" ] || [ "${BENCH_STUB:-0}" = 1 ]; then
   echo "rtl/expt_top.sv missing or BENCH_STUB=1: building against the port-only stub"
   rtl=(build/bench/stub/expt_top.sv)
 fi
@@ -35,7 +36,20 @@ runs=(
   "+test=random +seed=12"
 )
 
-echo "building into $obj"
+# Keep only the runs that BENCH_ONLY matches
+if [ -n "${BENCH_ONLY:-}" ]; then
+  kept=()
+  for run in "${runs[@]}"; do
+    if [[ "$run" == *"$BENCH_ONLY"* ]]; then kept+=("$run"); fi
+  done
+  if [ ${#kept[@]} -eq 0 ]; then
+    echo "no run matches BENCH_ONLY=$BENCH_ONLY"
+    exit 1
+  fi
+  runs=("${kept[@]}")
+fi
+
+echo "building $source_dir into $obj"
 if ! verilator --binary --timing --timescale 1ns/1ps -j "${BENCH_JOBS:-4}" --build-jobs "${BENCH_JOBS:-4}" -Wno-fatal --top-module expt_tb \
      --Mdir "$obj" -o expt_tb "${rtl[@]}" "${bench[@]}" > "$logs/build.log" 2>&1; then
   tail -30 "$logs/build.log"
@@ -58,11 +72,11 @@ for run in "${runs[@]}"; do
   figure=$(grep '^FIGURE' "$log" || true)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' "$log"; then
     passed=$((passed + 1))
-    printf 'PASS %-28s %6.1f s %s\n' "$run" "$seconds" "$figure"
+    printf 'PASS %-46s %6.1f s %s\n' "$run" "$seconds" "$figure"
   else
     failed=$((failed + 1))
     reason=$(grep -m1 'BENCH FAIL\|%Error\|Assertion' "$log" || echo "exit $status, last line: $last")
-    printf 'FAIL %-28s %6.1f s %s\n' "$run" "$seconds" "$reason"
+    printf 'FAIL %-46s %6.1f s %s\n' "$run" "$seconds" "$reason"
   fi
 done
 
