@@ -2092,7 +2092,31 @@ module expt_tb;
     for (int i = 0; i < members.size(); i++) send_key(members[i]);
     keys_drain();
     read_all_registers();
+    moves_behind_keys();
     full_completions();
+  endtask
+
+  // Keys on nine cycles in ten hold a sweep step at the op port, so that it
+  // is sometimes still there when the engine has its MOVE ready
+  task automatic moves_behind_keys();
+    note("one-move chains under dense keys with the sweep running");
+    restart_core();
+    use_known_hash(0);
+    reg_write(A_SWEEP, {15'd0, 1'b1, 3'd0, 5'd31, 3'd0, 5'd0});
+    key_pool.delete();
+    key_rate_percent = 90;
+    auto_mode = 3;
+    for (int i = 0; i < 48; i++) begin
+      insert(0, placed_key(8'(i), 8'(100 + i), 32'(16'h5A00 + i)), 16'(16'h5A00 + i), 1'b0);
+      insert(0, placed_key(8'(i), 8'(50 + i), 32'(16'h5B00 + i)), 16'(16'h5B00 + i), 1'b0);
+      insert(0, placed_key(8'(i), 8'(50 + i), 32'(16'h5C00 + i)), 16'(16'h5C00 + i), 1'b0);
+      wait_commands();
+      expect_outcome(sent_log[$], ST_INSERTED, "one-move insert");
+      if (sent_log[$].footprint.size() != 3) fail("bench: the chain did not take one move");
+    end
+    auto_mode = 0;
+    keys_drain();
+    reg_write(A_SWEEP, {15'd0, 1'b0, 3'd0, 5'd31, 3'd0, 5'd0});
   endtask
 
   // With zero hash keys every key of class 0 meets the same two buckets, so
@@ -2113,7 +2137,8 @@ module expt_tb;
     expect_outcome(sent_log[$], ST_STASHED, "last stash slot");
     key_pool = keys;
     pool_percent = 90;
-    auto_mode = 1;
+    key_rate_percent = 20;
+    auto_mode = 3;
     first = sent_log.size();
     for (int i = 0; i < 2048; i++) begin
       insert(0, random_key(), 16'(i), 1'b0);
