@@ -1,14 +1,16 @@
 Minelauva-EXPT verification
 ===========================
 
-The table is verified at its top ports by one self-checking testbench, ``expt_tb``, against the reference model ``expt_model``. The bench drives keys, commands, completion credits and ring flits, and checks every result, completion, credit and ring response against the rules of *Minelauva-EXPT interface*. It never looks inside the design. Where the interface leaves an order free (a key between a command and its completion, a consume racing a command, a sweep racing a consume, a register write in flight), the model keeps every allowed outcome and the bench accepts any of them, but never a mix.
+The table is verified at its top ports by one self-checking testbench, ``expt_tb``, against the reference model ``expt_model``. The bench drives keys, commands, completion credits and ring flits, and checks every result, completion, credit and ring response against the rules of *Minelauva-EXPT interface*. It never looks inside the design. The one fault that it injects comes from the SRAM simulation model (see Corrupted SRAM words below). Where the interface leaves an order free (a key between a command and its completion, a consume racing a command, a sweep racing a consume, a register write in flight), the model keeps every allowed outcome and the bench accepts any of them, but never a mix.
 
 The same bench serves all three levels. For the slice and update partitions the partition under test is mutated inside an otherwise unchanged top.
 
 Running the bench
 -----------------
 
-Run ``bash tests/run_bench.sh`` from the top of the repository. It builds the bench with Verilator into ``build/bench/`` and runs the twelve runs below, printing one line for each and a count at the end. A run passes when its last line is ``BENCH PASS``. The sign-off tool runs the same list with ``signoff run signoff/expt_top.toml --only bench``.
+Run ``bash tests/run_bench.sh`` (or ``make bench``) from the top of the repository. It builds the bench with Verilator into ``build/bench/`` and runs the twelve runs below, printing one line for each and a count at the end. A run passes when its last line is ``BENCH PASS``. The sign-off tool runs the same list, which each level's design file (``designs/*.json``) repeats, with ``signoff run signoff/expt_top.toml --only bench``. When you change a run's plusargs, change them in both places.
+
+``BENCH_JOBS`` sets Verilator's build threads (4 by default), ``BENCH_ONLY`` keeps the runs whose plusargs contain its text, and ``BENCH_RTL`` and ``BENCH_BUILD`` point the runner at another copy of the RTL and another build folder.
 
 Every run prints its progress as it goes. A watchdog fails a run that has not finished after 200 µs of simulated time.
 
@@ -27,12 +29,12 @@ Every run prints its progress as it goes. A watchdog fails a run that has not fi
    * - ``test=priority +seed=3``
      - One key live in several classes and the stash, ``PRIORITY`` rewritten under traffic, one-shot entries in losing classes
      - 0.1 s
-   * - ``test=ring +seed=4``
-     - Register reset values, every mask and hash-key word written and read back with each bit both ways, eight back-to-back writes, unmapped and read-only addresses, ignored flit types
-     - 0.1 s
+   * - ``test=ring +seed=4 +sram_fault_key=0badf417``
+     - Register reset values, every mask and hash-key word written and read back with each bit both ways, eight back-to-back writes, unmapped and read-only addresses, ignored flit types, then corrupted words: ``PARITY_COUNT`` counted in slice 0 and saturated in slice 1, a corrupted key that misses and cannot be deleted, a good word written over a corrupted one, and a core reset that clears the counts
+     - 0.2 s
    * - ``test=kicks +seed=5``
-     - A class filled to 45 % with one-shot entries, a two-move chain in every class with the sweep running, chain layouts for the loop check, consumes racing chains, the slot orders of the bank pipeline model, an eight-move chain, a chain that needs a ninth move, looping chains, a full stash, completions held back
-     - 0.3 s
+     - A class filled to 45 % with one-shot entries, a two-move chain in every class with the sweep running, chain layouts for the loop check, consumes racing chains, the slot orders of the bank pipeline model, an eight-move chain, a chain that needs a ninth move, looping chains, a full stash, completions held back, 48 one-move chains under keys on nine cycles in ten with the sweep running, then 2,048 inserts into a full class, each completing ``FULL``, with ``FAIL_COUNT`` read back
+     - 2.4 s
    * - ``test=reset_core +seed=6``
      - Core resets under traffic, ring requests at the reset, the first accesses after it, a stray completion credit before the first ``cmd_credit``
      - 0.1 s
@@ -49,16 +51,45 @@ Every run prints its progress as it goes. A watchdog fails a run that has not fi
      - 40,000 cycles of random keys, commands, register traffic, credit patterns, ring resets and core resets
      - 0.8 s each
 
-Times are from ``tests/run_bench.sh`` on a shared machine. All twelve runs take about 5 s together.
+Times are from ``tests/run_bench.sh`` on a shared machine (commit 2a77c27). All twelve runs take about 10 s together. ``test=kicks`` ends at 166 µs of simulated time, inside the 200 µs watchdog.
 
 What is checked
 ---------------
 
 Every key sampled after reset must give exactly one result eleven edges later, with the key's tag and a class and binding that one allowed table state gives under one allowed ``PRIORITY`` value. Every completion must carry the status and location of the model, or of the one allowed alternative when a racing consume or expiry removed the entry first. A key that saw the command's new entry forbids that alternative afterwards.
 
-Register reads must return a value that the register can hold between the read flit and its response. ``STASH_STATUS`` is checked slot by slot, and ``PARITY_COUNT`` must read 0 in every slice, because every word that the table treats as live was written with good parity. Credits, the four ``cmd_credit`` pulses after reset, the completion-credit rule and the ring ordering are checked on every edge.
+Register reads must return a value that the register can hold between the read flit and its response. ``STASH_STATUS`` is checked slot by slot. ``PARITY_COUNT`` must read the count that the model keeps for each slice. That count is 0 unless the run corrupts SRAM words, because every word that the table writes has good parity. Credits, the four ``cmd_credit`` pulses after reset, the completion-credit rule and the ring ordering are checked on every edge.
 
 Some checks are made by the directed tests themselves. The bench fails when one of its own set-ups does not produce the layout that a test needs (a chain of the intended length, or both orders of a race). This keeps a test from passing without exercising its case.
+
+Corrupted SRAM words
+~~~~~~~~~~~~~~~~~~~~
+
+No port can corrupt a table word, so the fault comes from the SRAM simulation model (``sim/fakeram_256x128.v``). With ``+sram_fault_key=HEX`` on the command line, the model stores every word whose bits 31:0 equal ``HEX`` with its parity bit (127) inverted. Bits 31:0 of a table word are the low word of the masked key, so the bench chooses which entries are corrupted by giving their keys that low word. Only ``test=ring`` gives the plusarg. Without it the model stores every word as written.
+
+A corrupted word is valid and unflagged but fails its parity check, so the entry is not live. A ``PROBE`` sees the slot as free, a delete of the key completes ``NOT_FOUND``, and a key that matches it misses. Every ``LOOKUP`` that reads the word adds one to its slice's byte of ``PARITY_COUNT``, up to 255. The word stops counting when a ``WRITE`` or ``MOVE`` replaces it or a core reset sets every flag. The model (``expt_model``) keeps a map of corrupted words and the four counts, and the bench adds a register version for each key that changes a count. The bench does not sample such a key while a command is in flight, and fails if a test tries.
+
+``test=ring`` needs the plusarg and fails without it. Its last phase starts from a core reset with zero hash keys, so every key reads bucket 0 of every bank. One corrupted word in slice 0 and four in slice 1 (both ways of both classes) give counts of 1 and 4 per lookup, and slice 1 reaches 255 after 64 lookups.
+
+Bad cases
+~~~~~~~~~
+
+``make bench-bad`` builds two patched copies of the RTL (``tests/cases/bench_*_bad.patch``) and runs one bench run on each. Each run must fail on a read of the spoiled register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Patch
+     - Run, and where it must fail
+   * - ``bench-bad-fail_count``
+     - bit 11 of ``FAIL_COUNT`` stuck at 0
+     - ``test=kicks``, the read of ``FAIL_COUNT`` after 2,048 ``FULL`` completions (0 against 0x800)
+   * - ``bench-bad-parity_count``
+     - bit 4 of each slice's ``PARITY_COUNT`` stuck at 0
+     - ``test=ring``, the first read with slice 1 at 16 (0x0005 against 0x1005)
+
+Both builds and runs take about 3 minutes at ``BENCH_JOBS=2``.
 
 Races the bench accepts
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -93,38 +124,60 @@ Each counterexample of *Minelauva-EXPT protocol models* (section Counterexamples
 Results
 -------
 
-The mutant and coverage checks were run on each level with ``signoff run signoff/NAME.toml --only mutants,coverage -j 4``. The draw needs 26 of 30 mutants caught over all modules and 14 of 20 in control logic.
+The draw needs 26 of 30 mutants caught over all modules and 14 of 20 in control logic. The table gives each level's figures from release 1.0, whose sign-off runs (``make signoff`` at commit f335de8) had neither the corrupted words nor the ``FULL`` and dense-key phases of ``test=kicks``, and from ``signoff run signoff/NAME.toml --only mutants,coverage -j 2 --out build/signoff/NAME.mutants`` at commit 2a77c27, which has the bench described here. The draw is the same in both.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Run
      - Mutants, all
      - Mutants, control
      - Lines
      - Branches
    * - ``expt_slice``
+     - f335de8
      - 26 of 30 (1 set aside)
      - 19 of 20
      - 99.1 %
      - 98.7 %
+   * - ``expt_slice``
+     - 2a77c27
+     - 27 of 30 (1 set aside)
+     - 19 of 20
+     - 100 %
+     - 100 %
    * - ``expt_update``
+     - f335de8
      - 26 of 30 (8 proved equivalent)
      - 18 of 20 (3 proved equivalent)
      - 100 %
      - 99.5 %
+   * - ``expt_update``
+     - 2a77c27
+     - 26 of 30 (8 proved equivalent)
+     - 19 of 20 (3 proved equivalent)
+     - 100 %
+     - 100 %
    * - ``expt_top``
+     - f335de8
      - 29 of 30 (2 proved equivalent)
      - 19 of 20 (3 proved equivalent)
      - 99.8 %
      - 99.4 %
+   * - ``expt_top``
+     - 2a77c27
+     - 29 of 30 (2 proved equivalent)
+     - 19 of 20 (3 proved equivalent)
+     - 100 %
+     - 100 %
 
-Two branches are not reached. ``PARITY_COUNT`` never saturates, because no port can corrupt a word. The command engine never waits for the op port with a ``MOVE`` ready, because that needs a sweep step to take the port in the very cycle in which the ``PEEK`` response arrives.
+The corrupted words catch ``parity_count[4]`` stuck at 0 in the slice (in ``test=ring``) and reach the saturation branch of ``PARITY_COUNT``. The ``FULL`` phase of ``test=kicks`` catches ``fail_count[11]`` stuck at 0 in the update partition (control draw). The dense keys of ``test=kicks`` reach the branch in which the command engine waits for the op port with a ``MOVE`` ready: a sweep step takes the port while the engine waits for its ``PEEK`` response, and the keys hold the step there until the response has arrived. Every line and branch is now reached at all three levels, and the top's mutant figures are unchanged.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-No test at the ports can catch the mutants below, for the reason given with each.
+No legal sequence of keys, commands and register accesses, and no corrupted SRAM word, can catch the mutants below, for the reason given with each.
 
 .. list-table::
    :header-rows: 1
@@ -136,32 +189,29 @@ No test at the ports can catch the mutants below, for the reason given with each
      - Clock of the gate for ``MASK`` word 1 of local class 1 inverted
      - The word is loaded at the falling edge in the middle of its ``REG_WRITE`` slot's stage-3 cycle instead of at E4. Nothing reads the mask in that half cycle, so a zero-delay simulation sees no difference.
    * - slice
-     - ``parity_count[4]`` stuck at 0
-     - The count stays 0 unless a live word has bad parity, which no input can cause.
-   * - slice
      - ``one_shot_6`` of bank 0 reported for words that are not live
-     - It changes only the one-shot bits of the ``PROBE`` and ``PEEK`` responses, which the command engine does not use.
+     - It changes only the one-shot bits of the ``PROBE`` and ``PEEK`` responses, which the command engine does not use. A consume needs a hit, and a hit needs a live word.
    * - slice
      - SRAM enabled for slots that read no bank (control draw)
-     - The extra read returns a word that no operation of that slot uses.
+     - The extra read returns a word that no operation of that slot uses, and a read changes nothing in the SRAM. The same change in the draw over all modules is set aside by the sign-off's rule for unused reads.
    * - slice, top
      - ``MOVE`` source selection for local class 0 (``target_4[1]`` stuck at 0, or ``hold_way[0] == 0`` stuck at 1)
-     - Both differ from the design only for a ``MOVE`` into the way of its own held word. The engine always peeks the source in the other way just before the ``MOVE``.
+     - Both differ from the design only for a ``MOVE`` into the way of its own held word. Only the command engine issues ``MOVE``, and it always peeks the source in the other way just before it.
    * - update
      - Clock of the gate for ``MASK`` copy word 1 of class 1 inverted
      - As for the slice. A command taken at the edge of the write may be masked with either value, which the interface allows.
    * - update
      - Reset value of the class of stash slot 3
-     - Every use of the class is qualified by the slot's valid bit, which the reset clears.
+     - Every use of the class is qualified by the slot's valid bit, which the reset clears, and an insert writes the class with the key.
    * - update
-     - Sweep lock that checks one chain step at another step's index, or that holds every index from a ``PROBE`` response to the completion
-     - A missed chain lock lets the sweep expire an entry that a chain then moves, and the ``MOVE`` carries its flag, so each removal still happens once and the result is one that the interface allows. An extra lock only slows the sweep, whose speed is not specified.
+     - Sweep lock that checks one chain step at another step's index
+     - The sweep can then expire an entry that a chain has peeked and then moves. The ``MOVE`` carries its flag, so the entry is removed once, and the table ends as if the sweep step had come before the ``PEEK``. That order is allowed, because the sweep's speed is not specified, so the bench cannot tell the two apart.
+   * - update
+     - Sweep lock that holds every index from a ``PROBE`` response to the completion
+     - An extra lock only slows the sweep, whose speed is not specified.
    * - update, top
      - Loop check of the chain ignores one step (control draw)
-     - A loop that is not seen is walked until the ninth move and fails there, with the same completion as a loop that is seen.
-   * - update
-     - ``fail_count[11]`` stuck at 0 (control draw)
-     - ``FAIL_COUNT`` would need 2,048 ``FULL`` completions, far beyond the runs' length.
+     - A loop that the step misses is seen one lap later at another step, or fails at the ninth move, with the same completion as a loop that is seen at once. A consume of a loop member during the walk can end the longer walk at the consumed bucket. For a two-bucket loop the moves then put every entry back where it was, and the insert completes as if the consume had come before the command, which the interface does not forbid for an entry other than the command's own. Longer loops with such a consume have not been worked through, so a test there is not ruled out.
 
 Scan shift on the final netlists
 --------------------------------

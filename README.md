@@ -28,8 +28,8 @@ Figures from `make signoff` in a clean clone at commit f335de8 (the sign-off run
 | Update partition utilization | 58% at start | 58.0% at start, 74.1% routed (scan flops, clock tree, hold buffers) | runs/partitions_balanced.rst, sign-off `placement` |
 | Slice utilization | 54% at start | 54.3% at start, 57.9% routed | runs/partitions_balanced.rst, sign-off `placement` |
 | Channels between partitions | at most 12 um | 11.59 um west of the slices | runs/expt_top_balanced.rst |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 86.7% and 95%, update 86.7% and 90%, top 96.7% and 95% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | slice 99.1% and 98.7%, update 100% and 99.5%, top 99.8% and 99.4% | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 90% and 95%, update 86.7% and 95%, top 96.7% and 95% (release 1.0: slice 86.7% and 95%, update 86.7% and 90%) | sign-off `mutants`, run with `--only mutants,coverage` at commit 2a77c27 (*Minelauva-EXPT verification*, section Results) |
+| Coverage | 90% of lines and branches | 100% and 100% at every level (release 1.0: slice 99.1% and 98.7%, update 100% and 99.5%, top 99.8% and 99.4%) | sign-off `coverage`, the same runs |
 | Scan shift | every chain flushes | slice, update and the chip top's 12 chains through the partitions on the final netlists | `make scan-shift` |
 | B0 interface ECO | at most 1,500 cells added or moved, no clock-tree cell changed, `key_`/`res_` at 520 ps | 123 added, 210 moved, 0 resized or removed, 0 clock-tree cells changed; link hold +10.5 ps at FF | sign-off `goals` and `frozen`, build/expt_top_b0/reports/b0_summary.txt |
 | Hand-off views | the models give the netlist's port timing within a stated tolerance (10 ps), and the abstract's pins match the GDS | A0 within 1.98 ps, B0 within 8.39 ps; the 451 pins and the outline match in both | `make handoff-check`, `make handoff-check-b0` |
@@ -50,6 +50,7 @@ You need the installed tools that the project runs: OpenROAD-flow-scripts with O
 | Command | What it does |
 |---|---|
 | `make bench` | the self-checking testbench on the RTL, twelve runs |
+| `make bench-bad` | the bench on two copies of the RTL with a register bit stuck at 0, each of which must fail |
 | `make model` | the Murphi models of the command link and the bank pipeline |
 | `make place-expt_slice`, `make place-expt_update`, `make place-expt_top` | synthesis and the project's own stages through detailed placement |
 | `make signoff` | every layout from its sources (both partitions, the A0 top, B0), the sign-off run of each level and of B0, both hand-offs with their check, and the project's own checks, with each part's result and time |
