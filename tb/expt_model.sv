@@ -272,11 +272,6 @@ package expt_model_pkg;
       return {parity_count[3], parity_count[2], parity_count[1], parity_count[0]};
     endfunction
 
-    function bit any_bad_word();
-      foreach (bad_word[c, w, b]) if (bad_word[c][w][b]) return 1'b1;
-      return 1'b0;
-    endfunction
-
     // Live entry of masked key mk in class c, table or stash
     function place_t locate(int c, bit [103:0] mk);
       place_t none = '0;
