@@ -174,6 +174,8 @@ The draw needs 26 of 30 mutants caught over all modules and 14 of 20 in control 
 
 The corrupted words catch ``parity_count[4]`` stuck at 0 in the slice (in ``test=ring``) and reach the saturation branch of ``PARITY_COUNT``. The ``FULL`` phase of ``test=kicks`` catches ``fail_count[11]`` stuck at 0 in the update partition (control draw). The dense keys of ``test=kicks`` reach the branch in which the command engine waits for the op port with a ``MOVE`` ready: a sweep step takes the port while the engine waits for its ``PEEK`` response, and the keys hold the step there until the response has arrived. Every line and branch is now reached at all three levels, and the top's mutant figures are unchanged.
 
+The sign-off's bench and gate-level simulation take the runs from the design files, so they run the new phases too. ``signoff run signoff/NAME.toml --only design,bench,gatesim -j 2`` passed for the top at commit 2a77c27, and for the slice and the update partition at commit 0846792, which only drops an unused function from the model. Each ran on release 1.0's netlists. At the top the twelve runs took 9.6 s of simulation together, within the sign-off's 40 s, and ``test=kicks`` took 6 s on the final netlist. The other sign-off checks have not been run with this bench.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 

@@ -43,6 +43,8 @@ Figures from `make signoff` in a clean clone at commit f335de8 (the sign-off run
 - **Core skew shares.** `make flat-timing` now holds each share of the core skew budget on its own, and it fails on the release 1.0 build although core skew is 68.1 ps. At SS every level's earliest registers sit outside the 30 ps own window (the top's 40.8 ps before its mean, the slices' 34.4 ps, the update partition's 31.8 ps), and at FF the update partition's mean is 18.1 ps after the top's, over the 15 ps balance. B0 misses the same shares, and its route moved no partition `clk` pin by more than 0.5 ps (runs/flat_timing_shares.rst). `make signoff` runs this check, so its own checks will fail on these layouts until the trees are balanced again.
 - **Hand-off models.** The earliest clock to out of an output is up to 20.4 ps earlier in the netlist than in the model (A0; 19.1 ps in B0), because a model keeps one table per output. B0's link outputs agree within 8.39 ps, near the 10 ps tolerance. The release's models ended their `clk` clock tree path arcs at a partition's pin whenever a partition held the earliest or latest register, which left out that partition's own tree (at TT 251.1 to 304.6 ps against registers at 422.4 to 535.8 ps). The hand-off script now sets the arcs from the arrivals at every level's registers and SRAMs, and `make handoff-check` compares them with the full netlist. Models written by it from the release layouts agree within 3.5 ps (A0) and 4.0 ps (B0), and the release's own A0 models fail that check on 10 arcs (runs/clock_tree_arcs.rst).
 
+- **Bench after the release.** Commit 2a77c27 adds corrupted SRAM words to `test=ring` and 2,048 `FULL` completions to `test=kicks`. With it, only the sign-off's design, bench, gate-level, mutant and coverage checks have been run (on the release's netlists). The corruption is a hook in the project's own SRAM simulation model, so `test=ring` fails with any other model. `test=kicks` ends at 166 µs of simulated time against the bench's 200 µs watchdog.
+
 ## Using it
 
 You need the installed tools that the project runs: OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, and `signoff`, the project's sign-off command, which judges every level. Only SIGNOFF PASS counts as signed off. `make model` also needs Debian's `rumur`.
