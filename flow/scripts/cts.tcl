@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 load_corners 7_scan_stitch
 set_flow_layers
 set_flow_dont_use
+set_flow_padding
 set block [ord::get_db_block]
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
@@ -53,7 +54,6 @@ proc pad_clock_cells {} {
 }
 
 # build the tree
-place_screen_on
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -220,7 +220,6 @@ repair_timing -hold -hold_margin 6 -max_utilization 90 -max_buffer_percent 30
 unset_clock_uncertainty -hold $input_clock_pins
 detailed_placement
 optimize_mirroring
-place_screen_off
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 load_corners 8_cts
 set_flow_layers
 set_flow_dont_use
+set_flow_padding
 
 # Placement reserves a quarter of every layer. The slice overflowed by 7
 # under its SRAM columns with that, at a third of its resources, so its
@@ -26,9 +27,7 @@ report_corner_timing global_route
 # had shown none.
 repair_design -slew_margin 25 -cap_margin 20 -max_utilization 90
 global_route -start_incremental
-place_screen_on
 detailed_placement
-place_screen_off
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
@@ -43,9 +42,7 @@ unset_clock_uncertainty -hold $input_clock_pins
 # at 420 ps in the slice, so slew is repaired again.
 repair_design -slew_margin 25 -cap_margin 20 -max_utilization 90
 global_route -start_incremental
-place_screen_on
 detailed_placement
-place_screen_off
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
 # check antennas on the global routes

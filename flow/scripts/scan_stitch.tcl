@@ -5,6 +5,7 @@ load_stage 6_detail_place
 unset_case_analysis [get_ports scan_en]
 set_flow_layers
 set_flow_dont_use
+set_flow_padding
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 2
@@ -182,9 +183,7 @@ puts "Wrote $report_dir/scan_chains.txt"
 global_connect
 estimate_parasitics -placement
 repair_design
-place_screen_on
 detailed_placement
-place_screen_off
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
