@@ -76,28 +76,73 @@ proc partition_insertion {part corner} {
   return $mean
 }
 
-# Print the slow clock arrival at the top's flops and at each partition's
-# flops, which is the arrival at its pin plus its own insertion delay.
-proc report_partition_clocks {} {
+# Return the late arrival (ps) of the rising clk edge at a pin in one
+# corner. get_property gives the worst over the corners, so the pin's
+# paths are read one by one and the corner's is taken from its tag.
+proc clock_arrival {pin corner} {
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [$path tag]
+    if {[lindex $tag 1] eq $corner && [lindex $tag 3] eq "clk" && [lindex $tag 4] eq "^"} {
+      set arrival [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    error "No $corner arrival of clk at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+# clk register pins of the top's own logic
+proc top_clock_pins {} {
   global north_row south_row
 
   set partitions [concat $north_row $south_row]
-  set arrivals {}
+  set pins {}
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {[lindex [split [get_full_name $pin] /] 0] in $partitions} {
-      continue
+    if {[lindex [split [get_full_name $pin] /] 0] ni $partitions} {
+      lappend pins $pin
     }
-    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $pins
+}
+
+# Return the earliest, mean and latest arrival at the top's own registers
+# in one corner.
+proc top_clock_range {corner} {
+  set arrivals {}
+  foreach pin [top_clock_pins] {
+    lappend arrivals [clock_arrival $pin $corner]
   }
   set arrivals [lsort -real $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts [format "Top clk registers: %d, arrival at SS %.1f to %.1f ps, mean %.1f ps" \
-    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean]
-  foreach name $partitions {
+  return [list [lindex $arrivals 0] $mean [lindex $arrivals end]]
+}
+
+# Print the clock arrival at the top's registers and at each partition's
+# registers, which is the arrival at its pin plus its view's mean
+# insertion, at SS and FF.
+proc report_partition_clocks {} {
+  global north_row south_row corner_names
+
+  foreach corner $corner_names {
+    lassign [top_clock_range $corner] earliest mean($corner) latest
+    puts [format "Top clk registers: %d, arrival at %s %.1f to %.1f ps, mean %.1f ps" \
+      [llength [top_clock_pins]] $corner $earliest $latest $mean($corner)]
+  }
+  foreach name [concat $north_row $south_row] {
     set part [get_property [get_cells $name] ref_name]
-    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    set insertion [partition_insertion $part SS]
-    puts [format "%-9s clk pin %.1f ps, insertion %.1f ps, flops at %.1f ps (%+.1f ps from the top mean)" \
-      $name $arrival $insertion [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $mean}]]
+    set line [format "%-9s clk pin" $name]
+    foreach corner $corner_names {
+      set arrival [clock_arrival [get_pins $name/clk] $corner]
+      set flops [expr {$arrival + [partition_insertion $part $corner]}]
+      append line [format " %s %.1f ps, flops %.1f ps (%+.1f);" $corner $arrival $flops [expr {$flops - $mean($corner)}]]
+    }
+    puts [string trimright $line ";"]
   }
 }
