@@ -1,19 +1,4 @@
 # Top: partition clocks set again by Vt on the routed ECO
-#
-# The ECO's clock pass centres each partition's registers on the top's
-# (top_eco.tcl), and its repair then works on those arrivals. The ECO's
-# last incremental route can still move them: all five partitions' delay
-# chains hang on one leaf net (clkbuf_leaf_0_clk, 57 fF, about 100 ps of
-# slew at SS), and once the router had torn up and rebuilt parts of it
-# around the new hold buffers, the update partition's pin arrived 20 ps
-# later and slices 1 and 3 16 ps earlier than in the pass. Flat timing then
-# read the update partition's registers 29.8 ps after the top's and a scan
-# input into it at -5.6 ps of hold at FF.
-#
-# This stage sets each partition back on the pass's target by the Vt of its
-# delay buffers alone. A Vt twin has the same footprint and pins, so no wire
-# changes and the ECO's parasitics stay valid; the stage writes the
-# database, DEF and netlist again and copies the parasitics.
 
 source [file join [file dirname [info script]] top_corners.tcl]
 source [file join [file dirname [info script]] top_eco.tcl]
@@ -51,29 +36,27 @@ proc partition_delay_chain {block name} {
   return $chain
 }
 
-# The target is the clock pass's: the partition's range centred on the
-# range of the top's own registers. A buffer keeps its size and takes
-# whichever of its RVT, LVT and SLVT twins brings the registers nearest the
-# target, nearest buffer first, until they are within vt_tolerance ps.
-set vt_tolerance 2.0
+# Set each partition back by the Vt of its delay buffers alone. A Vt twin
+# has the same footprint and pins, so no wire changes and the ECO's
+# parasitics stay valid. The partitions have a clock branch of their own,
+# so the ECO's reroutes should leave them in place and this step should
+# keep every chain. A partition whose registers are within vt_tolerance
+# ps of the top's mean at SS and FF is kept. Otherwise each buffer,
+# nearest the pin first, keeps its size and takes whichever of its RVT,
+# LVT and SLVT twins brings the worse corner nearest, until it is within
+# the tolerance.
+set vt_tolerance 6.0
 set partitions [concat $north_row $south_row]
-set top_arrivals {}
-foreach pin [top_eco_register_pins] {
-  lappend top_arrivals [get_property $pin arrival_max_rise]
+foreach corner {SS FF} {
+  dict set means $corner [lindex [top_clock_range $corner] 1]
 }
-set top_middle [expr {([tcl::mathfunc::min {*}$top_arrivals] + [tcl::mathfunc::max {*}$top_arrivals]) / 2}]
-set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
 set swaps {}
 foreach name $partitions {
-  set part [get_property [get_cells $name] ref_name]
-  lassign [partition_clock_range $part SS] earliest mean latest
-  set target [expr {$top_middle - (($earliest + $latest) / 2 - $mean)}]
-  set before [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $mean}]
+  set before [partition_clock_errors $name $means]
   set chain [partition_delay_chain $block $name]
   set changes {}
   foreach inst $chain {
-    set now [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $mean}]
-    if {abs($now - $target) < $vt_tolerance} {
+    if {[worse_error [partition_clock_errors $name $means]] <= $vt_tolerance} {
       break
     }
     set original [[$inst getMaster] getName]
@@ -81,16 +64,16 @@ foreach name $partitions {
       continue
     }
     set best_master $original
-    set best_error [expr {abs($now - $target)}]
+    set best_error [worse_error [partition_clock_errors $name $means]]
     foreach twin {R L SL} {
       set candidate $stem$twin
       if {$candidate eq $original} {
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster $candidate]
-      set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $mean}]
-      if {abs($arrival - $target) < $best_error} {
-        set best_error [expr {abs($arrival - $target)}]
+      set now [worse_error [partition_clock_errors $name $means]]
+      if {$now < $best_error} {
+        set best_error $now
         set best_master $candidate
       }
     }
@@ -100,10 +83,9 @@ foreach name $partitions {
       dict set swaps [$inst getName] $best_master
     }
   }
-  set after [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $mean}]
-  puts [format "  %s: registers at %.1f ps (%+.1f from the top's mean), target %.1f ps, %d delay buffers; %s; now at %.1f ps (%+.1f)" \
-    $name $before [expr {$before - $top_mean}] $target [llength $chain] \
-    [expr {[llength $changes] > 0 ? [join $changes ", "] : "kept"}] $after [expr {$after - $top_mean}]]
+  puts [format "  %s: registers at SS %+.1f ps and FF %+.1f ps from the top's mean, %d delay buffers; %s; now SS %+.1f ps and FF %+.1f ps" \
+    $name {*}$before [llength $chain] [expr {[llength $changes] > 0 ? [join $changes ", "] : "kept"}] \
+    {*}[partition_clock_errors $name $means]]
 }
 puts "Swapped the Vt of [dict size $swaps] delay buffers"
 

@@ -25,45 +25,56 @@ proc partition_clock_range {part corner} {
 }
 
 # Partition clock trim
-# The clock tree stage delays each partition's clk pin with BUFx4 delay
-# buffers until its registers (pin arrival plus the view's mean insertion)
-# meet the top's target, on placement estimates. Routed, the partitions
-# came out 19 to 27 ps after the top's mean, and flat timing read them 24
-# to 30 ps after it. Here the delay buffers nearest each pin are taken out
-# until the partition's registers sit where the union of its range and the
-# top's is narrowest: its range's middle on the top's range's middle. The
-# shift of taking out k buffers is the arrival at the pin less the arrival
-# at the k-th buffer's input, read before any edit. Returns the nets whose
-# wires must be routed again and the resized buffers.
+# The clock tree stage feeds each partition's clk pin from a branch of its
+# own and sets its registers (pin arrival plus the view's mean insertion)
+# on the top's mean at SS and FF, on placement estimates. Here, on the
+# extracted parasitics, a partition whose registers are within
+# trim_tolerance ps of the top's mean at both corners is kept. Otherwise
+# the delay buffers nearest its pin are resized or given another Vt, or
+# taken out, whichever brings the worse corner nearest. The shift of
+# taking out k buffers is the arrival at the pin less the arrival at the
+# k-th buffer's input, read at each corner before any edit. Returns the
+# nets whose wires must be routed again and the resized buffers.
+set trim_tolerance 6.0
 set trim_masters {}
 foreach size {4 6f 8 12 12f 16f} {
-  foreach vt {L SL} {
+  foreach vt {L R SL} {
     lappend trim_masters BUFx${size}_ASAP7_75t_$vt
   }
 }
 
+# partition's registers less the top's mean, at SS and FF
+proc partition_clock_errors {name means} {
+  set part [get_property [get_cells $name] ref_name]
+  set errors {}
+  foreach corner {SS FF} {
+    lappend errors [expr {[clock_arrival [get_pins $name/clk] $corner] + [partition_insertion $part $corner]
+      - [dict get $means $corner]}]
+  }
+  return $errors
+}
+
+proc worse_error {errors} {
+  return [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+}
+
 proc trim_partition_clocks {block} {
-  global north_row south_row
+  global north_row south_row trim_tolerance
   set partitions [concat $north_row $south_row]
 
-  set top_arrivals {}
-  foreach pin [top_eco_register_pins] {
-    lappend top_arrivals [get_property $pin arrival_max_rise]
+  foreach corner {SS FF} {
+    dict set means $corner [lindex [top_clock_range $corner] 1]
   }
-  set top_min [tcl::mathfunc::min {*}$top_arrivals]
-  set top_max [tcl::mathfunc::max {*}$top_arrivals]
-  set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
-  set top_middle [expr {($top_min + $top_max) / 2}]
-  puts [format "Partition clock trim: top registers at SS %.1f to %.1f ps, mean %.1f ps" $top_min $top_max $top_mean]
+  puts [format "Partition clock trim: top registers' mean at SS %.1f ps, at FF %.1f ps" [dict get $means SS] [dict get $means FF]]
 
   set plans {}
   foreach name $partitions {
-    set part [get_property [get_cells $name] ref_name]
-    lassign [partition_clock_range $part SS] earliest mean latest
-    set pin_arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    set flops [expr {$pin_arrival + $mean}]
-    # the partition's middle on the top's middle
-    set target [expr {$top_middle - (($earliest + $latest) / 2 - $mean)}]
+    set errors [partition_clock_errors $name $means]
+    if {[worse_error $errors] <= $trim_tolerance} {
+      puts [format "  %s: registers at SS %+.1f ps and FF %+.1f ps from the top's mean, kept" $name {*}$errors]
+      lappend plans [list $name {} {}]
+      continue
+    }
 
     # the delay buffers in front of the pin, nearest first
     set chain {}
@@ -83,16 +94,17 @@ proc trim_partition_clocks {block} {
       set iterm [$driver findITerm A]
     }
 
-    # Options: the nearest buffers resized or given a faster Vt (read on
-    # the extracted parasitics after each swap, since the pin's nets keep
-    # their pins), or taken out (the arrival at the pin less the arrival
-    # at the k-th buffer's input). The option nearest the target wins; a
-    # removal takes about 50 ps, a swap 2 to 25.
-    set options [list [list keep {} 0 $flops]]
+    # Options: keep, take out the k nearest buffers, or resize or change
+    # the Vt of the two nearest (read on the extracted parasitics after
+    # each swap, since the pin's nets keep their pins).
+    set options [list [list keep {} $errors]]
     for {set k 1} {$k <= [llength $chain]} {incr k} {
       set input [get_pins [[lindex $chain [expr {$k - 1}]] getName]/A]
-      set shift [expr {$pin_arrival - [get_property $input arrival_max_rise]}]
-      lappend options [list remove $k $shift [expr {$flops - $shift}]]
+      set shifted {}
+      foreach corner {SS FF} error $errors {
+        lappend shifted [expr {$error - [clock_arrival [get_pins $name/clk] $corner] + [clock_arrival $input $corner]}]
+      }
+      lappend options [list remove $k $shifted]
     }
     set swaps {}
     foreach position {0 1} {
@@ -102,12 +114,12 @@ proc trim_partition_clocks {block} {
       set inst [lindex $chain $position]
       set original [[$inst getMaster] getName]
       set best_master $original
-      set best_error [expr {abs([get_property [get_pins $name/clk] arrival_max_rise] + $mean - $target)}]
+      set best_error [worse_error [partition_clock_errors $name $means]]
       foreach candidate $::trim_masters {
         $inst swapMaster [[ord::get_db] findMaster $candidate]
-        set now [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $mean}]
-        if {abs($now - $target) < $best_error} {
-          set best_error [expr {abs($now - $target)}]
+        set now [worse_error [partition_clock_errors $name $means]]
+        if {$now < $best_error} {
+          set best_error $now
           set best_master $candidate
         }
       }
@@ -119,20 +131,20 @@ proc trim_partition_clocks {block} {
         break
       }
     }
-    set swapped_flops [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $mean}]
+    set swapped_errors [partition_clock_errors $name $means]
     # undo the swaps while the options are compared
     foreach swap $swaps {
       lassign $swap inst original chosen
       $inst swapMaster [[ord::get_db] findMaster $original]
     }
-    lappend options [list swap $swaps [expr {$flops - $swapped_flops}] $swapped_flops]
+    lappend options [list swap $swaps $swapped_errors]
     set best [lindex $options 0]
     foreach option $options {
-      if {abs([lindex $option 3] - $target) < abs([lindex $best 3] - $target)} {
+      if {[worse_error [lindex $option 2]] < [worse_error [lindex $best 2]]} {
         set best $option
       }
     }
-    lassign $best kind detail shift result
+    lassign $best kind detail result
     if {$kind eq "swap"} {
       foreach swap $detail {
         lassign $swap inst original chosen
@@ -147,8 +159,8 @@ proc trim_partition_clocks {block} {
       set text "kept"
       lappend plans [list $name {} {}]
     }
-    puts [format "  %s: registers at %.1f ps (%+.1f from the top's mean), target %.1f ps, %d delay buffers; %s, %.1f ps earlier, at %.1f ps" \
-      $name $flops [expr {$flops - $top_mean}] $target [llength $chain] $text $shift $result]
+    puts [format "  %s: registers at SS %+.1f ps and FF %+.1f ps from the top's mean, %d delay buffers; %s, now SS %+.1f ps and FF %+.1f ps" \
+      $name {*}$errors [llength $chain] $text {*}$result]
   }
 
   set nets {}
