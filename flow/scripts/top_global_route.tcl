@@ -53,6 +53,7 @@ estimate_parasitics -global_routing
 report_corner_timing global_route_repaired
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
+report_partition_clocks
 
 # wire of the spine buses by layer
 set spine_nets {}
