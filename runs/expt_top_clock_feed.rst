@@ -7,7 +7,7 @@ This run rebuilt the top from its clock tree stage with the partition branch of 
 
    nice -n 10 make build/expt_top/8_cts.odb FLOW_THREADS=4           # 14:24 to 14:29
    nice -n 10 make build/expt_top/9_global_route.odb FLOW_THREADS=4  # 14:31 to 14:58
-   nice -n 10 make final-expt_top FLOW_THREADS=4                     # from 14:58
+   nice -n 10 make final-expt_top FLOW_THREADS=4                     # 14:58 to 16:08
 
 The figures of this run come from the stage logs in ``build/expt_top/logs``. The release figures come from the clean build's logs and from ``scripts/partition_clocks.tcl``, run on the clean build's databases with their parasitics (``CLOCK_DB``, ``CLOCK_SPEF``), or with placement estimates for ``8_cts.odb``.
 
@@ -103,6 +103,18 @@ Each cell gives the partition's registers (pin arrival plus the view's mean inse
      - -5.3 / +6.5
      - -0.8 / +3.7
      - -5.2 / +5.2
+   * - This run, after the ECO
+     - -3.5 / -0.5
+     - -4.6 / +4.9
+     - -5.6 / +6.2
+     - -1.4 / +3.3
+     - -5.6 / +4.9
+   * - This run, after the clock Vt stage
+     - -3.5 / -0.5
+     - -4.6 / +4.9
+     - -5.6 / +6.2
+     - -1.4 / +3.3
+     - -5.6 / +4.9
 
 Pin arrivals in ps, SS / FF:
 
@@ -172,6 +184,15 @@ Pin arrivals in ps, SS / FF:
      - 360.2 / 214.5
      - 355.8 / 216.0
      - 636.1 / 385.8
+   * - This run, after the ECO
+     - 367.8 / 225.5
+     - 356.7 / 215.9
+     - 355.8 / 217.2
+     - 359.9 / 214.3
+     - 355.8 / 215.9
+     - 636.4 / 386.1
+
+The ECO's repair and its last route (119 hold buffers, 331 nets rerouted) moved no partition pin by more than 0.3 ps at either corner, against 13.3 ps (the update partition at SS) in the release. Every partition's registers then lie within 6.2 ps of the top's mean at both corners.
 
 Note that the detailed route put slices 1 and 3 22 to 25 ps later at SS and 14 to 16 ps later at FF than global route had estimated, on their 242 um chains, while the three short chains moved by 4.1 ps at most. The ECO's trim took that out by resizing the two buffers nearest each pin.
 
@@ -196,7 +217,26 @@ Timing and the top's own window
    * - ECO clock pass
      - +90.0, +2.2, +2.1
      - -57.0, +3.5, +2.8
+   * - After the ECO
+     - +58.0, +15.6, +6.9
+     - +75.4, +20.7, +9.8
+   * - After the clock Vt stage
+     - +58.0, +23.6, +7.2
+     - +75.4, +20.7, +9.8
 
 The setup misses of this run are on port paths whose hold buffers or slew repeaters drive long wires, not on paths through a partition clock: at the final stage, ``cmd_data[119]`` into ``cmd_data_1[119]`` through ``hold3692`` (45 fF, 370 ps of slew at global route), and after the clock pass ``cpl_data[4]`` through ``slew_repeater5`` (374 ps of delay), which the ECO's pass took out again with three others, since they made their nets worse.
 
-The top's own registers lie within 30 ps of their mean at SS and FF only in part. At the clock tree stage they span -27.0 to +25.6 ps at SS and -16.3 to +32.0 ps at FF, over the window at FF. Routed, they span -26.6 to +17.3 ps at SS and -15.7 to +23.7 ps at FF. For comparison, the release's routed top spanned -28.6 to +19.5 ps at SS, and after its ECO -40.8 to +24.3 ps at SS.
+The top's own registers lie within 30 ps of their mean at SS and FF only in part. At the clock tree stage they span -27.0 to +25.6 ps at SS and -16.3 to +32.0 ps at FF, over the window at FF. Routed, they span -26.6 to +17.3 ps at SS and -15.7 to +23.7 ps at FF. After the ECO they span -39.2 to +19.8 ps at SS and -18.6 to +23.6 ps at FF, so the window is missed at SS. The earliest are the ``u_merge.candidate`` registers on ``clkbuf_leaf_54_clk_regs`` (-39.1 ps at SS): the ECO's clock pass moved ``line_valid[6]`` (78.3 ps of slew at SS) off that leaf, whose shorter net then clocks its other registers earlier. The release shows the same after its ECO (-40.8 to +24.3 ps at SS, with -28.6 to +19.5 ps before it), which points to the ECO's far-sink move rather than the partition branch. It is not fixed here.
+
+Clock Vt stage
+--------------
+
+The clock Vt stage kept every chain and found no data cell to swap for hold into a partition:
+
+.. code-block:: text
+
+   u_update: registers at SS -3.5 ps and FF -0.5 ps from the top's mean, 12 delay buffers; kept; now SS -3.5 ps and FF -0.5 ps
+   u_slice1: registers at SS -5.6 ps and FF +6.2 ps from the top's mean, 9 delay buffers; kept; now SS -5.6 ps and FF +6.2 ps
+   0 delay buffers given another Vt, 0 data cells a slower Vt for hold into the partitions
+
+In the release the same stage gave 8 delay buffers another Vt and 2 data cells (``input319``, ``input320``) a slower one. Its before and after figures are the last two rows of each table above. The stage stays in the flow as a guard, since it costs a few minutes.
