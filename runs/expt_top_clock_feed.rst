@@ -9,7 +9,7 @@ This run rebuilt the top from its clock tree stage with the partition branch of 
    nice -n 10 make build/expt_top/9_global_route.odb FLOW_THREADS=4  # 14:31 to 14:58
    nice -n 10 make final-expt_top FLOW_THREADS=4                     # 14:58 to 16:08
 
-The figures of this run come from the stage logs in ``build/expt_top/logs``. The release figures come from the clean build's logs and from ``scripts/partition_clocks.tcl``, run on the clean build's databases with their parasitics (``CLOCK_DB``, ``CLOCK_SPEF``), or with placement estimates for ``8_cts.odb``.
+The figures of this run come from the stage logs in ``build/expt_top/logs``. The picture beside this record (``expt_top_clock_feed.png``) is the routed top after the clock Vt stage, written by ``scripts/layout_picture.tcl``, whose output was renamed so that ``runs/expt_top_eco.png`` keeps the release's picture. The release figures come from the clean build's logs and from ``scripts/partition_clocks.tcl``, run on the clean build's databases with their parasitics (``CLOCK_DB``, ``CLOCK_SPEF``), or with placement estimates for ``8_cts.odb``.
 
 Cause
 -----

@@ -39,7 +39,7 @@ Figures from `make signoff` in a clean clone at commit f335de8 (the sign-off run
 - **How release 1.0 was built.** No `make signoff` has run from an empty `build/`. The release run resumed the clean clone's build: the partitions' stages ran in that clone over several invocations, and the top's route, ECO and GDS ran in a scratch copy of the build with the committed scripts (commit f8c40a1, whose stage scripts match the release's except the top's last Vt stage) and were copied in with their content stamps. Runs repeat at the pinned thread count, but no second build has been compared with this one.
 - **Crowded interface strip in the slice.** Along the bus pins (x 80 to 110 um, y 0 to 12 um), `XNOR2x2`, `XOR2x2` and `OR3x1` cells take 72% of the cell area, beside the gated configuration words' clock cells. Each detailed route of the slice has spent its last iterations there, at 20 to 50 minutes each with one thread busy. An incremental route in the slice's ECO goes through the whole block again and meets the same spot, even for 7 nets far from it. The ECO now avoids any reroute in the clean slice: its clock trim takes only leaves outside the core skew budget's own window, and clock cells on rail ends are listed and left in place (runs/expt_slice_clean.rst). A slice whose hold could not be closed by Vt alone would need hold buffers, and their route would meet the strip again. Spacing the clock cells let the full route converge, but nothing shows that it will every time. Placing the slice again with that strip less dense would address the cause.
 - **Thin margins.** The slice passes with IR drop 0.384% on VDD against 0.4%, at `clkbuf_5_21__f_clk_regs`, and with 5 clock cells on rail ends left 0.08 to 0.40 um beyond the via stacks' half pitch. Its hold at FF is +3.1 ps, and flat timing's worst hold at FF (+3.1 ps) is that slice path in slice 1.
-- **Partition clocks at the top.** The top's delay chains to all five partitions hang on one leaf net with about 100 ps of slew, so every reroute near it moves their clock pins (by up to 20 ps after the ECO's last route). A stage after the ECO sets them back by Vt, judged at SS; at FF the update partition's registers stay 18.1 ps after the top's mean (flat timing), and the same stage gives the top's data cells on paths into a partition a slower Vt for hold (2 cells in the release). B0, which may change no clock-tree cell, relies on its small route not moving them (its sign-off passes). Driving the chains from a leaf of their own would remove the cause; it needs the top rebuilt from its clock tree.
+- **Partition clocks at the top.** In release 1.0 the top's delay chains to all five partitions hang on one leaf net with about 100 ps of slew, so every reroute near it moves their clock pins (by up to 20 ps after the ECO's last route). A stage after the ECO sets them back by Vt, judged at SS; at FF the update partition's registers stay 18.1 ps after the top's mean (flat timing), and the same stage gives the top's data cells on paths into a partition a slower Vt for hold (2 cells in the release). B0, which may change no clock-tree cell, relies on its small route not moving them (its sign-off passes). The top's clock tree stage now feeds the pins from a branch of its own, balanced at SS and FF. In a rebuild of the top from its clock tree, the ECO moved no pin by more than 0.3 ps, every partition ended within 6.2 ps of the top's mean at both corners, and the stage after the ECO kept every chain (runs/expt_top_clock_feed.rst). The release's layouts do not have the branch yet, and the rebuilt top has not been through a whole sign-off run.
 - **Core skew shares.** `make flat-timing` now holds each share of the core skew budget on its own, and it fails on the release 1.0 build although core skew is 68.1 ps. At SS every level's earliest registers sit outside the 30 ps own window (the top's 40.8 ps before its mean, the slices' 34.4 ps, the update partition's 31.8 ps), and at FF the update partition's mean is 18.1 ps after the top's, over the 15 ps balance. B0 misses the same shares, and its route moved no partition `clk` pin by more than 0.5 ps (runs/flat_timing_shares.rst). `make signoff` runs this check, so its own checks will fail on these layouts until the trees are balanced again.
 - **Hand-off models.** The earliest clock to out of an output is up to 20.4 ps earlier in the netlist than in the model (A0; 19.1 ps in B0), because a model keeps one table per output. B0's link outputs agree within 8.39 ps, near the 10 ps tolerance. The release's models ended their `clk` clock tree path arcs at a partition's pin whenever a partition held the earliest or latest register, which left out that partition's own tree (at TT 251.1 to 304.6 ps against registers at 422.4 to 535.8 ps). The hand-off script now sets the arcs from the arrivals at every level's registers and SRAMs, and `make handoff-check` compares them with the full netlist. Models written by it from the release layouts agree within 3.5 ps (A0) and 4.0 ps (B0), and the release's own A0 models fail that check on 10 arcs (runs/clock_tree_arcs.rst).
 
