@@ -240,3 +240,37 @@ The clock Vt stage kept every chain and found no data cell to swap for hold into
    0 delay buffers given another Vt, 0 data cells a slower Vt for hold into the partitions
 
 In the release the same stage gave 8 delay buffers another Vt and 2 data cells (``input319``, ``input320``) a slower one. Its before and after figures are the last two rows of each table above. The stage stays in the flow as a guard, since it costs a few minutes.
+
+Sign-off
+--------
+
+``signoff run signoff/expt_top.toml --only slack,clocks -j 4 --out build/signoff/expt_top.feed`` ran on the rebuilt top after its clock Vt stage (16:08 to 16:13). Both checks passed, and the run ends SIGNOFF PARTIAL, since the other checks were left out. The ``levels`` check, flat timing and the rest of the sign-off were not run, because they need the partitions' own runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - This run
+   * - Setup slack at SS
+     - +52.6 ps
+     - +72.5 ps
+   * - Hold slack at FF
+     - +7.3 ps
+     - +9.4 ps
+   * - Port skew
+     - 23.2 ps
+     - 23.6 ps
+   * - Clock skew
+     - not recorded here
+     - 55.1 ps
+   * - Mean clk arrival at SS
+     - not recorded here
+     - 599.3 ps
+
+What was not checked
+--------------------
+
+- Flat timing across the levels, so the partitions' offsets above are on their views' mean insertion, not on their netlists.
+- The hand-off models, B0 and the whole sign-off of the rebuilt top.
+- The ring_clk tree, which the change does not touch, was not compared with the release's.
