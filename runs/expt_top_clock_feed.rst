@@ -44,7 +44,7 @@ The ECO's clock trim (``top_eco.tcl``) and the clock Vt stage now judge each par
 Partition registers against the top's mean
 ------------------------------------------
 
-Each cell gives the partition's registers (pin arrival plus the view's mean insertion) less the mean arrival at the top's own registers, at SS / FF, in ps. Release figures at the clock tree stage are on placement estimates, at the later stages on the extracted parasitics of the clean build. The release's global route stage printed no clock figures.
+Each cell gives the partition's registers (pin arrival plus the view's mean insertion) less the mean arrival at the top's own registers, at SS / FF, in ps. Release figures at the clock tree stage are on placement estimates, at the later stages on the extracted parasitics of the clean build. The release's global route stage printed no clock figures. The route stage extracts nothing, so the routed layout's figures are those of the final stage, which adds the fill to the routed database and extracts it.
 
 .. list-table::
    :header-rows: 1
