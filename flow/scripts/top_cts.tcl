@@ -36,6 +36,57 @@ foreach port {clk ring_clk} {
   }
 }
 
+# The tree builder put line_valid[6] on a leaf whose other registers sit
+# 81 um away. The ECO then moved it for its slew, and that leaf's other
+# registers came 12 ps earlier than their balance, 39 ps before the top's
+# mean. A register farther than far_sink_um from its leaf driver is moved
+# to the nearest leaf here, ahead of the balance.
+set far_sink_um 30.0
+proc move_far_sinks {limit} {
+  set limit [ord::microns_to_dbu $limit]
+  set leaves {}
+  foreach pin [top_clock_pins] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+      dict set leaves [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set moved 0
+  foreach pin [top_clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $leaves [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    lassign [[$driver getInst] getLocation] dx dy
+    if {abs($x - $dx) + abs($y - $dy) <= $limit} {
+      continue
+    }
+    set best ""
+    set best_distance 0
+    dict for {name leaf} $leaves {
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best eq [$driver getInst]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "  %s moved from %s to %s, %.1f um away" [get_full_name $pin] \
+      [[$driver getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr moved
+  }
+  return $moved
+}
+puts "Registers moved to a nearer leaf: [move_far_sinks $far_sink_um]"
+estimate_parasitics -placement
+
 # Balance the top's registers to the 95th percentile of their leaves at
 # SS: early leaves get delay buffers in front of their drivers.
 source [file join [file dirname [info script]] clock_balance.tcl]
@@ -331,7 +382,22 @@ detailed_placement
 estimate_parasitics -placement
 set pads [pad_clock_leaves [top_clock_pins] $target $balance_tolerance 4 clock_pad]
 puts "Delay buffers on the top's leaves after legalization: $pads"
+
+# Every register must end within 30 ps of the top's mean (the
+# specification's own window), so leaves whose earliest register is still
+# more than window_early before the mean at SS get one more delay buffer.
+set window_early 20.0
+for {set round 1} {$round <= 2} {incr round} {
+  set mean [arrival_mean [top_clock_pins]]
+  set pads [pad_clock_leaves [top_clock_pins] [expr {$mean - $window_early}] 0.0 1 clock_window_pad \
+    {estimate_parasitics -placement} {} 0.0 min]
+  puts [format "Window round %d: mean %.1f ps, %d delay buffers" $round $mean $pads]
+}
 balance_partition_branches
+set mean [arrival_mean [top_clock_pins]]
+lassign [arrival_range [top_clock_pins]] earliest latest
+puts [format "Top registers at SS against their mean of %.1f ps: %+.1f to %+.1f ps" \
+  $mean [expr {$earliest - $mean}] [expr {$latest - $mean}]]
 
 # legalize the tree
 detailed_placement
