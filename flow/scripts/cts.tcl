@@ -54,11 +54,56 @@ proc pad_clock_cells {} {
 }
 
 # build the tree
+place_screen_on
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -repair_clock_nets
+
+# Leaf buffers near their registers. The tree builder left some leaves of
+# the slice's gated configuration words 45 to 98 um from the registers
+# they drive, where the words straddle the placement screen, and their
+# registers saw up to 137 ps of clock slew. Such a leaf is moved to its
+# registers' centre, and legalization then takes it to the nearest free
+# site.
+set leaf_reach [ord::microns_to_dbu 20.0]
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  if {[[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match clkload* [$sink getName]]} {
+      continue
+    }
+    if {![string match SDFH* [[$sink getMaster] getName]]} {
+      set xs {}
+      break
+    }
+    lassign [$sink getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $center_x) + abs($y - $center_y) > $leaf_reach} {
+    $inst setLocation [expr {int($center_x)}] [expr {int($center_y)}]
+    incr moved_leaves
+  }
+}
+puts "Leaf buffers moved to their registers: $moved_leaves"
 
 # Hang each SRAM on the register tree through a buffer of its own at its
 # clock pin, fed from the net above the nearest leaf buffer, so that it is
@@ -220,6 +265,7 @@ repair_timing -hold -hold_margin 6 -max_utilization 90 -max_buffer_percent 30
 unset_clock_uncertainty -hold $input_clock_pins
 detailed_placement
 optimize_mirroring
+place_screen_off
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -27,7 +27,9 @@ report_corner_timing global_route
 # had shown none.
 repair_design -slew_margin 25 -cap_margin 20 -max_utilization 90
 global_route -start_incremental
+place_screen_on
 detailed_placement
+place_screen_off
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
@@ -42,7 +44,9 @@ unset_clock_uncertainty -hold $input_clock_pins
 # at 420 ps in the slice, so slew is repaired again.
 repair_design -slew_margin 25 -cap_margin 20 -max_utilization 90
 global_route -start_incremental
+place_screen_on
 detailed_placement
+place_screen_off
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 
 # check antennas on the global routes

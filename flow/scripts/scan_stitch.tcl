@@ -183,7 +183,9 @@ puts "Wrote $report_dir/scan_chains.txt"
 global_connect
 estimate_parasitics -placement
 repair_design
+place_screen_on
 detailed_placement
+place_screen_off
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -18,6 +18,29 @@ foreach name {block_lefs block_libraries} {
   }
 }
 
+# Keep cells out of the level's place_screen (in um) while cells are placed
+# or legalized. In the slice it is the strip under the middle SRAM pair,
+# the only way on M1 to M4 between the two halves, where compare logic and
+# clock cells by the bus pins left the detailed router hours of work. The
+# screen is taken off before each placement check and before the database
+# is saved, since the fixed tap cells inside it fail the check.
+proc place_screen_on {} {
+  global place_screen place_screen_blockage
+  if {![info exists place_screen] || [info exists place_screen_blockage]} {
+    return
+  }
+  lassign [lmap value $place_screen {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  set place_screen_blockage [odb::dbBlockage_create [ord::get_db_block] $x1 $y1 $x2 $y2]
+}
+
+proc place_screen_off {} {
+  global place_screen_blockage
+  if {[info exists place_screen_blockage]} {
+    odb::dbBlockage_destroy $place_screen_blockage
+    unset place_screen_blockage
+  }
+}
+
 proc read_libraries {} {
   global platform vt_tags
 
@@ -91,8 +114,8 @@ proc set_flow_layers {} {
 
 # Keep a site free on each side of the level's place_padding masters in
 # every session that places or legalizes cells. In the slice these are the
-# key hash's XOR trees, which the placer packed under the middle SRAM pair,
-# where the detailed router then spent hours on their pins.
+# key hash's XOR trees, which the placer piled against the screen's edge
+# beside an SRAM's pin column.
 proc set_flow_padding {} {
   global place_padding
 
