@@ -1,0 +1,81 @@
+Slice interface strip and own window
+====================================
+
+Release 1.0's slice spent most of its detailed route in one spot. With six threads the route took 3 h 25 min and 17 iterations, and from the fifth iteration on every marker lay in the rows under the middle SRAM pair, between x 70 and 110 um and below y 20 um (route_drc.rpt-5.rpt: 292 markers, all in that box). The late iterations ran 25 minutes each with one thread busy. The same build placed the slice's registers from 34 ps before to 26 ps after their mean at SS, so the bus-input leaves, which the clock tree stage aims early, sat outside the specification's 30 ps own window.
+
+Cause
+-----
+
+The fakeram macros block M1 to M4 over their whole outline. SRAMs 1 and 2 stand side by side from x 70.0 to 103.4 um and from y 15.6 um to the top edge, so below them a strip 15.6 um high is the only way on the lower layers between the two halves of the slice. The placer filled it to about half with the key hash's XOR trees (``XNOR2x2``, ``XOR2x2`` and ``OR3x1`` took 72% of the cell area between x 80 and 110 um and y 0 and 12 um), whose inputs come from bus pins on both sides, and with the gated configuration words' clock cells. The pins themselves gathered where their logic was: 44 in the 10 um left of the strip and 45 in one 10 um stretch to its right, with none in the 30 um under it.
+
+First attempt: an empty strip
+-----------------------------
+
+The first attempt (commit 3f2d04f) kept every cell out of the strip, x 68.0 to 105.4 um below y 15.6 um, by a placement blockage held while cells were placed or legalized, and spread the pins 0.7 um apart along the edge. The detailed route then needed 13 iterations and 1 h 23 min at six threads (the update partition routed beside it at six threads, and the top's clock feed trials at four). From the fourth iteration on, each took one to five minutes:
+
+.. code-block:: text
+
+   Iteration  Kind            Markers   Elapsed       CPU
+           0  optimization      19583  00:20:19  01:30:04
+           1  optimization       6252  00:23:22  02:00:36
+           2  optimization       5282  00:15:15  01:25:52
+           3  optimization        859  00:06:55  00:39:17
+           4  optimization        351  00:02:43  00:12:01
+           5  optimization        187  00:01:30  00:04:40
+           6  optimization        137  00:01:18  00:02:26
+           7  optimization         69  00:01:16  00:01:37
+           8  guides tiles         24  00:05:06  00:05:07
+           9  guides tiles         10  00:01:09  00:01:10
+          10  guides tiles          4  00:00:33  00:00:33
+          11  guides tiles          4  00:00:22  00:00:22
+          12  stubborn tiles        0  00:03:10  00:15:07
+
+The ten markers left after the tenth iteration lay at x 106 to 109 um and y 11 to 15 um, where the placer had piled the hash logic against the blockage's east edge (87% of a 2.5 um bin) beside SRAM 2's pin column. The layout could not be kept for another reason. The gated configuration words, whose registers had sat together by the strip, were split to both sides of it, and their clock trees ran across it: the clock tree stage read 137 ps of clock pin slew at SS (45 ps in release 1.0), and the routed slice missed setup by 55.5 ps, on a path launched from such a word 71 ps late. The update partition's layout was not affected.
+
+Second attempt: the hash cells a site apart
+-------------------------------------------
+
+The second attempt (commit 30735e0) took the blockage and the pin spacing out again and treats the cause in the placement of the hash itself. Every ``XNOR2x2``, ``XOR2x2``, ``OR3x1``, ``XNOR2x1`` and ``XOR2x1`` keeps a free site on each side in every session that places or legalizes cells, and the slice places at a density of 0.55 instead of 0.60. A trial global placement with these settings put 26 um2 of such cells in the box x 80 to 110 um, y 0 to 12 um, against 150 um2 in release 1.0, and filled the strip under the SRAM pair to 30 to 59% in 5 um bins after the clock tree. The gated configuration words stayed together, with 54.4 ps of clock pin slew at SS, and the clock tree stage placed every register and SRAM from 18.3 ps before to 15.0 ps after their mean at SS. After repair at global route, setup read +50.4 ps at SS and hold +10.3 ps at SS and +6.0 ps at FF.
+
+Its detailed route ran at six threads beside the update partition's (the same figures as before, since that layout did not change). It converged more slowly than the first attempt's and left 130 markers after the tenth iteration, mostly at the lower ends of the two SRAM pin columns (244 of the 361 markers after the sixth iteration lay between x 100 and 120 um below y 20 um, 86 between x 60 and 80 um at y 10 to 20 um). The rows along the pins there were filled to 70 to 89% in 2.5 um bins by the input buffers, input registers and hold buffers, which the padding does not reach. The run was stopped after the thirteenth iteration, with 8 markers left, for the third attempt.
+
+.. code-block:: text
+
+   Iteration  Kind            Markers   Elapsed       CPU
+           0  optimization      19099  00:12:42  01:09:14
+           1  optimization       6069  00:14:57  01:25:29
+           2  optimization       5165  00:12:27  01:12:19
+           3  optimization        921  00:10:30  00:46:33
+           4  optimization        429  00:06:11  00:19:28
+           5  optimization        361  00:05:42  00:11:34
+           6  optimization        299  00:05:12  00:10:18
+           7  optimization        217  00:04:24  00:09:12
+           8  optimization        152  00:04:52  00:07:14
+           9  optimization        130  00:05:13  00:07:13
+          10  optimization         46  00:03:03  00:04:30
+          11  guides tiles         11  00:02:51  00:02:58
+          12  guides tiles          8  00:01:31  00:01:40
+
+A variant that also padded every cell placed in the box x 55 to 125 um, y 0 to 20 um was tried to the clock tree stage only. Its placement and clock tree figures came out within a few tenths of the second attempt's (the rows were not full at placement, so the padding moved little), and it was not routed.
+
+Third attempt
+-------------
+
+The third attempt (commit 91b7610) brings back the first attempt's blockage and pin spacing, keeps the second attempt's padding and density against the pile at the blockage's edge, and treats the gated words' clock at its cause. The tree builder had left leaves of those words 45 to 98 um from the registers that they drive. The clock tree stage now moves a leaf buffer that stands more than 20 um from its registers' centre to that centre before the balance, and legalization takes it to the nearest free site. Run on the first attempt's clock tree database, this took the worst register clock slew at SS from 137.3 ps (161 pins over 60 ps) to 50.8 ps (none over 60 ps).
+
+The third attempt was started in the release build at 17:11. Its figures are not in this record.
+
+Own window
+----------
+
+The clock tree stage now pads every leaf whose earliest register lies more than 20 ps before the level's mean at SS, after the balance. On the estimates of that stage the slice's registers and SRAMs spanned -20.1 to +13.8 ps (first attempt) and -18.3 to +15.0 ps (second) around their mean, and the update partition's -20.6 to +19.8 ps. Routing widened the update partition's spread: its views, on the routed and extracted layout, give -29.0 to +25.9 ps at SS and -16.4 to +14.1 ps at FF, inside the 30 ps window by 1.0 ps at SS. The update partition signed off in this build (SIGNOFF PASS, 28 checks, setup +33.3 ps, hold +5.0 ps at FF). The slice's routed window has not been read for any attempt that kept its clock tree intact.
+
+IR drop
+-------
+
+In release 1.0 the slice's worst VDD drop, 0.384% against the 0.4% share, lies at x 67.39 um, y 66.96 um: ``clkbuf_4_10_0_clk_regs`` and ``clkbuf_5_21__f_clk_regs``, a level 4 and a level 5 clock buffer in adjacent rows, sit at the east end of the rows beside SRAM 1, where the rows stop at the macro's halo. Their current runs along the M1 rails to the last via stack, which the rail relief stage found beyond its reach there. The drop has not been read on a layout of this release.
+
+Not done
+--------
+
+The slice's target, no marker by the tenth iteration of its detailed route, is not met by the first two attempts (10 and 130 markers). The third attempt's route, the slice's ECO and sign-off, the top from its floorplan on the new views, B0, and ``make signoff`` from the empty build folder have not run.
