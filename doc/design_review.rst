@@ -118,3 +118,43 @@ Second review
      - serious
      - Every partition reads the ranks for a slot in that slot's stage-4 logic and carries them with the key, so a priority write affects only later slots.
      - bench run ``test=priority``
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1 (partition clock feed, timing-model clock arcs, the slice's crowded strip, a build from an empty folder) was reviewed once by reading, against the requirements and the released project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The slice is placed again and the partition views get new arcs. Every stage of the top is stamped with the views, so ``make`` redoes the top from its floorplan, and delay cells chosen earlier on the old views are lost, their figures mixed with two other changes.
+     - serious
+     - The slice is closed first (strip and own window together), then both partitions' views, then the top from its floorplan with its partition clock branch, then the ECO and B0.
+     - the release build's stage stamps; the order of the run record of the release build (the top has not yet run in it)
+   * - H2
+     - Flat timing reads only A0. B0's route and hold buffers can move the partition clock pins, B0 may change no clock-tree cell, and its sign-off times the partitions through their views.
+     - serious
+     - Flat timing with every share runs on B0's outputs too, and each partition pin's arrival in B0 is written against A0.
+     - ``make flat-timing-b0`` (runs/flat_timing_shares.rst: on release 1.0, no pin moved by more than 0.5 ps)
+   * - H3
+     - A hand-off check that links the partitions' views takes its reference arrivals through the arcs under test, so a view 30 ps short gives a model and a reference both 30 ps short, and the check passes.
+     - serious
+     - The reference arrivals come from the partitions' netlists and parasitics linked into the top, and each view is also checked against its own partition's netlist.
+     - ``make handoff-check-arc-bad`` and ``make handoff-check-view-arc-bad`` (runs/clock_tree_arcs.rst)
+   * - H4
+     - Shares re-derived from one measurement add up to more than 100 ps, since one run's total is a sample, not a bound for another build or for B0.
+     - serious
+     - The shares stay at 30, 15 and 10 ps, their sum is checked against 100 ps by (30 + 15) x 2 + 10, and flat timing fails on each share on its own.
+     - ``make flat-timing-share-bad``, part of ``make flat-timing-bad``
+   * - H5
+     - Closing the slice's own window adds delay buffers at its earliest leaves, the bus-input registers by the pins, and a later capture needs hold buffers there, after the strip was thinned without them. A route target in minutes also depends on what runs beside it.
+     - serious
+     - The window and the strip are closed together in the slice's placement and clock tree stages, with the clock pads and hold buffers placed under the same screen, and the route target is counted in markers per iteration at six threads.
+     - runs/expt_slice_strip.rst (three attempts; the target is not yet met)
