@@ -63,7 +63,21 @@ Third attempt
 
 The third attempt (commit 91b7610) brings back the first attempt's blockage and pin spacing, keeps the second attempt's padding and density against the pile at the blockage's edge, and treats the gated words' clock at its cause. The tree builder had left leaves of those words 45 to 98 um from the registers that they drive. The clock tree stage now moves a leaf buffer that stands more than 20 um from its registers' centre to that centre before the balance, and legalization takes it to the nearest free site. Run on the first attempt's clock tree database, this took the worst register clock slew at SS from 137.3 ps (161 pins over 60 ps) to 50.8 ps (none over 60 ps).
 
-The third attempt was started in the release build at 17:11. Its figures are not in this record.
+The third attempt ran in the release build from its floorplan, at six threads, with the update partition's unchanged stages running beside it. Its detailed route ended with no marker after its eighth iteration, in 45 min 52 s:
+
+.. code-block:: text
+
+   Iteration  Kind            Markers   Elapsed       CPU
+           0  optimization      17117  00:10:04  00:58:48
+           1  optimization       4466  00:13:00  01:16:03
+           2  optimization       3673  00:10:38  01:01:46
+           3  optimization        396  00:05:56  00:34:11
+           4  optimization         99  00:01:36  00:07:28
+           5  guides tiles          1  00:03:29  00:03:52
+           6  guides tiles          1  00:00:09  00:00:09
+           7  stubborn tiles        0  00:00:56  00:05:11
+
+The clock tree stage moved 16 leaf buffers to their registers and read a worst register clock slew of 62.1 ps at SS (estimates). After repair at global route, setup read +7.4 ps at SS and hold +6.0 ps at SS and +1.4 ps at FF. The routed and extracted slice, before its ECO, reads setup -8.6 ps at SS on one path, hold -7.1 ps at SS and -5.2 ps at FF, and 2 pins over the slew limit. Its registers span 302.7 to 372.6 ps at SS around a mean of 331.3 ps, so the late side, +41.3 ps, is outside the 30 ps own window; the clock tree stage had read -20.0 to +26.8 ps on estimates. The late registers have not been traced. The ECO, the views and the sign-off of this slice had not ended when this record was written.
 
 Own window
 ----------
@@ -78,4 +92,4 @@ In release 1.0 the slice's worst VDD drop, 0.384% against the 0.4% share, lies a
 Not done
 --------
 
-The slice's target, no marker by the tenth iteration of its detailed route, is not met by the first two attempts (10 and 130 markers). The third attempt's route, the slice's ECO and sign-off, the top from its floorplan on the new views, B0, and ``make signoff`` from the empty build folder have not run.
+The slice's route target, no marker by the tenth iteration, is met by the third attempt (none after the eighth) and missed by the first two (10 and 130 markers). Its own window is missed on the late side (+41.3 ps at SS, routed). The slice's ECO and sign-off, the top from its floorplan on the new views, B0, and ``make signoff`` from the empty build folder had not ended when this record was written.
