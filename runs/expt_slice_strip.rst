@@ -77,7 +77,10 @@ The third attempt ran in the release build from its floorplan, at six threads, w
            6  guides tiles          1  00:00:09  00:00:09
            7  stubborn tiles        0  00:00:56  00:05:11
 
-The clock tree stage moved 16 leaf buffers to their registers and read a worst register clock slew of 62.1 ps at SS (estimates). After repair at global route, setup read +7.4 ps at SS and hold +6.0 ps at SS and +1.4 ps at FF. The routed and extracted slice, before its ECO, reads setup -8.6 ps at SS on one path, hold -7.1 ps at SS and -5.2 ps at FF, and 2 pins over the slew limit. Its registers span 302.7 to 372.6 ps at SS around a mean of 331.3 ps, so the late side, +41.3 ps, is outside the 30 ps own window; the clock tree stage had read -20.0 to +26.8 ps on estimates. The late registers have not been traced. The ECO, the views and the sign-off of this slice had not ended when this record was written.
+The clock tree stage moved 16 leaf buffers to their registers and read a worst register clock slew of 62.1 ps at SS (estimates). After repair at global route, setup read +7.4 ps at SS and hold +6.0 ps at SS and +1.4 ps at FF. The routed and extracted slice, before its ECO, reads setup -8.6 ps at SS on one path, hold -7.1 ps at SS and -5.2 ps at FF, and 2 pins over the slew limit. Its registers span 302.7 to 372.6 ps at SS around a mean of 331.3 ps, so the late side, +41.3 ps, is outside the 30 ps own window; the clock tree stage had read -20.0 to +26.8 ps on estimates. The late registers have not been traced. The routed ECO trimmed no clock pad (none of the late leaves had one), added 2 hold buffers and rerouted 4 nets, and ended at setup +19.3 ps at SS, hold -6.9 ps at SS and -0.2 ps at FF, so this slice does not yet meet hold. Its views, on the layout after the ECO, place the registers and SRAMs from -28.7 to +41.1 ps around their mean at SS and from -23.2 to +35.4 ps at FF. The sign-off of this slice had not ended when this record was written.
+
+.. image:: expt_slice_strip.png
+   :alt: Routed slice of the third attempt after its ECO
 
 Own window
 ----------
@@ -92,4 +95,4 @@ In release 1.0 the slice's worst VDD drop, 0.384% against the 0.4% share, lies a
 Not done
 --------
 
-The slice's route target, no marker by the tenth iteration, is met by the third attempt (none after the eighth) and missed by the first two (10 and 130 markers). Its own window is missed on the late side (+41.3 ps at SS, routed). The slice's ECO and sign-off, the top from its floorplan on the new views, B0, and ``make signoff`` from the empty build folder had not ended when this record was written.
+The slice's route target, no marker by the tenth iteration, is met by the third attempt (none after the eighth) and missed by the first two (10 and 130 markers). Its own window is missed on the late side (+41.1 ps at SS and +35.4 ps at FF on its views), and hold is missed by 6.9 ps at SS after the ECO. The slice's sign-off, the top from its floorplan on the new views, B0, and ``make signoff`` from the empty build folder had not ended when this record was written.
