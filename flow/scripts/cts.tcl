@@ -105,6 +105,75 @@ foreach inst [$block getInsts] {
 }
 puts "Leaf buffers moved to their registers: $moved_leaves"
 
+# A gated word's registers can still lie on both sides of the screen, and
+# the registers far from their leaf came 30 to 41 ps after the level's mean
+# once routed. Such a register is moved to the nearest leaf below the same
+# clock gate (or below the root, for an ungated one).
+proc clock_tree_root {inst} {
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+  }
+  return [$inst getName]
+}
+
+set far_sink [ord::microns_to_dbu 20.0]
+set leaves_by_root {}
+set leaf_root {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  if {[[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set root [clock_tree_root $inst]
+      dict lappend leaves_by_root $root $inst
+      dict set leaf_root [$inst getName] $root
+      break
+    }
+  }
+}
+set moved_sinks 0
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set sink [$iterm getInst]
+  if {![string match SDFH* [[$sink getMaster] getName]] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![dict exists $leaf_root [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$sink getLocation] x y
+  lassign [[$driver getInst] getLocation] dx dy
+  set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+  if {$distance <= $far_sink} {
+    continue
+  }
+  set best ""
+  foreach leaf [dict get $leaves_by_root [dict get $leaf_root [[$driver getInst] getName]]] {
+    lassign [$leaf getLocation] lx ly
+    set leaf_distance [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$leaf_distance < $distance} {
+      set best $leaf
+      set distance $leaf_distance
+    }
+  }
+  if {$best ne ""} {
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr moved_sinks
+  }
+}
+puts "Registers moved to a nearer leaf below the same gate: $moved_sinks"
+
 # Hang each SRAM on the register tree through a buffer of its own at its
 # clock pin, fed from the net above the nearest leaf buffer, so that it is
 # clocked with the flops around it and its long pin wire gets a sharp edge.
