@@ -77,7 +77,22 @@ The third attempt ran in the release build from its floorplan, at six threads, w
            6  guides tiles          1  00:00:09  00:00:09
            7  stubborn tiles        0  00:00:56  00:05:11
 
-The clock tree stage moved 16 leaf buffers to their registers and read a worst register clock slew of 62.1 ps at SS (estimates). After repair at global route, setup read +7.4 ps at SS and hold +6.0 ps at SS and +1.4 ps at FF. The routed and extracted slice, before its ECO, reads setup -8.6 ps at SS on one path, hold -7.1 ps at SS and -5.2 ps at FF, and 2 pins over the slew limit. Its registers span 302.7 to 372.6 ps at SS around a mean of 331.3 ps, so the late side, +41.3 ps, is outside the 30 ps own window; the clock tree stage had read -20.0 to +26.8 ps on estimates. The late registers have not been traced. The routed ECO trimmed no clock pad (none of the late leaves had one), added 2 hold buffers and rerouted 4 nets, and ended at setup +19.3 ps at SS, hold -6.9 ps at SS and -0.2 ps at FF, so this slice does not yet meet hold. Its views, on the layout after the ECO, place the registers and SRAMs from -28.7 to +41.1 ps around their mean at SS and from -23.2 to +35.4 ps at FF. The sign-off of this slice had not ended when this record was written.
+The clock tree stage moved 16 leaf buffers to their registers and read a worst register clock slew of 62.1 ps at SS (estimates). After repair at global route, setup read +7.4 ps at SS and hold +6.0 ps at SS and +1.4 ps at FF. The routed and extracted slice, before its ECO, reads setup -8.6 ps at SS on one path, hold -7.1 ps at SS and -5.2 ps at FF, and 2 pins over the slew limit. Its registers span 302.7 to 372.6 ps at SS around a mean of 331.3 ps, so the late side, +41.3 ps, is outside the 30 ps own window; the clock tree stage had read -20.0 to +26.8 ps on estimates. The late registers have not been traced. The routed ECO trimmed no clock pad (none of the late leaves had one), added 2 hold buffers and rerouted 4 nets, and ended at setup +19.3 ps at SS, hold -6.9 ps at SS and -0.2 ps at FF, so this slice does not yet meet hold. Its views, on the layout after the ECO, place the registers and SRAMs from -28.7 to +41.1 ps around their mean at SS and from -23.2 to +35.4 ps at FF. A sign-off run of this slice (``make signoff-run-expt_slice`` in the release build) failed three checks:
+
+.. code-block:: text
+
+   FAIL  slack        32 of 36 items passed
+           fail hold/func/SS: -0.006904 ns (at least 0), payload_3[98]$_DFF_P_/QN to u_regs.g_hash_key[3].g_word[3].value[8]$_DFF_P_/SI; 3 of 7868 endpoints miss
+           fail hold/func/FF: -0.000362 ns (at least 0), bus_in[123] to payload_3[123]$_DFF_P_/D; 1 of 7868 endpoints miss
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 95.683 ps (at most 60), u_regs.g_hash_key[3].g_word[3].value[9]$_DFF_P_/CLK; 8 of 3646 pins over
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 0.41529 % (at most 0.4), 2.91 mV at clkbuf_5_20__f_clk_regs (67.392, 74.52)
+           fail drop/VSS: 0.49129 % (at most 0.4), 3.44 mV at clkbuf_5_20__f_clk_regs (67.392, 74.25)
+
+The hold and slew misses sit on the gated hash-key words' far registers, whose clock also made them late. The drop is set, as in release 1.0, by a level 5 clock buffer at the east end of the rows beside SRAM 1, where the rows stop at its halo, one of the four clock cells that the ECO's rail relief left in place.
+
+A fourth clock tree (commit a633a55) then moved every register more than 20 um from its leaf to the nearest leaf below the same clock gate, before the balance: 17 registers in the slice and 2 in the update partition, with the worst register clock slew at SS 51.7 ps on estimates. It was rerun from the clock tree stage in the release build. After repair at global route it read setup -15.3 ps at SS, against +7.4 ps before.
 
 .. image:: expt_slice_strip.png
    :alt: Routed slice of the third attempt after its ECO
