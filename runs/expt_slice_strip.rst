@@ -92,7 +92,19 @@ The clock tree stage moved 16 leaf buffers to their registers and read a worst r
 
 The hold and slew misses sit on the gated hash-key words' far registers, whose clock also made them late. The drop is set, as in release 1.0, by a level 5 clock buffer at the east end of the rows beside SRAM 1, where the rows stop at its halo, one of the four clock cells that the ECO's rail relief left in place.
 
-A fourth clock tree (commit a633a55) then moved every register more than 20 um from its leaf to the nearest leaf below the same clock gate, before the balance: 17 registers in the slice and 2 in the update partition, with the worst register clock slew at SS 51.7 ps on estimates. It was rerun from the clock tree stage in the release build. After repair at global route it read setup -15.3 ps at SS, against +7.4 ps before.
+A fourth clock tree (commit a633a55) then moved every register more than 20 um from its leaf to the nearest leaf below the same clock gate, before the balance: 17 registers in the slice and 2 in the update partition, with the worst register clock slew at SS 51.7 ps on estimates. It was rerun from the clock tree stage in the release build. After repair at global route it read setup -15.3 ps at SS, against +7.4 ps before. Its detailed route ended with no marker after its sixth iteration, in 41 min 24 s:
+
+.. code-block:: text
+
+   Iteration  Kind            Markers   Elapsed       CPU
+           0  optimization      16597  00:10:13  00:58:54
+           1  optimization       4313  00:13:03  01:16:03
+           2  optimization       3449  00:10:20  00:59:47
+           3  optimization        327  00:05:48  00:33:31
+           4  optimization          3  00:01:50  00:08:55
+           5  guides tiles          0  00:00:07  00:00:10
+
+Routed, it read setup -31.2 ps at SS on ``bus_in[14]`` into ``payload_3[14]``, whose register is clocked 36 ps before the mean (the clock tree stage aims the bus-input leaves 20 ps early for their hold, and routing moved them further), behind nine hold buffers. After the ECO the slice reads setup +5.9 ps at SS, hold -6.0 ps at SS and +3.6 ps at FF, with no worst-slew pin. Its views place the registers and SRAMs from -29.3 to +31.1 ps around their mean at SS and from -22.3 to +33.9 ps at FF, so the own window is still missed late, by 1.1 and 3.9 ps. The early side now sits on the bus-input leaves' lead, which the window cannot hold with routing's drift of 10 to 16 ps; taking that lead out of the clock tree stage, and the SS hold that the ECO does not repair, are the next steps.
 
 .. image:: expt_slice_strip.png
    :alt: Routed slice of the third attempt after its ECO
@@ -110,4 +122,4 @@ In release 1.0 the slice's worst VDD drop, 0.384% against the 0.4% share, lies a
 Not done
 --------
 
-The slice's route target, no marker by the tenth iteration, is met by the third attempt (none after the eighth) and missed by the first two (10 and 130 markers). Its own window is missed on the late side (+41.1 ps at SS and +35.4 ps at FF on its views), and hold is missed by 6.9 ps at SS after the ECO. The slice's sign-off, the top from its floorplan on the new views, B0, and ``make signoff`` from the empty build folder had not ended when this record was written.
+The slice's route target, no marker by the tenth iteration, is met by the third attempt (none after the eighth) and with the fourth clock tree (none after the sixth), and missed by the first two (10 and 130 markers). Its own window is missed on the late side (third attempt +41.1 ps at SS; fourth clock tree +31.1 ps at SS and +33.9 ps at FF on its views), and hold is missed at SS after the ECO (-6.9 and -6.0 ps). The slice's sign-off, the top from its floorplan on the new views, B0, and ``make signoff`` from the empty build folder had not ended when this record was written.

@@ -52,3 +52,4 @@ expt_top_b0,make_signoff_release (f335de8),6_final,58.8,0.0,7.5,,0,
 expt_slice,expt_slice_strip first attempt (3f2d04f),10_route,-55.5,-195.4,-1.4,,0,
 expt_slice,expt_slice_strip third attempt (91b7610),10_route,-8.6,-8.6,-5.2,,0,
 expt_update,expt_slice_strip release build (91b7610),6_final,33.3,0.0,5.0,,0,
+expt_slice,expt_slice_strip fourth clock tree (a633a55),6_final,5.9,0.0,-6.0,,0,
