@@ -106,6 +106,22 @@ A fourth clock tree (commit a633a55) then moved every register more than 20 um f
 
 Routed, it read setup -31.2 ps at SS on ``bus_in[14]`` into ``payload_3[14]``, whose register is clocked 36 ps before the mean (the clock tree stage aims the bus-input leaves 20 ps early for their hold, and routing moved them further), behind nine hold buffers. After the ECO the slice reads setup +5.9 ps at SS, hold -6.0 ps at SS and +3.6 ps at FF, with no worst-slew pin. Its views place the registers and SRAMs from -29.3 to +31.1 ps around their mean at SS and from -22.3 to +33.9 ps at FF, so the own window is still missed late, by 1.1 and 3.9 ps. The early side now sits on the bus-input leaves' lead, which the window cannot hold with routing's drift of 10 to 16 ps; taking that lead out of the clock tree stage, and the SS hold that the ECO does not repair, are the next steps.
 
+Its sign-off run (``make signoff-run-expt_slice`` in the release build) passed 26 checks, the clock slew among them, and failed three:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/SS: -0.005955 ns (at least 0), u_regs.rank[0]$_SDFFE_PP0P_/QN to u_regs.g_hash_key[2].g_word[0].value[6]$_DFF_P_/SI; 4 of 7868 endpoints miss
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 0.40371 % (at most 0.4), 2.83 mV at clkbuf_5_22__f_clk_regs (67.392, 63.72)
+           fail drop/VSS: 0.46614 % (at most 0.4), 3.26 mV at clkbuf_5_20__f_clk_regs (67.392, 74.25)
+   FAIL  record       12 of 15 items passed
+           fail cell_area_um2: 4333.9, recorded as 4248.7 (within 85)
+           fail power_mw: 50.159, recorded as 49.077 (within 0.982)
+           fail wire_length_um: 3.2151e+05, recorded as 2.74e+05 (within 5.48e+03)
+
+The drop is set by level 5 clock buffers at the east end of the rows beside SRAM 1, as in release 1.0; the new placement puts more of them there. The record check fails because the layout's figures moved from release 1.0 (17% more wire with the pins spread), which ``signoff run --record`` takes up once the slice is final.
+
 .. image:: expt_slice_strip.png
    :alt: Routed slice of the third attempt after its ECO
 
