@@ -128,7 +128,7 @@ The drop is set by level 5 clock buffers at the east end of the rows beside SRAM
 Own window
 ----------
 
-The clock tree stage now pads every leaf whose earliest register lies more than 20 ps before the level's mean at SS, after the balance. On the estimates of that stage the slice's registers and SRAMs spanned -20.1 to +13.8 ps (first attempt) and -18.3 to +15.0 ps (second) around their mean, and the update partition's -20.6 to +19.8 ps. Routing widened the update partition's spread: its views, on the routed and extracted layout, give -29.0 to +25.9 ps at SS and -16.4 to +14.1 ps at FF, inside the 30 ps window by 1.0 ps at SS. The update partition signed off in this build (SIGNOFF PASS, 28 checks, setup +33.3 ps, hold +5.0 ps at FF). The fourth clock tree moved 2 of its registers, and it signed off again (SIGNOFF PASS, 28 checks; after its ECO setup +27.1 ps at SS, hold +4.5 ps at FF), with its registers from -26.3 to +26.7 ps around their mean at SS and from -13.7 to +25.6 ps at FF on its views. The slice's routed window has not been read for any attempt that kept its clock tree intact.
+The clock tree stage now pads every leaf whose earliest register lies more than 20 ps before the level's mean at SS, after the balance. On the estimates of that stage the slice's registers and SRAMs spanned -20.1 to +13.8 ps (first attempt) and -18.3 to +15.0 ps (second) around their mean, and the update partition's -20.6 to +19.8 ps. Routing widened the update partition's spread: its views, on the routed and extracted layout, give -29.0 to +25.9 ps at SS and -16.4 to +14.1 ps at FF, inside the 30 ps window by 1.0 ps at SS. The update partition signed off in this build (SIGNOFF PASS, 28 checks, setup +33.3 ps, hold +5.0 ps at FF). The fourth clock tree moved 2 of its registers, and it signed off again (SIGNOFF PASS, 28 checks; sign-off reads setup +26.0 ps and hold +4.6 ps), with its registers from -26.3 to +26.7 ps around their mean at SS and from -13.7 to +25.6 ps at FF on its views. The slice's routed window has not been read for any attempt that kept its clock tree intact.
 
 IR drop
 -------

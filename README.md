@@ -6,7 +6,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 **RTL frozen at commit 273f6fa** (latency 11 cycles). **Release 1.0 is commit f335de8.** `make signoff` in a clean clone at that commit (2026-12-27, 04:22:55 to 06:52:40) ended PASS: SIGNOFF PASS for `expt_slice` (29 checks), `expt_update` (28), `expt_top` (30) and B0, `expt_top_b0` (31, with its own 520 ps port budgets); both revisions' hand-off views built and checked; and the project's own checks passed (four-state, measure, scan shift of every chain, flat timing with core skew 68.1 ps at SS and 66.0 ps at FF). `signoff run --release` passed for all four at the same commit. The run resumed a build whose stages were taken as built where the content of their inputs matched; which stage ran where is in the run record (runs/make_signoff_release.rst): the top's route and ECO ran in a scratch copy of that build with the committed scripts, and the top's last Vt stage, B0, the hand-offs and every check ran in this run. signoff/pending is empty.
 
-**Release 1.1 is in progress** and not declared. It is being built in one `build/` folder that started empty, by `make` from the committed files. In that build the update partition passed its sign-off with each of its last two clock trees (SIGNOFF PASS, 28 checks; with the current one setup +27.1 ps and hold +4.5 ps at FF after its ECO, and its registers within -26.3 to +26.7 ps of their mean at SS on its views). The slice's third placement for the crowded strip by its bus pins routes with no marker after its sixth iteration, but its clock misses the own window on the late side by a few ps and its hold misses by 6.0 ps at SS after the ECO (runs/expt_slice_strip.rst). The top from its floorplan with the partition clock branch, B0, the hand-offs and the checks have not run in that build. The changes that have landed for it are described under Open items, with their run records.
+**Release 1.1 is in progress** and not declared. It is being built in one `build/` folder that started empty, by `make` from the committed files. In that build the update partition passed its sign-off with each of its last two clock trees (SIGNOFF PASS, 28 checks; with the current one setup +26.0 ps and hold +4.6 ps by the sign-off, and its registers within -26.3 to +26.7 ps of their mean at SS on its views). The slice's third placement for the crowded strip by its bus pins routes with no marker after its sixth iteration, but its clock misses the own window on the late side by a few ps and its hold misses by 6.0 ps at SS after the ECO (runs/expt_slice_strip.rst). The top from its floorplan with the partition clock branch, B0, the hand-offs and the checks have not run in that build. The changes that have landed for it are described under Open items, with their run records.
 
 ## Targets and results
 
