@@ -137,3 +137,149 @@ proc trim_late_leaves {block trim_over trim_floor} {
   puts "Clock trim removed [llength $removals] pads"
   return [list [llength $removals] $nets]
 }
+
+# Own window by Vt on the routed partition
+#
+# Every register and SRAM must end within the own window (30 ps) of the
+# level's mean clock arrival at SS and at FF. On the routed slice the
+# leaves at the end of long wires came out up to 31.1 ps late at SS and
+# 33.9 ps at FF, where wire delay, which does not scale with the corner,
+# weighs more against the cells' delay. A leaf out of the window at either
+# corner gets its leaf driver, and then each delay buffer that feeds only
+# that leaf, swapped one Vt step at a time (faster for a late leaf, slower
+# for an early one). A Vt twin keeps the footprint, pins and wires, so the
+# extracted parasitics stay valid and nothing is rerouted. A swap is kept
+# only if it brings the leaf's worse side nearer the mean at both corners
+# together without taking its other side past the limit.
+
+source [file join [file dirname [info script]] clock_arrival.tcl]
+
+proc window_corners {} {
+  return {SS FF}
+}
+
+# mean arrival of every register and SRAM clock pin, by corner
+proc window_means {pins} {
+  set means {}
+  foreach corner [window_corners] {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [clock_arrival $pin $corner]}]
+    }
+    dict set means $corner [expr {$total / [llength $pins]}]
+  }
+  return $means
+}
+
+# latest and earliest excursion of a leaf's pins from the mean, in ps, worst
+# over the corners (late is arrival minus mean, early is mean minus arrival)
+proc window_excursions {pins means} {
+  set late -1e9
+  set early -1e9
+  foreach corner [window_corners] {
+    set mean [dict get $means $corner]
+    foreach pin $pins {
+      set arrival [clock_arrival $pin $corner]
+      set late [expr {max($late, $arrival - $mean)}]
+      set early [expr {max($early, $mean - $arrival)}]
+    }
+  }
+  return [list $late $early]
+}
+
+# the leaf driver, then each clock buffer that drives only the one before
+proc window_chain {inst} {
+  set chain {}
+  while {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    lappend chain $inst
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength [[$input getNet] getITerms]] != 2} {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+  }
+  return $chain
+}
+
+proc window_vt_pass {window margin rounds} {
+  # one Vt step, by the present Vt
+  set faster {R L L SL}
+  set slower {SL L L R}
+  set limit [expr {$window - $margin}]
+  set pins [all_registers -clock_pins]
+  set leaves [dict create]
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    dict lappend leaves [[[$net getFirstOutput] getInst] getName] $pin
+  }
+  set swaps {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set means [window_means $pins]
+    set outside 0
+    set changed 0
+    dict for {name leaf_pins} $leaves {
+      lassign [window_excursions $leaf_pins $means] late early
+      if {$late <= $limit && $early <= $limit} {
+        continue
+      }
+      incr outside
+      set steps [expr {$late > $limit ? $faster : $slower}]
+      set inst [[ord::get_db_block] findInst $name]
+      set before [list $late $early]
+      set changes {}
+      foreach cell [window_chain $inst] {
+        while {true} {
+          lassign [window_excursions $leaf_pins $means] late early
+          if {$late <= $limit && $early <= $limit} {
+            break
+          }
+          set master [[$cell getMaster] getName]
+          if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+            break
+          }
+          if {![dict exists $steps $vt]} {
+            break
+          }
+          set next [dict get $steps $vt]
+          $cell swapMaster [[ord::get_db] findMaster $stem$next]
+          lassign [window_excursions $leaf_pins $means] new_late new_early
+          if {max($new_late, $new_early) >= max($late, $early)} {
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            break
+          }
+          lappend changes "[$cell getName] $vt to $next"
+          dict set swaps [$cell getName] $stem$next
+          incr changed
+        }
+        lassign [window_excursions $leaf_pins $means] late early
+        if {$late <= $limit && $early <= $limit} {
+          break
+        }
+      }
+      lassign [window_excursions $leaf_pins $means] late early
+      puts [format "  %s: %d pins %+.1f/-%.1f ps from the mean, %s; now %+.1f/-%.1f ps" $name \
+        [llength $leaf_pins] {*}$before [expr {[llength $changes] ? [join $changes ", "] : "no swap helps"}] \
+        $late $early]
+    }
+    puts [format "Window round %d: means SS %.1f ps, FF %.1f ps; %d leaves beyond %.1f ps, %d swaps" \
+      $round [dict get $means SS] [dict get $means FF] $outside $limit $changed]
+    if {$changed == 0} {
+      break
+    }
+  }
+  set means [window_means $pins]
+  foreach corner [window_corners] {
+    set arrivals [lmap pin $pins {clock_arrival $pin $corner}]
+    set mean [dict get $means $corner]
+    puts [format "Own window at %s: %+.1f to %+.1f ps around the mean of %.1f ps" $corner \
+      [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] $mean]
+  }
+  return [dict size $swaps]
+}

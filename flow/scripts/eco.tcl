@@ -120,6 +120,91 @@ proc eco_fill {} {
   global_connect
 }
 
+# Legalize the given cells alone: every other placed cell is locked while
+# the placer runs, and given its status back after it.
+proc legalize_only {block cells} {
+  set names {}
+  foreach inst $cells {
+    dict set names [$inst getName] 1
+  }
+  set statuses {}
+  foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    if {![dict exists $names [$inst getName]] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {40 20}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $statuses $name]} {
+      $inst setPlacementStatus [dict get $statuses $name]
+    }
+  }
+  check_placement -verbose
+}
+
+# The nets on the given cells lose their wires and are added to the dict
+# of nets to route; returns the dict.
+proc clear_cell_nets {cells nets} {
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Hold is judged at SS and FF: the slice's clock skew left a scan path
+# 6.0 ps short at SS while FF held.
+set hold_scenes {SS FF}
+
+# hold paths under the margin at any hold corner, one per endpoint, worst
+# first
+proc hold_paths {margin count} {
+  global hold_scenes
+  set worst {}
+  foreach scene $hold_scenes {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count $count \
+        -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {![dict exists $worst $endpoint] || [get_property $path slack] < [get_property [dict get $worst $endpoint] slack]} {
+        dict set worst $endpoint $path
+      }
+    }
+  }
+  return [lsort -command compare_slack [dict values $worst]]
+}
+
+proc compare_slack {a b} {
+  return [expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}]
+}
+
+# the path with the worst hold slack over the hold corners to (with -to)
+# or through (-through) a pin, and its slack
+proc worst_hold_path {option pin} {
+  global hold_scenes
+  set worst ""
+  foreach scene $hold_scenes {
+    set path [lindex [find_timing_paths $option [get_pins $pin] -path_delay min -scenes $scene] 0]
+    if {$path ne "" && ($worst eq "" || [get_property $path slack] < [get_property $worst slack])} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+proc hold_slack {option pin} {
+  set path [worst_hold_path $option $pin]
+  return [expr {$path eq "" ? "" : [get_property $path slack]}]
+}
+
 # Setup is repaired with 5 ps in hand everywhere. The partitions keep 5 ps
 # of hold, since flat timing read their inner hold paths 4 to 6 ps worse
 # than their own runs, while the top gets 12 ps, since its scan inputs and
@@ -159,6 +244,11 @@ if {$level ne "expt_top"} {
   # leaves past the own window of the core skew budget (30 ps after the
   # level's mean) lose a pad
   lassign [trim_late_leaves $block 30.0 10.0] trim_pads trim_nets
+  set edge_cells [move_macro_edge_clock_cells $block [ord::microns_to_dbu 2.5] [ord::microns_to_dbu 4.0]]
+  if {[llength $edge_cells] > 0} {
+    legalize_only $block $edge_cells
+    set trim_nets [clear_cell_nets $edge_cells $trim_nets]
+  }
   set rail_cells [eco_rail_report]
   puts "Clock pass: rerouting [dict size $trim_nets] nets"
   eco_route $trim_nets eco_clock
@@ -183,6 +273,11 @@ if {$level ne "expt_top"} {
   }
   puts [format "Clock pass: registers at SS %.1f to %.1f ps, median %.1f ps" \
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [list_median $all]]
+  # own window at SS and FF by the Vt of leaf drivers and their pads, with
+  # 3 ps in hand for the views' and flat timing's reading
+  set window_swaps [window_vt_pass 30.0 3.0 3]
+  puts "Own window pass: $window_swaps clock cells swapped to another Vt"
+  report_corner_timing eco_window
 } else {
   # The top trims its partitions' clock pins and sets repeaters at its far
   # ports and on its other long nets near the slew limit in the same kind
@@ -196,36 +291,8 @@ if {$level ne "expt_top"} {
   set repeaters [add_port_repeaters $block 100.0 BUFx4_ASAP7_75t_L]
   lappend repeaters {*}[add_slew_repeaters $block 50.0 BUFx4_ASAP7_75t_L 300.0]
   set pass_cells [concat $repeaters $trim_resized]
-  set pass_names {}
-  foreach inst $pass_cells {
-    dict set pass_names [$inst getName] 1
-  }
-  set pass_statuses {}
-  foreach inst [$block getInsts] {
-    dict set pass_statuses [$inst getName] [$inst getPlacementStatus]
-    if {![dict exists $pass_names [$inst getName]] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement -max_displacement {40 20}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $pass_statuses $name]} {
-      $inst setPlacementStatus [dict get $pass_statuses $name]
-    }
-  }
-  check_placement -verbose
-  foreach inst $pass_cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        dict set trim_nets [$net getName] $net
-      }
-    }
-  }
+  legalize_only $block $pass_cells
+  set trim_nets [clear_cell_nets $pass_cells $trim_nets]
   puts "Clock and port pass: rerouting [dict size $trim_nets] nets"
   eco_route $trim_nets eco_clock
   if {![design_is_routed]} {
@@ -251,7 +318,7 @@ foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
 }
 
-# slow short paths at FF by Vt first
+# slow short paths by Vt first
 # A slower twin keeps the footprint, pins and wires, so nothing is rerouted
 # for it. A swap that takes the setup slack through the cell at SS below
 # its margin is undone; the design's worst slack would undo every swap while
@@ -260,15 +327,14 @@ foreach inst [$block getInsts] {
 # changed and drop their wires.
 set vt_swaps {}
 set endpoints {}
-foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 100 \
-    -endpoint_path_count 1 -slack_max $eco_hold_margin -sort_by_slack] {
+foreach path [hold_paths $eco_hold_margin 100] {
   lappend endpoints [get_full_name [get_property $path endpoint]]
 }
 
 # Timing paths are rebuilt after every swap, so each path is read into pin
 # names before its first swap.
 foreach endpoint $endpoints {
-  set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes FF] 0]
+  set path [worst_hold_path -to $endpoint]
   set drivers {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -292,7 +358,7 @@ foreach endpoint $endpoints {
       continue
     }
     dict set vt_swaps [$inst getName] $twin
-    set slack [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes FF] 0] slack]
+    set slack [hold_slack -to $endpoint]
     puts [format "  %s %s to %s, %s at %.1f ps" [$inst getName] $master $twin $endpoint $slack]
     if {$slack >= $eco_hold_margin} {
       break
@@ -309,7 +375,7 @@ puts "Swapped [dict size $vt_swaps] cells to a slower Vt"
 # repair_timing here stops on a signal 11 (swapMaster calls the global
 # router, which has not started), so the cells on each missing path are
 # swapped to their faster twin one at a time. A swap that takes the hold
-# slack through the cell at FF under its margin is undone.
+# slack through the cell at SS or FF under its margin is undone.
 if {$level ne "expt_top"} {
   set setup_swaps 0
   set setup_endpoints {}
@@ -339,8 +405,8 @@ if {$level ne "expt_top"} {
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster $twin]
-      set hold_path [lindex [find_timing_paths -through [get_pins $driver] -path_delay min -scenes FF] 0]
-      if {$hold_path ne "" && [get_property $hold_path slack] < $eco_hold_margin} {
+      set hold [hold_slack -through $driver]
+      if {$hold ne "" && $hold < $eco_hold_margin} {
         $inst swapMaster [[ord::get_db] findMaster $master]
         continue
       }
@@ -383,7 +449,7 @@ if {$level eq "expt_top"} {
     -skip_buffer_removal -max_utilization 90
 }
 
-# delay short paths at FF
+# delay short paths
 # The endpoints are buffered one at a time and timed again, since a buffer
 # takes 6 to 10 ps at FF and the worst path needs about 35. Repair can
 # speed up a net into a partition pin, whose view asks for up to 115 ps of
@@ -398,8 +464,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   if {$level eq "expt_top"} {
     set paths [top_hold_paths $hold_margin]
   } else {
-    set paths [find_timing_paths -path_delay min -scenes FF -group_path_count 200 \
-      -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]
+    set paths [hold_paths $hold_margin 200]
   }
   if {[llength $paths] == 0} {
     break

@@ -169,3 +169,57 @@ proc rail_end_clock_cells {block} {
   }
   return $found
 }
+
+# Clock drivers beside an SRAM
+# The tree builder sets the slice's upper tree levels near the middle of
+# the block, over the middle SRAM pair, and legalization takes them to the
+# nearest free sites: a column of BUFx12 drivers on the row ends beside
+# SRAMs 1 and 2, where each rail is fed from one side only. Sign-off's IR
+# check read the slice's worst drop at two of them (VDD 0.404%, VSS 0.466%
+# against 0.4%). Every BUFx8 or BUFx12 clock driver whose edge lies closer
+# than gap to an SRAM's side is set shift further from it, at the same y,
+# for legalization to place; an SRAM's own clock buffer stays by its pin.
+# Returns the cells set.
+proc move_macro_edge_clock_cells {block gap shift} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {[regexp {^BUFx(8|12)_} [[$inst getMaster] getName]] && ![string match sram_clock_buffer* [$inst getName]]
+        && ![$inst isFixed] && $inst ni $drivers} {
+      lappend drivers $inst
+    }
+  }
+  set moved {}
+  foreach inst $drivers {
+    set box [$inst getBBox]
+    foreach macro $macros {
+      if {[$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} {
+        continue
+      }
+      set left [expr {[$macro xMin] - [$box xMax]}]
+      set right [expr {[$box xMin] - [$macro xMax]}]
+      if {$left >= 0 && $left < $gap} {
+        set x [expr {[$box xMin] - $shift}]
+      } elseif {$right >= 0 && $right < $gap} {
+        set x [expr {[$box xMin] + $shift}]
+      } else {
+        continue
+      }
+      puts [format "  %s from x %.3f to %.3f um" [$inst getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns $x]]
+      $inst setLocation $x [$box yMin]
+      lappend moved $inst
+      break
+    }
+  }
+  puts "Clock drivers set away from an SRAM's side: [llength $moved]"
+  return $moved
+}

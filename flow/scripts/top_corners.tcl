@@ -1,6 +1,7 @@
 # Top two-corner setup
 
 source [file join [file dirname [info script]] top_setup.tcl]
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 # The dates pick one release per group, because the FF corner has a second
 # SIMPLE_RVT release.
@@ -74,28 +75,6 @@ proc partition_insertion {part corner} {
   lassign [read $input] earliest mean latest
   close $input
   return $mean
-}
-
-# Return the late arrival (ps) of the rising clk edge at a pin in one
-# corner. get_property gives the worst over the corners, so the pin's
-# paths are read one by one and the corner's is taken from its tag.
-proc clock_arrival {pin corner} {
-  get_property $pin arrival_max_rise
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set arrival ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    set tag [$path tag]
-    if {[lindex $tag 1] eq $corner && [lindex $tag 3] eq "clk" && [lindex $tag 4] eq "^"} {
-      set arrival [sta::time_sta_ui [$path arrival]]
-    }
-  }
-  $paths finish
-  if {$arrival eq ""} {
-    error "No $corner arrival of clk at [get_full_name $pin]"
-  }
-  return $arrival
 }
 
 # clk register pins of the top's own logic

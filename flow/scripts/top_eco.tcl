@@ -313,12 +313,16 @@ proc add_port_repeaters {block reach_um master_name {slew_floor 320.0}} {
 set top_boundary_hold_margin 20.0
 
 proc top_hold_paths {margin} {
-  global north_row south_row top_boundary_hold_margin
+  global north_row south_row top_boundary_hold_margin hold_scenes
   set partitions [concat $north_row $south_row]
   set search [expr {max($margin, $top_boundary_hold_margin)}]
   set chosen {}
-  foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 400 \
-      -endpoint_path_count 4 -slack_max $search -sort_by_slack] {
+  set paths {}
+  foreach scene $hold_scenes {
+    lappend paths {*}[find_timing_paths -path_delay min -scenes $scene -group_path_count 400 \
+      -endpoint_path_count 4 -slack_max $search -sort_by_slack]
+  }
+  foreach path [lsort -command compare_slack $paths] {
     set endpoint [get_full_name [get_property $path endpoint]]
     if {[dict exists $chosen $endpoint]} {
       continue
