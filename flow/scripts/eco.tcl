@@ -165,8 +165,10 @@ proc clear_cell_nets {cells nets} {
 # 6.0 ps short at SS while FF held.
 set hold_scenes {SS FF}
 
-# hold paths under the margin at any hold corner, one per endpoint, worst
-# first
+# Hold endpoints under the margin at any hold corner, each as its name and
+# worst slack, worst first. A path found by one search is freed by the
+# next (reading it after that stopped the stage on signal 11), so each is
+# read at once.
 proc hold_paths {margin count} {
   global hold_scenes
   set worst {}
@@ -174,35 +176,47 @@ proc hold_paths {margin count} {
     foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count $count \
         -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
       set endpoint [get_full_name [get_property $path endpoint]]
-      if {![dict exists $worst $endpoint] || [get_property $path slack] < [get_property [dict get $worst $endpoint] slack]} {
-        dict set worst $endpoint $path
+      set slack [get_property $path slack]
+      if {![dict exists $worst $endpoint] || $slack < [dict get $worst $endpoint]} {
+        dict set worst $endpoint $slack
       }
     }
   }
-  return [lsort -command compare_slack [dict values $worst]]
+  set entries {}
+  dict for {endpoint slack} $worst {
+    lappend entries [list $endpoint $slack]
+  }
+  return [lsort -real -index 1 $entries]
 }
 
-proc compare_slack {a b} {
-  return [expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}]
-}
-
-# the path with the worst hold slack over the hold corners to (with -to)
-# or through (-through) a pin, and its slack
-proc worst_hold_path {option pin} {
+# the hold corner with the worst slack of the paths to (with -to) or
+# through (-through) a pin, and that slack, or empty
+proc worst_hold_scene {option pin} {
   global hold_scenes
   set worst ""
   foreach scene $hold_scenes {
     set path [lindex [find_timing_paths $option [get_pins $pin] -path_delay min -scenes $scene] 0]
-    if {$path ne "" && ($worst eq "" || [get_property $path slack] < [get_property $worst slack])} {
-      set worst $path
+    if {$path ne ""} {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < [lindex $worst 1]} {
+        set worst [list $scene $slack]
+      }
     }
   }
   return $worst
 }
 
+# that worst path itself, valid until the next search
+proc worst_hold_path {option pin} {
+  set worst [worst_hold_scene $option $pin]
+  if {$worst eq ""} {
+    return ""
+  }
+  return [lindex [find_timing_paths $option [get_pins $pin] -path_delay min -scenes [lindex $worst 0]] 0]
+}
+
 proc hold_slack {option pin} {
-  set path [worst_hold_path $option $pin]
-  return [expr {$path eq "" ? "" : [get_property $path slack]}]
+  return [lindex [worst_hold_scene $option $pin] 1]
 }
 
 # Setup is repaired with 5 ps in hand everywhere. The partitions keep 5 ps
@@ -327,8 +341,8 @@ foreach inst [$block getInsts] {
 # changed and drop their wires.
 set vt_swaps {}
 set endpoints {}
-foreach path [hold_paths $eco_hold_margin 100] {
-  lappend endpoints [get_full_name [get_property $path endpoint]]
+foreach entry [hold_paths $eco_hold_margin 100] {
+  lappend endpoints [lindex $entry 0]
 }
 
 # Timing paths are rebuilt after every swap, so each path is read into pin
@@ -462,20 +476,20 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   # The top keeps more margin on paths launched in a partition
   # (top_hold_paths in top_eco.tcl).
   if {$level eq "expt_top"} {
-    set paths [top_hold_paths $hold_margin]
+    set entries [top_hold_paths $hold_margin]
   } else {
-    set paths [hold_paths $hold_margin 200]
+    set entries [hold_paths $hold_margin 200]
   }
-  if {[llength $paths] == 0} {
+  if {[llength $entries] == 0} {
     break
   }
-  puts "Hold round $round: [llength $paths] endpoints under $hold_margin ps"
-  foreach path $paths {
-    set pin [get_property $path endpoint]
+  puts "Hold round $round: [llength $entries] endpoints under $hold_margin ps"
+  foreach entry $entries {
+    lassign $entry endpoint slack
     incr hold_count
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $endpoint] \
       -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
-    puts [format "  eco_hold_%d before %s (%.1f ps)" $hold_count [get_full_name $pin] [get_property $path slack]]
+    puts [format "  eco_hold_%d before %s (%.1f ps)" $hold_count $endpoint $slack]
   }
 }
 puts "Inserted $hold_count hold buffers"

@@ -316,33 +316,36 @@ proc top_hold_paths {margin} {
   global north_row south_row top_boundary_hold_margin hold_scenes
   set partitions [concat $north_row $south_row]
   set search [expr {max($margin, $top_boundary_hold_margin)}]
-  set chosen {}
-  set paths {}
+  # each path is read at once, since the next search frees it
+  set found {}
   foreach scene $hold_scenes {
-    lappend paths {*}[find_timing_paths -path_delay min -scenes $scene -group_path_count 400 \
-      -endpoint_path_count 4 -slack_max $search -sort_by_slack]
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 400 \
+        -endpoint_path_count 4 -slack_max $search -sort_by_slack] {
+      lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+        [lindex [split [get_full_name [get_property $path startpoint]] /] 0]]
+    }
   }
-  foreach path [lsort -command compare_slack $paths] {
-    set endpoint [get_full_name [get_property $path endpoint]]
+  set chosen {}
+  set boundary 0
+  foreach entry [lsort -real -index 1 $found] {
+    lassign $entry endpoint slack start
     if {[dict exists $chosen $endpoint]} {
       continue
     }
-    set slack [get_property $path slack]
-    set start [lindex [split [get_full_name [get_property $path startpoint]] /] 0]
     if {$slack < $margin || ($start in $partitions && $slack < $top_boundary_hold_margin)} {
-      dict set chosen $endpoint $path
-    }
-  }
-  set boundary 0
-  dict for {endpoint path} $chosen {
-    set start [lindex [split [get_full_name [get_property $path startpoint]] /] 0]
-    if {$start in $partitions && [get_property $path slack] >= $margin} {
-      incr boundary
+      dict set chosen $endpoint $slack
+      if {$slack >= $margin} {
+        incr boundary
+      }
     }
   }
   puts [format "Hold: %d endpoints to buffer, %d under %.1f ps and %d more under the %.1f ps of paths from a partition" \
     [dict size $chosen] [expr {[dict size $chosen] - $boundary}] $margin $boundary $top_boundary_hold_margin]
-  return [dict values $chosen]
+  set entries {}
+  dict for {endpoint slack} $chosen {
+    lappend entries [list $endpoint $slack]
+  }
+  return $entries
 }
 
 # Slew repeaters
