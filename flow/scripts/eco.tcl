@@ -94,6 +94,10 @@ proc eco_route {touched tag} {
 # markers after the first iteration, 8.8 minutes long, in the crowded
 # strip by the bus pins. The drop they cause is judged by sign-off's IR
 # check, which the clean slice passed before its ECO without moving them.
+# On the release 1.1 slice, the 32 BUFx8 and BUFx12 clock drivers within
+# 2.5 um of an SRAM's side were set 4 um away (commit eba5602): the route
+# of their 48 nets ended three attempts with 322 markers on those nets,
+# most of them by the strip, and the move was taken out again.
 proc eco_rail_report {} {
   global block
 
@@ -258,11 +262,6 @@ if {$level ne "expt_top"} {
   # leaves past the own window of the core skew budget (30 ps after the
   # level's mean) lose a pad
   lassign [trim_late_leaves $block 30.0 10.0] trim_pads trim_nets
-  set edge_cells [move_macro_edge_clock_cells $block [ord::microns_to_dbu 2.5] [ord::microns_to_dbu 4.0]]
-  if {[llength $edge_cells] > 0} {
-    legalize_only $block $edge_cells
-    set trim_nets [clear_cell_nets $edge_cells $trim_nets]
-  }
   set rail_cells [eco_rail_report]
   puts "Clock pass: rerouting [dict size $trim_nets] nets"
   eco_route $trim_nets eco_clock
