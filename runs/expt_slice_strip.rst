@@ -125,6 +125,40 @@ The drop is set by level 5 clock buffers at the east end of the rows beside SRAM
 .. image:: expt_slice_strip.png
    :alt: Routed slice of the third attempt after its ECO
 
+ECO on the fourth clock tree
+----------------------------
+
+The fourth clock tree's slice was taken through the routed ECO again, with the stage changed three ways (commits eba5602 to 4336810): every hold step judges SS and FF together, a new pass holds every leaf inside the own window at SS and FF by the Vt of its leaf driver and of the delay buffers that feed only it (``window_vt_pass``, 3 ps in hand), and, in the first run only, the 32 ``BUFx8`` and ``BUFx12`` clock drivers within 2.5 um of an SRAM's side were set 4 um away from it against the IR drop. The runs were ``make -j2 final-expt_slice final-expt_update`` in the release build.
+
+The first run's clock pass had 48 nets to route. Its first route attempt stopped in its third iteration on a pin without access point (DRT-1231, ``u_regs.g_hash_key[3].g_word[1].value[13]$_DFF_P_/SE``) with 329 markers; the retry, which routes most of the block again, went from 16,757 markers after its first iteration to 322 by its eighth and stayed at 322 through its 64th (about 35 minutes), and the third attempt was stopped. The 322 markers (210 metal spacing, 53 cut spacing, 40 shorts, 19 end-of-line) all lie on the moved drivers' clock nets and their neighbours, 238 of them below y 30 um, by the strip. The move was taken out. The update partition's run stopped on signal 11 in the new hold step, which compared timing paths of two searches after the second had freed the first; the step now reads each path at once.
+
+The second run moved nothing and rerouted no net. Its window pass swapped 86 clock cells in three rounds (75 leaf drivers and pads to SLVT on the late side, one leaf driver to RVT on the early side):
+
+.. code-block:: text
+
+   Window round 1: means SS 331.8 ps, FF 201.4 ps; 64 leaves beyond 27.0 ps, 75 swaps
+   Window round 2: means SS 330.7 ps, FF 201.0 ps; 15 leaves beyond 27.0 ps, 10 swaps
+   Window round 3: means SS 330.5 ps, FF 201.0 ps; 6 leaves beyond 27.0 ps, 1 swaps
+   Own window at SS: -24.9 to +24.8 ps around the mean of 330.5 ps
+   Own window at FF: -21.0 to +28.3 ps around the mean of 201.0 ps
+
+The Vt steps that followed (35 cells slower for hold, 32 faster for setup, no hold buffer) left setup +6.9 ps at SS and hold +5.3 ps at SS and +2.6 ps at FF (``eco_summary.txt``). The views give the registers and SRAMs at SS 283.3 / 308.3 / 333.1 ps (earliest, mean, latest: -25.0 / +24.8 ps), at TT 212.0 / 234.3 / 260.0 ps (-22.3 / +25.7 ps) and at FF 170.9 / 191.9 / 220.2 ps (-21.0 / +28.3 ps): the own window holds at every corner, by 1.7 ps on the late side at FF. The update partition's pass swapped one leaf driver (its registers then -25.1 / +23.7 ps at SS and -13.9 / +25.1 ps at FF), and its sign-off run passed again (SIGNOFF PASS, 28 checks, setup +26.0 ps, hold +4.6 ps).
+
+The slice's sign-off run (``make signoff-run-expt_slice``) passed 27 checks, ``slack`` among them, and failed two:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 878 s
+           fail drop/VDD: 0.40657 % (at most 0.4), 2.85 mV at clkbuf_5_22__f_clk_regs (67.392, 63.72)
+           fail drop/VSS: 0.46986 % (at most 0.4), 3.29 mV at clkbuf_5_20__f_clk_regs (67.392, 74.25)
+   FAIL  record       12 of 15 items passed, 0 s
+           fail cell_area_um2: 4333.9, recorded as 4248.7 (within 85)
+           fail power_mw: 50.449, recorded as 49.077 (within 0.982)
+           fail wire_length_um: 3.2151e+05, recorded as 2.74e+05 (within 5.48e+03)
+   SIGNOFF FAIL expt_slice (not signed off): 27 passed; failed: ir, record
+
+The two worst drops are those of the fourth clock tree's first sign-off run, a little higher with the faster leaf drivers: two level 5 ``BUFx12`` drivers of 16 and 17 leaves on the row ends west of SRAM 1, where the clock tree builder set the tree's upper levels in a column (x 66.96 um) because the tree's centre lies over the middle SRAM pair.
+
 Own window
 ----------
 
