@@ -53,3 +53,5 @@ expt_slice,expt_slice_strip first attempt (3f2d04f),10_route,-55.5,-195.4,-1.4,,
 expt_slice,expt_slice_strip third attempt (91b7610),10_route,-8.6,-8.6,-5.2,,0,
 expt_update,expt_slice_strip release build (91b7610),6_final,33.3,0.0,5.0,,0,
 expt_slice,expt_slice_strip fourth clock tree (a633a55),6_final,5.9,0.0,-6.0,,0,
+expt_slice,expt_slice_strip fourth clock tree ECO (4336810),6_final,6.9,0.0,2.6,,0,
+expt_update,expt_slice_strip release build ECO (4336810),6_final,27.1,0.0,4.5,,0,
