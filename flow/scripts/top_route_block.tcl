@@ -9,18 +9,38 @@
 # into the slice's M6 obstruction. The detailed router therefore gets an
 # M7 obstruction over each partition's outline while it runs, and the
 # obstructions are taken out again before the database is saved.
+#
+# The abstract's M5 obstruction reaches the partition's outline, and the
+# first M6 track outside it lies 0.096 um away, so a via from that track
+# down to M5 puts its M5 landing 0.069 um from the obstruction, under the
+# spacing rule. The release 1.1 top's route ended with two such markers
+# beside slice 2's pins that no iteration cleared, and rerouting their
+# nets put one back in the same place. The router therefore also gets an
+# M6 band edge_band wide just outside each side of every partition, which
+# takes that track and leaves the next one, 0.16 um out, whose via lands
+# clear. Pins are reached on M5 through the band.
+set edge_band 0.1
 
 proc block_partitions_m7 {block} {
+  global edge_band
   set layer [[ord::get_db_tech] findLayer M7]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set band [ord::microns_to_dbu $edge_band]
   set obstructions {}
+  set partitions 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
+      incr partitions
       set box [$inst getBBox]
-      lappend obstructions [odb::dbObstruction_create $block $layer \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+      lappend obstructions [odb::dbObstruction_create $block $m6 [expr {$x1 - $band}] [expr {$y1 - $band}] [expr {$x2 + $band}] $y1]
+      lappend obstructions [odb::dbObstruction_create $block $m6 [expr {$x1 - $band}] $y2 [expr {$x2 + $band}] [expr {$y2 + $band}]]
+      lappend obstructions [odb::dbObstruction_create $block $m6 [expr {$x1 - $band}] $y1 $x1 $y2]
+      lappend obstructions [odb::dbObstruction_create $block $m6 $x2 $y1 [expr {$x2 + $band}] $y2]
     }
   }
-  puts "M7 blocked over [llength $obstructions] partitions for the detailed route"
+  puts "M7 blocked over $partitions partitions, and M6 in a band of $edge_band um round each, for the detailed route"
   return $obstructions
 }
 
