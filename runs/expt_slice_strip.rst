@@ -157,6 +157,8 @@ The slice's sign-off run (``make signoff-run-expt_slice``) passed 27 checks, ``s
            fail wire_length_um: 3.2151e+05, recorded as 2.74e+05 (within 5.48e+03)
    SIGNOFF FAIL expt_slice (not signed off): 27 passed; failed: ir, record
 
+A scratch copy of this build then tried a narrower move, uncommitted: only the 11 ``BUFx12`` clock drivers of nine or more sinks within 2.5 um of an SRAM's side (16 nets). It ran into the same pin without access point (``u_regs.g_hash_key[3].g_word[1].value[13]$_DFF_P_/SE``) in its first route attempt, with 237 markers after the second iteration; the retry went from 16,851 markers to 233 by its seventh iteration and stayed there through its 64th, and it was stopped. Its last report (``eco_clock_route_drc.rpt-60.rpt``) puts the 233 markers (179 metal spacing, 51 cut spacing, 3 shorts) on clock nets that were moved and on others that were not (``clknet_3_7_0_clk_regs``, ``clknet_3_6_0_clk_regs``, gated words' roots), most against VDD or VSS, 132 of them below y 30 um. Both runs therefore stall in the retry that follows the pin without access, which routes most of the block again, clock nets with their double-spacing rule included; the moves themselves were not judged by a route that ran to its end.
+
 The two worst drops are those of the fourth clock tree's first sign-off run, a little higher with the faster leaf drivers: two level 5 ``BUFx12`` drivers of 16 and 17 leaves on the row ends west of SRAM 1, where the clock tree builder set the tree's upper levels in a column (x 66.96 um) because the tree's centre lies over the middle SRAM pair.
 
 Own window
