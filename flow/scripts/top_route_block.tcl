@@ -16,9 +16,12 @@
 # spacing rule. The release 1.1 top's route ended with two such markers
 # beside slice 2's pins that no iteration cleared, and rerouting their
 # nets put one back in the same place. The router therefore also gets an
-# M6 band edge_band wide just outside each side of every partition, which
-# takes that track and leaves the next one, 0.16 um out, whose via lands
-# clear. Pins are reached on M5 through the band.
+# M6 band edge_band wide just outside the north and south sides of every
+# partition, where the M6 tracks run along the side, which takes that
+# track and leaves the next one, 0.16 um out, whose via lands clear. Pins
+# are reached on M5 through the band. On the west and east sides M6 runs
+# across the side, and a band there left a marker against the band itself
+# where a net reached a pin of slice 2's west side.
 set edge_band 0.1
 
 proc block_partitions_m7 {block} {
@@ -34,13 +37,11 @@ proc block_partitions_m7 {block} {
       set box [$inst getBBox]
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
       lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
-      lappend obstructions [odb::dbObstruction_create $block $m6 [expr {$x1 - $band}] [expr {$y1 - $band}] [expr {$x2 + $band}] $y1]
-      lappend obstructions [odb::dbObstruction_create $block $m6 [expr {$x1 - $band}] $y2 [expr {$x2 + $band}] [expr {$y2 + $band}]]
-      lappend obstructions [odb::dbObstruction_create $block $m6 [expr {$x1 - $band}] $y1 $x1 $y2]
-      lappend obstructions [odb::dbObstruction_create $block $m6 $x2 $y1 [expr {$x2 + $band}] $y2]
+      lappend obstructions [odb::dbObstruction_create $block $m6 $x1 [expr {$y1 - $band}] $x2 $y1]
+      lappend obstructions [odb::dbObstruction_create $block $m6 $x1 $y2 $x2 [expr {$y2 + $band}]]
     }
   }
-  puts "M7 blocked over $partitions partitions, and M6 in a band of $edge_band um round each, for the detailed route"
+  puts "M7 blocked over $partitions partitions, and M6 in a band of $edge_band um along their north and south sides, for the detailed route"
   return $obstructions
 }
 
