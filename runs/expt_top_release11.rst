@@ -1,0 +1,36 @@
+Top of release 1.1 in the release build
+=======================================
+
+This record follows the top through the release 1.1 build: one ``build/`` folder that started empty, every stage run by ``make`` from the committed files at six threads (``FLOW_THREADS`` as the Makefile sets it). The top was built from its floorplan on the partitions' views of commit 4336810: the update partition as signed off, and the slice after its ECO with the own-window pass (run record *Slice interface strip and own window*, section ECO on the fourth clock tree), whose sign-off run fails on its IR drop only (and on the recorded figures, which have moved from release 1.0). The command was ``make final-expt_top``, started at 22:22 UTC on 2026-12-27; figures are from the stage logs in ``build/expt_top/logs``.
+
+Clock tree
+----------
+
+The clock tree stage (``top_cts.tcl``) hung the five partition ``clk`` pins on their own branch. The top's own tree was delayed by 12 ``BUFx12`` (284.7 ps at SS), and the delay buffers at the pins were chosen for SS and FF together. Its registers then spanned 679.3 to 706.8 ps at SS (27.5 ps), inside the own window without a window pad, and 7 registers moved to a nearer leaf. Each partition's registers against the top's mean, at the end of the stage and on the extracted global route:
+
+.. code-block:: text
+
+   clock tree stage (placement estimates), from the top's mean at SS / FF:
+   u_update  +5.3 / -0.1 ps   (14 buffers)
+   u_slice0  +0.9 / -0.7 ps   (11 buffers)
+   u_slice1 +11.1 / +10.3 ps  (10 buffers, none added)
+   u_slice2  +3.9 / -1.0 ps   (11 buffers)
+   u_slice3 +11.2 / +10.3 ps  (10 buffers, none added)
+
+   global route stage (after its repair):
+   Top clk registers: 1163, arrival at SS 663.7 to 713.7 ps, mean 688.0 ps
+   Top clk registers: 1163, arrival at FF 405.3 to 423.7 ps, mean 414.3 ps
+   u_update  clk pin SS 434.9 ps, flops 701.2 ps (+13.2); FF 262.4 ps, flops 423.4 ps (+9.2)
+   u_slice0  clk pin SS 385.6 ps, flops 693.9 ps (+5.9); FF 228.4 ps, flops 420.3 ps (+6.0)
+   u_slice1  clk pin SS 390.2 ps, flops 698.5 ps (+10.5); FF 234.3 ps, flops 426.2 ps (+11.9)
+   u_slice2  clk pin SS 389.0 ps, flops 697.3 ps (+9.3); FF 228.5 ps, flops 420.4 ps (+6.2)
+   u_slice3  clk pin SS 390.3 ps, flops 698.6 ps (+10.6); FF 234.3 ps, flops 426.2 ps (+11.9)
+
+Slices 1 and 3, 242 um from the branch root, need no delay buffer and still end about 11 ps after the top's mean at both corners: the top's delay in front of its own root is set so that its mean lies 5 ps after every partition's, and the top's own leaves came out earlier once padded. That is inside the 15 ps balance share, with less in hand than the partitions nearer the root. The global route stage repaired hold from -6.8 ps at FF to +10.1 ps, and setup stood at +53.2 ps at SS.
+
+Detailed route
+--------------
+
+The first route (commit 4336810, without the retry) ran 64 iterations in 26 minutes and stopped the stage with 2 markers, both M5 spacing beside slice 2's pins on its north side (``net5434`` at x 215.66 um and ``slice_response[94]`` at x 192.86 um, y 101.10 um): each net ran on the first M6 track outside the slice (y 101.200 um) and dropped a via there to M5, whose landing lay 0.069 um from the abstract's M5 obstruction, which reaches the outline. The count had been 4 by the 12th iteration and 2 from about the 40th. The route stage now routes the nets named in its markers again, twice at most. Tried on the stopped database in a scratch session, that cleared ``net5434`` and put ``slice_response[94]``'s via back in the same place, and a second retry still had that marker in its iterations when it was stopped. With an M6 obstruction 0.1 um wide round every partition during the detailed route as well, the same retry ended with no marker.
+
+The route with that band round every partition (commit d350398) went down to one marker, on slice 2's west side: ``net3392`` ended its M6 wire 0.033 um from the band itself, reaching a pin there, and the retries did not move it. The band is therefore only along the partitions' north and south sides, where the M6 tracks run along the side.
