@@ -34,3 +34,21 @@ Detailed route
 The first route (commit 4336810, without the retry) ran 64 iterations in 26 minutes and stopped the stage with 2 markers, both M5 spacing beside slice 2's pins on its north side (``net5434`` at x 215.66 um and ``slice_response[94]`` at x 192.86 um, y 101.10 um): each net ran on the first M6 track outside the slice (y 101.200 um) and dropped a via there to M5, whose landing lay 0.069 um from the abstract's M5 obstruction, which reaches the outline. The count had been 4 by the 12th iteration and 2 from about the 40th. The route stage now routes the nets named in its markers again, twice at most. Tried on the stopped database in a scratch session, that cleared ``net5434`` and put ``slice_response[94]``'s via back in the same place, and a second retry still had that marker in its iterations when it was stopped. With an M6 obstruction 0.1 um wide round every partition during the detailed route as well, the same retry ended with no marker.
 
 The route with that band round every partition (commit d350398) went down to one marker, on slice 2's west side: ``net3392`` ended its M6 wire 0.033 um from the band itself, reaching a pin there, and the retries did not move it. The band is therefore only along the partitions' north and south sides, where the M6 tracks run along the side.
+
+The route with the band along the north and south sides only (commit 5726590) ended with no marker after its 27th iteration, in 29 minutes and 20 seconds (markers after each iteration: 5260, 784, 723, 152, 53, 44, 40, 40, 13, 13, 13, 6, 6, 6, 6, 5, 10, 12, 12, 8, 8, 1, 1, 1, 1, 1, 0), so the retry did not run.
+
+Final stage and ECO
+-------------------
+
+The final stage read setup +4.7 ps at SS, hold +5.2 ps at SS and -11.8 ps at FF (TNS -526.2 ps). The ECO's clock pass found the routed partitions' registers from -10.8 ps (the update partition) to +18.6 ps (slice 1) around the top's mean at SS, and +13.4 ps at FF, so the routed branch moved slices 1 and 3 over the 15 ps balance share; it sized and changed the Vt of the delay buffers at their pins:
+
+.. code-block:: text
+
+   Partition clock trim: top registers' mean at SS 706.9 ps, at FF 431.3 ps
+   u_update: registers at SS -10.8 ps and FF -10.2 ps from the top's mean, now SS -2.9 ps and FF -7.8 ps
+   u_slice0: registers at SS -5.2 ps and FF -5.4 ps from the top's mean, kept
+   u_slice1: registers at SS +18.6 ps and FF +13.0 ps from the top's mean, now SS +1.5 ps and FF +2.7 ps
+   u_slice2: registers at SS -5.7 ps and FF -7.1 ps from the top's mean, now SS +2.2 ps and FF -4.7 ps
+   u_slice3: registers at SS +17.7 ps and FF +13.4 ps from the top's mean, now SS +0.6 ps and FF +3.1 ps
+
+It also set 11 port repeaters and 22 slew repeaters (``ring_in_data[7]`` read 515.4 ps of slew at SS before).
