@@ -7,7 +7,7 @@ load_corners 9_global_route
 set_flow_layers
 
 # route
-set obstructions [block_partitions_m7 [ord::get_db_block]]
+set obstructions [block_partitions_m7 [ord::get_db_block] 1]
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log \
@@ -60,7 +60,7 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
     }
   }
   global_route -end_incremental
-  set obstructions [block_partitions_m7 $block]
+  set obstructions [block_partitions_m7 $block 1]
   detailed_route \
     -output_drc $report_dir/route_drc.rpt \
     -output_maze $report_dir/route_maze.log \

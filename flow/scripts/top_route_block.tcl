@@ -21,10 +21,14 @@
 # track and leaves the next one, 0.16 um out, whose via lands clear. Pins
 # are reached on M5 through the band. On the west and east sides M6 runs
 # across the side, and a band there left a marker against the band itself
-# where a net reached a pin of slice 2's west side.
+# where a net reached a pin of slice 2's west side. The route stage asks
+# for the band (top_route.tcl); the ECO's routes go without it, because the
+# first ECO run with it stopped on signal 11 in the router's pin access
+# update at the second route's start, after the band of the first route
+# had been taken out of the database.
 set edge_band 0.1
 
-proc block_partitions_m7 {block} {
+proc block_partitions_m7 {block {with_band 0}} {
   global edge_band
   set layer [[ord::get_db_tech] findLayer M7]
   set m6 [[ord::get_db_tech] findLayer M6]
@@ -37,11 +41,13 @@ proc block_partitions_m7 {block} {
       set box [$inst getBBox]
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
       lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
-      lappend obstructions [odb::dbObstruction_create $block $m6 $x1 [expr {$y1 - $band}] $x2 $y1]
-      lappend obstructions [odb::dbObstruction_create $block $m6 $x1 $y2 $x2 [expr {$y2 + $band}]]
+      if {$with_band} {
+        lappend obstructions [odb::dbObstruction_create $block $m6 $x1 [expr {$y1 - $band}] $x2 $y1]
+        lappend obstructions [odb::dbObstruction_create $block $m6 $x1 $y2 $x2 [expr {$y2 + $band}]]
+      }
     }
   }
-  puts "M7 blocked over $partitions partitions, and M6 in a band of $edge_band um along their north and south sides, for the detailed route"
+  puts "M7 blocked over $partitions partitions[expr {$with_band ? ", and M6 in a band of $edge_band um along their north and south sides," : ""}] for the detailed route"
   return $obstructions
 }
 
