@@ -52,3 +52,5 @@ The final stage read setup +4.7 ps at SS, hold +5.2 ps at SS and -11.8 ps at FF 
    u_slice3: registers at SS +17.7 ps and FF +13.4 ps from the top's mean, now SS +0.6 ps and FF +3.1 ps
 
 It also set 11 port repeaters and 22 slew repeaters (``ring_in_data[7]`` read 515.4 ps of slew at SS before).
+
+That ECO then set 358 hold buffers (the clock pass had left hold at -4.7 ps at FF, TNS -63.2 ps, and paths that a partition launches are buffered to 20 ps), and stopped on signal 11 as its second route began: the router's pin access update for the changed cells (``FlexPA::updateDirtyInsts`` from ``global_route -end_incremental``) crashed after the first route's M7 and M6 obstructions had been taken out of the database again. Release 1.0's ECO, whose routes had the M7 obstructions alone, ran both routes. The M6 band is therefore only set by the route stage (commit d5f4fc1), which was run again with it, and the ECO's routes have the M7 obstructions alone, as in release 1.0.
