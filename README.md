@@ -6,7 +6,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 **RTL frozen at commit 273f6fa** (latency 11 cycles). **Release 1.0 is commit f335de8.** `make signoff` in a clean clone at that commit (2026-12-27, 04:22:55 to 06:52:40) ended PASS: SIGNOFF PASS for `expt_slice` (29 checks), `expt_update` (28), `expt_top` (30) and B0, `expt_top_b0` (31, with its own 520 ps port budgets); both revisions' hand-off views built and checked; and the project's own checks passed (four-state, measure, scan shift of every chain, flat timing with core skew 68.1 ps at SS and 66.0 ps at FF). `signoff run --release` passed for all four at the same commit. The run resumed a build whose stages were taken as built where the content of their inputs matched; which stage ran where is in the run record (runs/make_signoff_release.rst): the top's route and ECO ran in a scratch copy of that build with the committed scripts, and the top's last Vt stage, B0, the hand-offs and every check ran in this run. signoff/pending is empty.
 
-**Release 1.1 is in progress** and not declared. It is being built in one `build/` folder that started empty, by `make` from the committed files. In that build the update partition passes its sign-off (SIGNOFF PASS, 28 checks; setup +26.0 ps and hold +4.6 ps by the sign-off, registers within -25.1 to +23.7 ps of their mean at SS and -13.9 to +25.1 ps at FF). The slice's third placement for the crowded strip by its bus pins routes with no marker after its sixth iteration, and its routed ECO now holds every register and SRAM inside the 30 ps own window at SS, TT and FF (views: -25.0 to +24.8 ps at SS, -21.0 to +28.3 ps at FF) and meets hold at SS and FF, so its sign-off's timing passes; but its IR drop misses the 0.4% share (0.407% VDD, 0.470% VSS at two level 5 clock drivers on the row ends west of SRAM 1), so the slice is not signed off (runs/expt_slice_strip.rst). The top was rebuilt from its floorplan on these views: its clock tree and global route put every partition within the 15 ps balance share, its route needed an M6 keep-out along the partitions' pin sides to end without a marker, and its first ECO stopped on a router crash; the route and ECO are being run again (runs/expt_top_release11.rst). B0, the hand-offs and the project's checks have not run in this build. The changes that have landed for the release are described under Open items, with their run records.
+**Release 1.1 is in progress** and not declared. It is being built in one `build/` folder that started empty, by `make` from the committed files. In that build the update partition passes its sign-off (SIGNOFF PASS, 28 checks; setup +26.0 ps and hold +4.6 ps by the sign-off, registers within -25.1 to +23.7 ps of their mean at SS and -13.9 to +25.1 ps at FF). The slice's third placement for the crowded strip by its bus pins routes with no marker after its sixth iteration, and its routed ECO now holds every register and SRAM inside the 30 ps own window at SS, TT and FF (views: -25.0 to +24.8 ps at SS, -21.0 to +28.3 ps at FF) and meets hold at SS and FF, so its sign-off's timing passes; but its IR drop misses the 0.4% share (0.407% VDD, 0.470% VSS at two level 5 clock drivers on the row ends west of SRAM 1), so the slice is not signed off (runs/expt_slice_strip.rst). The top was rebuilt from its floorplan on these views: its clock tree and global route put every partition within the 15 ps balance share, its route needed an M6 keep-out along the partitions' pin sides to end without a marker, and its ECO stops on a router crash (signal 11 in the router's pin access update as its second route begins, twice), so the top has no routed ECO yet (runs/expt_top_release11.rst). B0, the hand-offs and the project's checks have not run in this build. The changes that have landed for the release are described under Open items, with their run records.
 
 ## Targets and results
 
