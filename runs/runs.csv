@@ -55,3 +55,4 @@ expt_update,expt_slice_strip release build (91b7610),6_final,33.3,0.0,5.0,,0,
 expt_slice,expt_slice_strip fourth clock tree (a633a55),6_final,5.9,0.0,-6.0,,0,
 expt_slice,expt_slice_strip fourth clock tree ECO (4336810),6_final,6.9,0.0,2.6,,0,
 expt_update,expt_slice_strip release build ECO (4336810),6_final,27.1,0.0,4.5,,0,
+expt_top,expt_top_release11 route (d5f4fc1),6_final_preeco,4.7,0.0,-11.8,,0,
