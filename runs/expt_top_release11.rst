@@ -53,4 +53,4 @@ The final stage read setup +4.7 ps at SS, hold +5.2 ps at SS and -11.8 ps at FF 
 
 It also set 11 port repeaters and 22 slew repeaters (``ring_in_data[7]`` read 515.4 ps of slew at SS before).
 
-That ECO then set 358 hold buffers (the clock pass had left hold at -4.7 ps at FF, TNS -63.2 ps, and paths that a partition launches are buffered to 20 ps), and stopped on signal 11 as its second route began: the router's pin access update for the changed cells (``FlexPA::updateDirtyInsts`` from ``global_route -end_incremental``) crashed after the first route's M7 and M6 obstructions had been taken out of the database again. Release 1.0's ECO, whose routes had the M7 obstructions alone, ran both routes (225 hold buffers, 540 nets rerouted). The M6 band is therefore only set by the route stage since commit d5f4fc1, and the ECO's routes have the M7 obstructions alone, as in release 1.0. The route stage ran again with that commit and ended as before (no marker after its 27th iteration), and the ECO, again with 358 hold buffers and 780 nets to reroute, stopped on signal 11 at the same place. The band was therefore not the cause. The crash lies in the router's pin access update for the changed cells at its second route in one session, after the first route's obstructions had been destroyed; In a scratch copy of the build, the ECO was run once more with the M7 obstructions kept from the first route until the database is saved (a change to ``eco.tcl`` that was not committed); it stopped on signal 11 at the same place, so the destroyed obstructions are not the cause either. ``BUFx2_ASAP7_75t_R``, the hold buffer, already had 1,929 instances in the routed top, so a master new to the router is unlikely. A second scratch trial saved the database just before that route (the 780 nets' wires cleared) and routed them in a session of its own: its incremental global route ran, but the detailed router stopped on its connectivity check (``checkConnectivity break, net cmd_data[100]``, after 4,201 lines naming instance terminals) and then on signal 11. So the split needs the nets' global routes carried over, or the cleared set widened to every net that the ECO's edits touched, before it can serve. The top of release 1.1 therefore has no ECO, clock Vt stage, GDS or views yet.
+That ECO then set 358 hold buffers (the clock pass had left hold at -4.7 ps at FF, TNS -63.2 ps, and paths that a partition launches are buffered to 20 ps), and stopped on signal 11 as its second route began: the router's pin access update for the changed cells (``FlexPA::updateDirtyInsts`` from ``global_route -end_incremental``) crashed after the first route's M7 and M6 obstructions had been taken out of the database again. Release 1.0's ECO, whose routes had the M7 obstructions alone, ran both routes (225 hold buffers, 540 nets rerouted). The M6 band is therefore only set by the route stage since commit d5f4fc1, and the ECO's routes have the M7 obstructions alone, as in release 1.0. The route stage ran again with that commit and ended as before (no marker after its 27th iteration), and the ECO, again with 358 hold buffers and 780 nets to reroute, stopped on signal 11 at the same place. The band was therefore not the cause. The crash lies in the router's pin access update for the changed cells at its second route in one session, after the first route's obstructions had been destroyed. In a scratch copy of the build, the ECO was run once more with the M7 obstructions kept from the first route until the database is saved (a change to ``eco.tcl`` that was not committed); it stopped on signal 11 at the same place, so the destroyed obstructions are not the cause either. ``BUFx2_ASAP7_75t_R``, the hold buffer, already had 1,929 instances in the routed top, so a master new to the router is unlikely. A second scratch trial saved the database just before that route (the 780 nets' wires cleared) and routed them in a session of its own: its incremental global route ran, but the detailed router stopped on its connectivity check (``checkConnectivity break, net cmd_data[100]``, after 4,201 lines naming instance terminals) and then on signal 11. So the split needs the nets' global routes carried over, or the cleared set widened to every net that the ECO's edits touched, before it can serve. The top of release 1.1 therefore has no ECO, clock Vt stage, GDS or views yet.
