@@ -1,6 +1,7 @@
 # Clock tree and timing repair
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] rail_relief.tcl]
 load_corners 7_scan_stitch
 set_flow_layers
 set_flow_dont_use
@@ -333,6 +334,10 @@ set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $port_hold_margin}] $
 repair_timing -hold -hold_margin 6 -max_utilization 90 -max_buffer_percent 30
 unset_clock_uncertainty -hold $input_clock_pins
 detailed_placement
+# Clock drivers past the last via stack of one of their rails are moved
+# onto it (rail_relief.tcl): in the release 1.1 slice, two level-5 BUFx12
+# on row ends beside SRAM 1 set the block's worst IR drop.
+move_clock_cells_onto_rail_vias $block
 optimize_mirroring
 place_screen_off
 check_placement -verbose

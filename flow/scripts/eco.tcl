@@ -87,27 +87,29 @@ proc eco_route {touched tag} {
   }
 }
 
-# List the clock cells on rail ends, beyond a via stack's half pitch.
-# They are left in place. Moving them took an incremental route, and in
-# the slice any incremental route went through the whole block again: the
-# clean slice's 7 nets of 5 cells moved by 2.1 um at most left 293 router
-# markers after the first iteration, 8.8 minutes long, in the crowded
-# strip by the bus pins. The drop they cause is judged by sign-off's IR
-# check, which the clean slice passed before its ECO without moving them.
-# On the release 1.1 slice, the 32 BUFx8 and BUFx12 clock drivers within
-# 2.5 um of an SRAM's side were set 4 um away (commit eba5602): the route
-# of their 48 nets ended three attempts with 322 markers on those nets,
-# most of them by the strip, and the move was taken out again.
+# List the clock drivers past the last via stack of a rail, which the
+# clock tree stage moved onto the stacks (rail_relief.tcl) and later
+# legalization may have pushed back. They are left in place here. Moving
+# them took an incremental route, and in the slice any incremental route
+# went through the whole block again: the clean slice's 7 nets of 5 cells
+# moved by 2.1 um at most left 293 router markers after the first
+# iteration, 8.8 minutes long, in the crowded strip by the bus pins. On
+# the release 1.1 slice, the 32 BUFx8 and BUFx12 clock drivers within
+# 2.5 um of an SRAM's side were set 4 um away in this stage (commit
+# eba5602): the route of their 48 nets ended three attempts with 322
+# markers on those nets, most of them by the strip, and the move was taken
+# out again. The drop they cause is judged by sign-off's IR check.
 proc eco_rail_report {} {
   global block
 
-  set cells [rail_end_clock_cells $block]
-  puts "[llength $cells] clock cells beyond the rail vias' reach, left in place"
+  set cells [clock_cells_past_rail_vias $block]
+  puts "[llength $cells] clock drivers past the last via stack of a rail, left in place"
   foreach entry $cells {
-    lassign $entry inst rail_y reach via_x
+    lassign $entry inst side via_x
     set box [$inst getBBox]
-    puts [format "  %s at (%.3f, %.3f) um, %.2f um beyond the stacks' half pitch" [$inst getName] \
-      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $reach]
+    puts [format "  %s at (%.3f, %.3f) um, %s of the last via at %.3f um" [$inst getName] \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $side \
+      [ord::dbu_to_microns $via_x]]
   }
   return $cells
 }
@@ -587,7 +589,7 @@ report_check_types -max_slew -violators > $report_dir/eco_after_electrical.txt
 
 # summary for the run records
 set summary [open $report_dir/eco_summary.txt w]
-puts $summary "[llength $changed] cells new, resized or moved ($resized resized, $hold_count hold buffers, [llength $rail_cells] clock cells on rail ends left in place), [dict size $touched] nets rerouted"
+puts $summary "[llength $changed] cells new, resized or moved ($resized resized, $hold_count hold buffers, [llength $rail_cells] clock drivers past a rail's last via stack left in place), [dict size $touched] nets rerouted"
 foreach {corner kind} {SS max SS min FF min} {
   set scene [sta::find_scene $corner]
   puts $summary [format "%-5s %-2s %-5s worst slack %7.1f ps  TNS %8.1f ps" \

@@ -1,16 +1,16 @@
-# Clock cells on rail ends
+# Clock drivers on rail ends
 #
 # The M1 and M2 rails reach the M5 straps through via stacks at a fixed
-# pitch (2.7 um in a block with SRAMs, 5.4 um without), so no cell between
-# two stacks sits farther than half that pitch from one. Where a row ends
-# at an SRAM's halo, the last stack can lie farther from the rail's end,
-# because the strap pair over the halo has no rail under it. An earlier
-# slice's clock tree set its level 2 to 5 BUFx12 drivers in a column on
-# those rail ends beside bank 1, and the largest of them gave the block's
-# worst VSS drop (2.87 mV against 2.8). These procedures find the clock
-# cells whose supply pins lie farther from a via stack than half their
-# rail's pitch. The routed ECO lists them and leaves them in place (see
-# eco.tcl). A block without SRAMs has none: its rows end at the core's edge.
+# pitch (2.7 um in a block with SRAMs, 5.4 um without). Where a row ends at
+# an SRAM's halo, the last stack can lie short of the rail's end, because
+# the strap pair over the halo has no rail under it, and a cell beyond it
+# draws its current along the rail from one side only. An earlier slice's
+# clock tree set its level 2 to 5 BUFx12 drivers in a column on those rail
+# ends beside bank 1, and the largest of them gave the block's worst VSS
+# drop (2.87 mV against 2.8). The clock tree stage moves every clock
+# driver that lies past the last stack of one of its rails onto that stack
+# (cts.tcl), and the routed ECO lists those that later legalization put
+# back (eco.tcl).
 
 # Rails are keyed by their y in half rows (135 nm), which absorbs the few
 # DBU between a via's centre and a cell's edge.
@@ -52,73 +52,33 @@ proc rail_via_columns {block net_name} {
   return $columns
 }
 
-# half the median gap between a rail's vias (DBU), or -1
-proc rail_half_pitch {columns y} {
-  set key [rail_key $y]
-  if {![dict exists $columns $key] || [llength [dict get $columns $key]] < 2} {
-    return -1
+# Clock cells past the last via stack of a row
+# The release 1.1 slice's worst IR drop (VSS 3.29 mV, VDD 2.85 mV against
+# 2.8) sat at two level-5 BUFx12 drivers of the register tree at x 67.4 um,
+# on row ends 2 um east of the last via stack (x 65.6) and west of SRAM 1's
+# halo (sign-off's IR maps of that run). Their rails carried their current
+# one way only, and the last 1.9 um of rail added 1.8 mV to the 1.45 mV at
+# the via. The test that this replaces, a cell farther than half the via
+# pitch from a stack, did not list them, since they lay within half a
+# pitch of that via. A clock driver must now overlap or lie between two
+# via stacks of each of its rails within its row segment; 62 of the
+# slice's clock drivers did not, 47 of them beside SRAM 1.
+
+# row segments by the rail key of their lower edge: lists of {x0 x1 origin site_width}
+proc rail_row_segments {block} {
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lassign [$row getOrigin] origin_x origin_y
+    dict lappend segments [rail_key [$box yMin]] \
+      [list [$box xMin] [$box xMax] $origin_x [[$row getSite] getWidth]]
   }
-  set xs [dict get $columns $key]
-  set gaps {}
-  for {set i 1} {$i < [llength $xs]} {incr i} {
-    lappend gaps [expr {[lindex $xs $i] - [lindex $xs [expr {$i - 1}]]}]
-  }
-  set gaps [lsort -integer $gaps]
-  return [expr {[lindex $gaps [expr {[llength $gaps] / 2}]] / 2}]
+  return $segments
 }
 
-# distance from x to the nearest via on the rail at y (DBU), or -1
-proc rail_via_distance {columns y x} {
-  set key [rail_key $y]
-  if {![dict exists $columns $key]} {
-    return -1
-  }
-  set best -1
-  foreach via_x [dict get $columns $key] {
-    set d [expr {abs($via_x - $x)}]
-    if {$best < 0 || $d < $best} {
-      set best $d
-    }
-  }
-  return $best
-}
-
-# nearest via x on the rail at y, or empty
-proc rail_via_nearest {columns y x} {
-  set key [rail_key $y]
-  if {![dict exists $columns $key]} {
-    return ""
-  }
-  set best ""
-  foreach via_x [dict get $columns $key] {
-    if {$best eq "" || abs($via_x - $x) < abs($best - $x)} {
-      set best $via_x
-    }
-  }
-  return $best
-}
-
-# Clock cells whose supply pins lie farther from a via stack on either of
-# their rails than half that rail's via pitch, which no cell between two
-# stacks does; each entry is instance, rail y, reach beyond that and the
-# nearest via x.
-proc rail_end_clock_cells {block} {
-  # Only a block with SRAMs has rows that end at a halo; elsewhere the rails
-  # end at the core's edge, beside the edge's own strap pair.
-  set has_macros 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set has_macros 1
-      break
-    }
-  }
-  if {!$has_macros} {
-    return {}
-  }
-  set vss [rail_via_columns $block VSS]
-  set vdd [rail_via_columns $block VDD]
-  set found {}
-  set drivers {}
+# the clock drivers of the block (instances that drive a clock net), not fixed
+proc clock_driver_cells {block} {
+  set drivers [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -126,46 +86,159 @@ proc rail_end_clock_cells {block} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {![$master isBlock] && ![$inst isFixed] && $inst ni $drivers} {
-          lappend drivers $inst
+        if {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+          dict set drivers [$inst getName] $inst
         }
       }
     }
   }
-  foreach inst $drivers {
+  return [dict values $drivers]
+}
+
+# Clock drivers with no via stack of a rail at or beyond one of their
+# sides within their row segment; each entry is the instance, the side on
+# which the vias are missing (east or west), the x of the outermost via
+# on the other side (DBU) and the segment's entry.
+proc clock_cells_past_rail_vias {block} {
+  set vss [rail_via_columns $block VSS]
+  set vdd [rail_via_columns $block VDD]
+  set segments [rail_row_segments $block]
+  set found {}
+  foreach inst [clock_driver_cells $block] {
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    # the cell's half width counts: its pins span the cell
-    set worst 0
-    set worst_y ""
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set key [rail_key [$box yMin]]
+    if {![dict exists $segments $key]} {
+      continue
+    }
+    set segment ""
+    foreach candidate [dict get $segments $key] {
+      lassign $candidate sx0 sx1
+      if {$x0 >= $sx0 && $x1 <= $sx1} {
+        set segment $candidate
+        break
+      }
+    }
+    if {$segment eq ""} {
+      continue
+    }
+    lassign $segment sx0 sx1
+    set entry ""
     foreach y [list [$box yMin] [$box yMax]] {
       foreach columns [list $vss $vdd] {
-        set d [rail_via_distance $columns $y $x]
-        set half_pitch [rail_half_pitch $columns $y]
-        # a rail with fewer than two vias is not judged here
-        if {$d < 0 || $half_pitch < 0} {
+        set rail_key [rail_key $y]
+        if {![dict exists $columns $rail_key]} {
           continue
         }
-        set beyond [expr {$d - ([$box xMax] - [$box xMin]) / 2 - $half_pitch}]
-        if {$beyond > $worst} {
-          set worst $beyond
-          set worst_y $y
+        set xs {}
+        foreach via_x [dict get $columns $rail_key] {
+          if {$via_x >= $sx0 && $via_x <= $sx1} {
+            lappend xs $via_x
+          }
+        }
+        # a rail segment with fewer than two vias is not judged here
+        if {[llength $xs] < 2} {
+          continue
+        }
+        set last [tcl::mathfunc::max {*}$xs]
+        set first [tcl::mathfunc::min {*}$xs]
+        if {$last < $x0} {
+          # east of the last via: the most westerly bound wins
+          if {$entry eq "" || [lindex $entry 0] ne "east" || $last < [lindex $entry 1]} {
+            set entry [list east $last]
+          }
+        } elseif {$first > $x1} {
+          if {$entry eq "" || [lindex $entry 0] ne "west" || $first > [lindex $entry 1]} {
+            set entry [list west $first]
+          }
         }
       }
     }
-    set reach $worst
-    if {$reach > 0} {
-      set via_x ""
-      foreach columns [list $vss $vdd] {
-        set v [rail_via_nearest $columns $worst_y $x]
-        if {$v ne ""} {
-          set via_x $v
-          break
-        }
-      }
-      lappend found [list $inst $worst_y [ord::dbu_to_microns $reach] $via_x]
+    if {$entry ne ""} {
+      lappend found [list $inst {*}$entry $segment]
     }
   }
   return $found
+}
+
+# Move each clock driver found above so that its centre lies on the last
+# via stack (snapped to the row's sites, inward), past any fixed cell or
+# cell already moved there, and legalize the other cells around the moved
+# ones, which stay locked while the placer runs. The placer can push a
+# clock cell that was not moved into such a spot, so this runs three
+# rounds at most. Returns the number of cells moved.
+proc move_clock_cells_onto_rail_vias {block} {
+  set moved {}
+  set first_count -1
+  set rounds 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set found [clock_cells_past_rail_vias $block]
+    if {$first_count < 0} {
+      set first_count [llength $found]
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    incr rounds
+    # occupied spans by row key: fixed cells, which include those moved
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend taken [rail_key [$box yMin]] [list [$box xMin] [$box xMax]]
+      }
+    }
+    foreach entry $found {
+      lassign $entry inst side via_x segment
+      lassign $segment sx0 sx1 origin_x site_width
+      set box [$inst getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set key [rail_key [$box yMin]]
+      set step [expr {$side eq "east" ? -$site_width : $site_width}]
+      # centre on the via, in whole sites from the row's origin, inward
+      set x [expr {$via_x - $width / 2 - $origin_x}]
+      if {$side eq "east"} {
+        set x [expr {$origin_x + ($x / $site_width) * $site_width}]
+      } else {
+        set x [expr {$origin_x + (($x + $site_width - 1) / $site_width) * $site_width}]
+      }
+      set spans [expr {[dict exists $taken $key] ? [dict get $taken $key] : {}}]
+      set clear 0
+      for {set tries 0} {$tries < 200} {incr tries} {
+        set clear 1
+        foreach span $spans {
+          lassign $span t0 t1
+          if {$x < $t1 && $x + $width > $t0} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear && $x >= $sx0 && $x + $width <= $sx1} {
+          break
+        }
+        set clear 0
+        set x [expr {$x + $step}]
+      }
+      if {!$clear} {
+        puts "  [$inst getName]: no free site found near the via at [ord::dbu_to_microns $via_x] um, left in place"
+        continue
+      }
+      lassign [$inst getLocation] old_x old_y
+      $inst setLocation $x $old_y
+      $inst setPlacementStatus LOCKED
+      dict lappend taken $key [list $x [expr {$x + $width}]]
+      lappend moved $inst
+      puts [format "  %s (%s) %s of the last via at %.3f um: x %.3f to %.3f um" [$inst getName] \
+        [[$inst getMaster] getName] $side [ord::dbu_to_microns $via_x] \
+        [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $x]]
+    }
+    detailed_placement
+  }
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
+  set left [llength [clock_cells_past_rail_vias $block]]
+  puts "Clock drivers past the last via stack of a rail: $first_count, moved [llength $moved] in $rounds round(s), left $left"
+  return [llength $moved]
 }
