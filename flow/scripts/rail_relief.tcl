@@ -163,8 +163,8 @@ proc clock_cells_past_rail_vias {block} {
 }
 
 # Move each clock driver found above so that its centre lies on the last
-# via stack (snapped to the row's sites, inward), past any fixed cell or
-# cell already moved there, and legalize the other cells around the moved
+# via stack (snapped to the row's sites, inward), clear of any fixed cell
+# or cell already moved there by the clock cells' padding, and legalize the other cells around the moved
 # ones, which stay locked while the placer runs. The placer can push a
 # clock cell that was not moved into such a spot, so this runs three
 # rounds at most. Returns the number of cells moved.
@@ -196,6 +196,10 @@ proc move_clock_cells_onto_rail_vias {block} {
       set width [expr {[$box xMax] - [$box xMin]}]
       set key [rail_key [$box yMin]]
       set step [expr {$side eq "east" ? -$site_width : $site_width}]
+      # clock cells keep the level's padding (cts.tcl), and the placer
+      # does not pad around a locked cell, so a moved cell keeps twice
+      # that from every fixed cell
+      set gap [expr {[info exists ::clock_cell_padding] ? 2 * $::clock_cell_padding * $site_width : 0}]
       # centre on the via, in whole sites from the row's origin, inward
       set x [expr {$via_x - $width / 2 - $origin_x}]
       if {$side eq "east"} {
@@ -209,7 +213,7 @@ proc move_clock_cells_onto_rail_vias {block} {
         set clear 1
         foreach span $spans {
           lassign $span t0 t1
-          if {$x < $t1 && $x + $width > $t0} {
+          if {$x - $gap < $t1 && $x + $width + $gap > $t0} {
             set clear 0
             break
           }
