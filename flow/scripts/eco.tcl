@@ -308,6 +308,21 @@ if {$level ne "expt_top"} {
   set pass_cells [concat $repeaters $trim_resized]
   legalize_only $block $pass_cells
   set trim_nets [clear_cell_nets $pass_cells $trim_nets]
+  # The slew repeaters are judged on the pass's global route, before any
+  # detailed route in this run: a cell taken out after one stopped the
+  # next route on signal 11 in the router's pin access update (release 1.1
+  # top, 3 repeaters taken out), while new and moved cells did not.
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_repeaters.rpt
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  dict for {name net} [undo_worse_slew_repeaters $block] {
+    dict set trim_nets $name $net
+  }
+  foreach name [dict keys $trim_nets] {
+    if {[$block findNet $name] eq "NULL"} {
+      dict unset trim_nets $name
+    }
+  }
   puts "Clock and port pass: rerouting [dict size $trim_nets] nets"
   eco_route $trim_nets eco_clock
   if {![design_is_routed]} {
@@ -439,10 +454,6 @@ if {$level ne "expt_top"} {
 
 remove_fillers
 global_route -start_incremental
-set undone_nets {}
-if {$level eq "expt_top"} {
-  set undone_nets [undo_worse_slew_repeaters $block]
-}
 
 # repair slew and then setup at SS, by sizing only
 # The slew margin keeps below the limit, because new wires are only
@@ -535,9 +546,6 @@ foreach inst $changed {
       dict set touched [$net getName] $net
     }
   }
-}
-dict for {name net} $undone_nets {
-  dict set touched $name $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

@@ -463,10 +463,16 @@ proc add_slew_repeaters {block reach_um master_name slew_floor} {
 # partitions. In the clean top, net5123 ran up the die's west edge and
 # along its top edge to its repeater in the west channel, and the
 # repeater's input read 419 ps at SS against 310 ps on the net before. Once
-# the clock pass is routed and extracted, a repeater whose input or loads
-# see more slew at SS than its net did before is taken out again, and the
-# net is joined up as it was. The caller has opened the incremental route;
-# the nets returned are routed again.
+# the clock pass is globally routed, a repeater whose input or loads see
+# more slew at SS on the global route's parasitics than its net did before
+# is taken out again, and the net is joined up as it was. This is done
+# before the pass's detailed route, since the router keeps its pin access
+# data from one route to the next in a run and does not survive a routed
+# cell taken out between them: the release 1.1 top's ECO, which took out 3
+# repeaters after the pass's route, stopped on signal 11 in the router's
+# pin access update at its next route, and ran on with the same edits when
+# none were taken out. The caller has opened the incremental route; the
+# nets returned are routed again.
 set ::slew_repeater_records {}
 
 proc undo_worse_slew_repeaters {block} {
