@@ -54,3 +54,11 @@ The final stage read setup +4.7 ps at SS, hold +5.2 ps at SS and -11.8 ps at FF 
 It also set 11 port repeaters and 22 slew repeaters (``ring_in_data[7]`` read 515.4 ps of slew at SS before).
 
 That ECO then set 358 hold buffers (the clock pass had left hold at -4.7 ps at FF, TNS -63.2 ps, and paths that a partition launches are buffered to 20 ps), and stopped on signal 11 as its second route began: the router's pin access update for the changed cells (``FlexPA::updateDirtyInsts`` from ``global_route -end_incremental``) crashed after the first route's M7 and M6 obstructions had been taken out of the database again. Release 1.0's ECO, whose routes had the M7 obstructions alone, ran both routes (225 hold buffers, 540 nets rerouted). The M6 band is therefore only set by the route stage since commit d5f4fc1, and the ECO's routes have the M7 obstructions alone, as in release 1.0. The route stage ran again with that commit and ended as before (no marker after its 27th iteration), and the ECO, again with 358 hold buffers and 780 nets to reroute, stopped on signal 11 at the same place. The band was therefore not the cause. The crash lies in the router's pin access update for the changed cells at its second route in one session, after the first route's obstructions had been destroyed. In a scratch copy of the build, the ECO was run once more with the M7 obstructions kept from the first route until the database is saved (a change to ``eco.tcl`` that was not committed); it stopped on signal 11 at the same place, so the destroyed obstructions are not the cause either. ``BUFx2_ASAP7_75t_R``, the hold buffer, already had 1,929 instances in the routed top, so a master new to the router is unlikely. A second scratch trial saved the database just before that route (the 780 nets' wires cleared) and routed them in a session of its own: its incremental global route ran, but the detailed router stopped on its connectivity check (``checkConnectivity break, net cmd_data[100]``, after 4,201 lines naming instance terminals) and then on signal 11. So the split needs the nets' global routes carried over, or the cleared set widened to every net that the ECO's edits touched, before it can serve. The top of release 1.1 therefore has no ECO, clock Vt stage, GDS or views yet.
+
+The ECO's crash found
+---------------------
+
+Between its two routes the ECO changes the master of 95 cells (Vt), sets 73 slew buffers and 358 hold buffers, and takes out the slew repeaters that made their net worse. Release 1.0's ECO took out none (``Took out 0 slew repeaters`` in its log); this one took out 3 (``slew_repeater11``, ``slew_repeater16`` and ``slew_repeater17``, whose inputs read 782.7, 663.6 and 724.5 ps at SS on the extracted clock pass against 315.8, 441.5 and 587.8 ps on their nets before). Two scratch copies of the build ran the ECO from the same final stage at six threads (session of 2026-12-28):
+
+- With the take-out skipped and nothing else changed, the second route got past the router's pin access (2,990 pins, 359 unique instance patterns) and into its detailed route, where the crash had been. The router keeps its pin access data alive from one route to the next in a run and updates it from the database's callbacks; a routed cell destroyed between two routes is what its update does not survive.
+- With the take-out judged on the clock pass's global route instead, before that pass's detailed route (commit 1fa5568), the same three repeaters came out (1949.4, 829.7 and 806.6 ps at SS on the global route's parasitics), and the ECO ran both routes.
