@@ -171,7 +171,7 @@ IR drop
 
 In release 1.0 the slice's worst VDD drop, 0.384% against the 0.4% share, lies at x 67.39 um, y 66.96 um: ``clkbuf_4_10_0_clk_regs`` and ``clkbuf_5_21__f_clk_regs``, a level 4 and a level 5 clock buffer in adjacent rows, sit at the east end of the rows beside SRAM 1, where the rows stop at the macro's halo. Their current runs along the M1 rails to the last via stack, which the rail relief stage found beyond its reach there.
 
-The slice of this build after its ECO on the fourth clock tree (commit 4336810) misses the share: sign-off's ``ir`` check reads 0.407% on VDD at ``clkbuf_5_22__f_clk_regs`` and 0.470% on VSS at ``clkbuf_5_20__f_clk_regs``, both BUFx12 drivers of level 5 with their left edge at x 66.96 um, on the row ends west of SRAM 1 (macro from x 70.00 um). Read from the check's voltage and current maps (``ir/VSS.voltage.csv``, ``ir/VSS.current.csv`` of that run), the VSS rail at y 74.25 um rises from 0.29 mV at x 60 um to 1.45 mV at the last rail via stack (x 65.52 to 65.64 um, 52.3 uA through it), then to 2.85 mV at x 66.93 um and 3.29 mV under the driver at x 67.39 um: half the drop lies on the last 1.9 um of rail, which feeds the driver from one side only. The VDD drop at y 63.72 um has the same shape (2.85 mV at the driver). The ECO's list did not name either driver, since its test (supply pins farther from a stack than half the via pitch plus half the cell) passes any cell within 2.7 um of the last stack. Read with a test of "no via stack at or beyond one side of the cell within its row segment", 62 clock drivers of that slice lay past the last stack of a rail: 47 beside SRAM 1's west side (last stack at x 65.64 um), 7 beside SRAM 3's west side (x 152.04 um), 6 beside SRAM 2's east side (x 106.33 um) and 2 beside SRAM 0's east side (x 19.93 um). The clock tree builder centres the register tree over the middle SRAM pair and legalization moves its upper levels to the nearest free sites, the ends of the rows west of SRAM 1.
+The slice of this build after its ECO on the fourth clock tree (commit 4336810) misses the share: sign-off's ``ir`` check reads 0.407% on VDD at ``clkbuf_5_22__f_clk_regs`` and 0.470% on VSS at ``clkbuf_5_20__f_clk_regs``, both BUFx12 drivers of level 5 with their left edge at x 66.96 um, on the row ends west of SRAM 1 (macro from x 70.00 um). Read from the check's voltage and current maps (``ir/VSS.voltage.csv``, ``ir/VSS.current.csv`` of that run), the VSS rail at y 74.25 um rises from 0.29 mV at x 60 um to 1.45 mV at the last rail via stack (x 65.52 to 65.64 um, 52.3 uA through it), then to 2.85 mV at x 66.93 um and 3.29 mV under the driver at x 67.39 um: half the drop lies on the last 1.9 um of rail, which feeds the driver from one side only. The VDD drop at y 63.72 um has the same shape (2.85 mV at the driver). The ECO's list did not name either driver, since its test passes a cell whose centre lies within half the via pitch (1.35 um) plus half the cell's width (0.43 um for a BUFx12) of a stack, and these centres lay 1.75 um from the stack. Read with a test of "no via stack at or beyond one side of the cell within its row segment", 62 clock drivers of that slice lay past the last stack of a rail: 47 beside SRAM 1's west side (last stack at x 65.64 um), 7 beside SRAM 3's west side (x 152.04 um), 6 beside SRAM 2's east side (x 106.33 um) and 2 beside SRAM 0's east side (x 19.93 um). The clock tree builder centres the register tree over the middle SRAM pair and legalization moves its upper levels to the nearest free sites, the ends of the rows west of SRAM 1.
 
 Since commit 051eba0 the clock tree stage moves each such driver onto the last stack of its rail (its centre on the stack, snapped inward to the row's sites, kept two padding widths clear of fixed cells), locks it while the other cells are legalized round it, and repeats while legalization pushes another clock cell into such a spot (``rail_relief.tcl``, ``move_clock_cells_onto_rail_vias``). On the slice's clock tree of this build it found 62, moved 64 in two rounds and left none; on the update partition, whose rows end at the core's edge 2 to 3 um past the last stack at x 44.04 um, it found 44, moved 45 and left none. The routed ECO lists any that later legalization put back, with the same test.
 
