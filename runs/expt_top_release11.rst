@@ -61,4 +61,4 @@ The ECO's crash found
 Between its two routes the ECO changes the master of 95 cells (Vt), sets 73 slew buffers and 358 hold buffers, and takes out the slew repeaters that made their net worse. Release 1.0's ECO took out none (``Took out 0 slew repeaters`` in its log); this one took out 3 (``slew_repeater11``, ``slew_repeater16`` and ``slew_repeater17``, whose inputs read 782.7, 663.6 and 724.5 ps at SS on the extracted clock pass against 315.8, 441.5 and 587.8 ps on their nets before). Two scratch copies of the build ran the ECO from the same final stage at six threads (session of 2026-12-28):
 
 - With the take-out skipped and nothing else changed, the second route got past the router's pin access (2,990 pins, 359 unique instance patterns) and into its detailed route, where the crash had been. The router keeps its pin access data alive from one route to the next in a run and updates it from the database's callbacks; a routed cell destroyed between two routes is what its update does not survive.
-- With the take-out judged on the clock pass's global route instead, before that pass's detailed route (commit 1fa5568), the same three repeaters came out (1949.4, 829.7 and 806.6 ps at SS on the global route's parasitics), and the ECO's second route (359 hold buffers, 780 nets) got past its pin access too.
+- With the take-out judged on the clock pass's global route instead, before that pass's detailed route (commit 1fa5568), the same three repeaters came out (1949.4, 829.7 and 806.6 ps at SS on the global route's parasitics), and the ECO ran to its end: its second route (359 hold buffers, 780 nets) ended with no marker after its 32nd iteration, and it read setup +17.5 ps at SS and hold +31.7 ps at SS and +11.4 ps at FF on its own extraction. That scratch database is not used further: the partitions are routed again for the IR fix (the slice's record), so the top is rebuilt from its floorplan on their new views.
