@@ -175,6 +175,60 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "Registers moved to a nearer leaf below the same gate: $moved_sinks"
 
+# Upper levels near their loads
+# The moves above leave the tree's upper levels where the builder put
+# them. In the release 1.1 slice, the level-5 drivers stood in a column at
+# x 65 um on the row ends west of SRAM 1 while their leaves lay up to
+# 142 um away (clkbuf_5_20__f_clk_regs: 16 leaves, their centre 115 um
+# away), and the routed wire of clknet_5_22__leaf_clk_regs (70 um across
+# the middle SRAM pair to 17 leaves) brought 313 ps of slew to its leaves
+# at SS and their registers 50 ps after the level's mean. A clock buffer
+# with two loads or more whose loads' centre lies more than 20 um from it
+# is moved to that centre, in passes until none moves, so that each level
+# follows the one below it; legalization then takes it to the nearest
+# free site. Single-load buffers (the delay chain at the root, the SRAMs'
+# own buffers) and the clock gates stay where they are.
+set upper_reach [ord::microns_to_dbu 20.0]
+set moved_upper 0
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set moved_now 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$output getNet] getSigType] ne "CLOCK" || [string match sram_clock_buffer* [$inst getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match clkload* [$sink getName]] || [[$sink getMaster] isBlock]} {
+        continue
+      }
+      lassign [$sink getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $center_x) + abs($y - $center_y) > $upper_reach} {
+      $inst setLocation [expr {int($center_x)}] [expr {int($center_y)}]
+      incr moved_now
+    }
+  }
+  incr moved_upper $moved_now
+  if {$moved_now == 0} {
+    break
+  }
+}
+puts "Upper clock buffers moved to their loads: $moved_upper in $pass pass(es)"
+
 # Hang each SRAM on the register tree through a buffer of its own at its
 # clock pin, fed from the net above the nearest leaf buffer, so that it is
 # clocked with the flops around it and its long pin wire gets a sharp edge.
