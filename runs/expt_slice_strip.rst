@@ -175,6 +175,13 @@ The slice of this build after its ECO on the fourth clock tree (commit 4336810) 
 
 Since commit 051eba0 the clock tree stage moves each such driver onto the last stack of its rail (its centre on the stack, snapped inward to the row's sites, kept two padding widths clear of fixed cells), locks it while the other cells are legalized round it, and repeats while legalization pushes another clock cell into such a spot (``rail_relief.tcl``, ``move_clock_cells_onto_rail_vias``). On the slice's clock tree of this build it found 62, moved 64 in two rounds and left none; on the update partition, whose rows end at the core's edge 2 to 3 um past the last stack at x 44.04 um, it found 44, moved 45 and left none. The routed ECO lists any that later legalization put back, with the same test.
 
+Fifth clock tree: upper levels near their loads
+-----------------------------------------------
+
+The slice with that move (commit 051eba0) was rerun from its clock tree stage in the release build at six threads, with the update partition's stages beside it. Its detailed route ended with no marker after its eighth iteration (markers after each: 16,919, 4,605, 3,777, 224, 66, 6, 6, 0). The ECO's clock trim then found the registers at SS from 298.1 to 386.6 ps around a mean of 336.1 ps, 50 ps late at 17 leaves, which no pad or Vt step can take back; the run was stopped in the ECO's clock pass (20 nets, 206 markers after each of its first three iterations). The 17 leaves hang on ``clknet_5_22__leaf_clk_regs``, whose driver ``clkbuf_5_22__f_clk_regs`` stood at x 65.2 um and its leaves at x 131 to 134 um: the routed net (34.2 fF, against 31.3 fF in the previous build with the same tree) brought 313 ps of slew to the leaves' inputs at SS (218 ps in the previous build), against 141 ps on the clock tree stage's estimates. Read on the clock tree stage's database, 12 level-5 drivers of the register tree stood in that column at x 65 um with their loads' centre 45 to 115 um away (``clkbuf_5_20__f_clk_regs``: 16 leaves, centre 114.6 um away, farthest 142.3 um). The stage moves leaf buffers to their registers and registers to a nearer leaf, but left the levels above where the builder had put them; the column west of SRAM 1 is also where the IR drop sat.
+
+Since commit 57c936c the stage moves every clock buffer with two loads or more whose loads' centre lies more than 20 um away to that centre, in passes until none moves, before the tree is legalized. On the slice it moved 29 buffers in three passes; the level-5 drivers' loads' centres now lie within 8 um (``clkbuf_5_20__f_clk_regs`` at x 137.5 um, 7.7 um from its leaves' centre). The registers before balancing spanned 224.9 to 321.6 ps at SS (220.6 to 349.9 ps before), the balance took 508 delay buffers (937 before, 15 late leaves given a BUFx12, none now), and the registers and SRAMs ended at -18.6 to +14.9 ps around their mean of 306.7 ps on the stage's estimates. The rail move then found 40 drivers past a last via stack, moved 41 and left none. On the update partition the new move took 2 buffers and the rail move 45.
+
 Not done
 --------
 
