@@ -187,7 +187,11 @@ puts "Registers moved to a nearer leaf below the same gate: $moved_sinks"
 # is moved to that centre, in passes until none moves, so that each level
 # follows the one below it; legalization then takes it to the nearest
 # free site. Single-load buffers (the delay chain at the root, the SRAMs'
-# own buffers) and the clock gates stay where they are.
+# own buffers), the clock gates and the roots of the gated trees stay where
+# they are: with the roots of the configuration words' gated trees moved,
+# the gates' ICGx1 drove 40 um to them across SRAM 1 (152 ps of slew at SS
+# once routed) and those words' registers came 34 to 58 ps after the
+# level's mean.
 set upper_reach [ord::microns_to_dbu 20.0]
 set moved_upper 0
 for {set pass 1} {$pass <= 8} {incr pass} {
@@ -198,6 +202,13 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       continue
     }
     if {[[$output getNet] getSigType] ne "CLOCK" || [string match sram_clock_buffer* [$inst getName]]} {
+      continue
+    }
+    # a gated tree's root stays beside its clock gate, whose ICGx1 would
+    # otherwise drive the long wire
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net ne "NULL" && [$input_net getFirstOutput] ne "NULL" &&
+        [string match ICG* [[[[$input_net getFirstOutput] getInst] getMaster] getName]]} {
       continue
     }
     set xs {}

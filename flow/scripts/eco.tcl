@@ -552,6 +552,24 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Nets that the edits left without wires are routed too. The release 1.1
+# slice's ECO swapped the Vt of 49 cells after its clock pass's route in
+# the same run, had no net to reroute, and stopped on "Some nets are not
+# routed" below; 86 such swaps in a run with no route before them (the
+# slice at commit 4336810) had left every wire in place.
+set bare 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL" ||
+      [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  dict set touched [$net getName] $net
+  incr bare
+  if {$bare <= 10} {
+    puts "  [$net getName] has no wires after the edits"
+  }
+}
+puts "$bare nets without wires after the edits are routed with the changed ones"
 puts "Rerouting [dict size $touched] nets"
 
 # route the changed nets
