@@ -182,6 +182,10 @@ The slice with that move (commit 051eba0) was rerun from its clock tree stage in
 
 Since commit 57c936c the stage moves every clock buffer with two loads or more whose loads' centre lies more than 20 um away to that centre, in passes until none moves, before the tree is legalized. On the slice it moved 29 buffers in three passes; the level-5 drivers' loads' centres now lie within 8 um (``clkbuf_5_20__f_clk_regs`` at x 137.5 um, 7.7 um from its leaves' centre). The registers before balancing spanned 224.9 to 321.6 ps at SS (220.6 to 349.9 ps before), the balance took 508 delay buffers (937 before, 15 late leaves given a BUFx12, none now), and the registers and SRAMs ended at -18.6 to +14.9 ps around their mean of 306.7 ps on the stage's estimates. The rail move then found 40 drivers past a last via stack, moved 41 and left none. On the update partition the new move took 2 buffers and the rail move 45.
 
+That slice was routed in the release build (commit 57c936c, the update partition beside it): its detailed route ended with no marker after its seventh iteration (16,887, 4,471, 3,729, 205, 1, 1, 0). The ECO's clock trim then read the registers at SS from 265.8 to 357.6 ps around a mean of 296.2 ps: the main tree had come 30 ps earlier, and 13 leaves of the hash key configuration words 2 and 3 (words 0 and 1) lay 34 to 58 ps after the mean. The own window pass swapped 21 clock cells and left them at +53.2 ps ("no swap helps"), and the final setup at SS read -34.2 ps from ``u_regs.g_hash_key[2].g_word[1].value[8]`` (launched late). Traced on the routed database, the gated tree's root ``clkbuf_0_u_regs.g_hash_key[3].g_word[1].gated_clk`` had been moved from beside its clock gate (x 105.6 um) to its loads' centre, over SRAM 1, and legalized to x 65.2 um: the gate's ICGx1 drove 40 um to it (152 ps of slew at SS, the root's input at 227.1 ps against 149.5 ps with the root beside the gate). The ECO then stopped on "Some nets are not routed" with no net to reroute, after 49 Vt swaps that followed its clock pass's route in the same run.
+
+Since commit 5247acf the roots of the gated trees stay beside their clock gates, and the ECO routes any net that its edits left without wires. On the slice's clock tree stage (scratch run of that commit's stage at six threads) the upper-level move took 24 buffers; the registers before balancing spanned 216.0 to 302.7 ps at SS, the balance took 398 delay buffers and 3 late leaves a BUFx12, and the registers and SRAMs ended at -19.7 to +17.9 ps around their mean of 297.8 ps on the stage's estimates; the rail move found 38 drivers, moved 38 and left none. The root of word 1 of hash key 3 stands at x 105.6 um beside its gate again, its input at 149.5 ps on the estimates.
+
 Not done
 --------
 
