@@ -552,24 +552,39 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# Nets that the edits left without wires are routed too. The release 1.1
-# slice's ECO swapped the Vt of 49 cells after its clock pass's route in
-# the same run, had no net to reroute, and stopped on "Some nets are not
-# routed" below; 86 such swaps in a run with no route before them (the
-# slice at commit 4336810) had left every wire in place.
+# Nets that the router's own test finds unrouted are routed too, by the
+# names that design_is_routed lists. The release 1.1 slice's ECO swapped
+# the Vt of 49 cells after its clock pass's route in the same run, had no
+# net to reroute, and stopped on "Some nets are not routed" below; a test
+# for nets without a wire object found none there, since the check counts
+# wire segments and vias, not the object.
+utl::teeStringBegin
+set routed [design_is_routed -verbose]
+set routed_log [utl::teeStringEnd]
 set bare 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL" ||
-      [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [dict exists $touched [$net getName]]} {
-    continue
+foreach {match name} [regexp -all -inline {Net (\S+) is not routed} $routed_log] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "design_is_routed named $name, which is no net"
   }
-  dict set touched [$net getName] $net
-  incr bare
-  if {$bare <= 10} {
-    puts "  [$net getName] has no wires after the edits"
+  if {[$net getSigType] in {POWER GROUND}} {
+    error "Supply net $name is not routed"
+  }
+  if {![dict exists $touched $name]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched $name $net
+    incr bare
+    if {$bare <= 10} {
+      puts "  $name is not routed after the edits"
+    }
   }
 }
-puts "$bare nets without wires after the edits are routed with the changed ones"
+if {!$routed && $bare == 0 && [dict size $touched] == 0} {
+  error "design_is_routed found the design unrouted but named no net"
+}
+puts "$bare nets that the edits left unrouted are routed with the changed ones"
 puts "Rerouting [dict size $touched] nets"
 
 # route the changed nets
