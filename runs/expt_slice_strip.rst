@@ -186,7 +186,17 @@ That slice was routed in the release build (commit 57c936c, the update partition
 
 Since commit 5247acf the roots of the gated trees stay beside their clock gates, and the ECO routes any net that its edits left without wires. On the slice's clock tree stage (scratch run of that commit's stage at six threads) the upper-level move took 24 buffers; the registers before balancing spanned 216.0 to 302.7 ps at SS, the balance took 398 delay buffers and 3 late leaves a BUFx12, and the registers and SRAMs ended at -19.7 to +17.9 ps around their mean of 297.8 ps on the stage's estimates; the rail move found 38 drivers, moved 38 and left none. The root of word 1 of hash key 3 stands at x 105.6 um beside its gate again, its input at 149.5 ps on the estimates.
 
+The release build ran the same stage (same figures) and went on at six threads, with the update partition's ECO and then its sign-off beside it. The detailed route ended with no marker after its 12th iteration, in about 50 minutes; it leaves the target of no marker by the tenth iteration missed by one marker:
+
+.. code-block:: text
+
+   iteration   1      2      3     4    5    6    7    8   9   10  11  12
+   markers     16301  4526   3516  504  218  122  111  59  13  1   1   0
+   minutes     10.2   13.2   11.1  6.2  2.0  0.9  0.9  0.7 2.8 0.3 0.0 1.0
+
+The final stage read setup -21.4 ps at SS (TNS -77.6 ps), hold +14.9 ps at SS and +1.8 ps at FF. The ECO's clock trim read the registers at SS from 263.2 to 335.5 ps around a mean of 287.3 ps and took the delay buffer off the 5 leaves later than 317.3 ps (all of them gated words' leaves, 26.6 to 27.1 ps each); its clock pass rerouted 5 nets (200, 195, 13 and then no marker) and read the registers at 263.5 to 318.4 ps; the own window pass swapped 8 clock cells and left the own window met: -23.9 to +26.9 ps around the mean at SS and -11.8 to +20.5 ps at FF. The ECO then stopped again on "Some nets are not routed", with no net left without a wire object: ``design_is_routed`` counts a net's wire segments and vias. Since commit 98b4723 the ECO routes the nets that ``design_is_routed -verbose`` names, and the slice's ECO was started again from its final stage; it had not ended when this was written.
+
 Not done
 --------
 
-The slice's route target, no marker by the tenth iteration, is met by the third attempt (none after the eighth) and with the fourth clock tree (none after the sixth), and missed by the first two (10 and 130 markers). Its own window is missed on the late side (third attempt +41.1 ps at SS; fourth clock tree +31.1 ps at SS and +33.9 ps at FF on its views), and hold is missed at SS after the ECO (-6.9 and -6.0 ps). The slice's sign-off, the top from its floorplan on the new views, B0, and ``make signoff`` from the empty build folder had not ended when this record was written.
+The slice's route target, no marker by the tenth iteration, was met by the third attempt (none after the eighth), with the fourth clock tree (none after the sixth) and with the fifth (none after the seventh), and missed by the first two (10 and 130 markers) and by the clock tree of commit 5247acf (one marker after the tenth, none after the twelfth). The ECO on that tree met the own window at SS and FF in its clock and window passes, but its routed ECO, GDS, views and sign-off (IR drop included) had not ended when this record was written; the IR drop has not been read on a layout with the rail move. The top from its floorplan on the new views, B0, and ``make signoff`` from the empty build folder have not run on them.
