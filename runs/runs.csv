@@ -56,3 +56,6 @@ expt_slice,expt_slice_strip fourth clock tree (a633a55),6_final,5.9,0.0,-6.0,,0,
 expt_slice,expt_slice_strip fourth clock tree ECO (4336810),6_final,6.9,0.0,2.6,,0,
 expt_update,expt_slice_strip release build ECO (4336810),6_final,27.1,0.0,4.5,,0,
 expt_top,expt_top_release11 route (d5f4fc1),6_final_preeco,4.7,0.0,-11.8,,0,
+expt_slice,expt_slice_strip upper levels moved (57c936c),6_final_preeco,-34.2,-53.6,-2.8,,0,
+expt_update,expt_slice_strip rail move release build ECO (5247acf),6_final,31.4,0.0,5.0,,0,
+expt_slice,expt_slice_strip gated roots beside their gates (5247acf),6_final_preeco,-21.4,-77.6,1.8,,0,
