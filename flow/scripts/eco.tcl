@@ -12,6 +12,45 @@ source [file join [file dirname [info script]] rail_relief.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
 set ::clock_tree_built 1
 
+# Nets that design_is_routed lists as unrouted, added to the dict of nets
+# to route; returns the dict. The release 1.1 slice's ECO swapped the Vt
+# of 49 cells after its clock pass's route in the same run, had no net to
+# reroute, and stopped on "Some nets are not routed"; a test before the
+# incremental global route found every net routed, so the global route's
+# end, with no detailed route after it, is what left them unrouted. The
+# check counts a net's wire segments and vias.
+proc add_unrouted_nets {touched} {
+  global block
+
+  utl::teeStringBegin
+  set routed [design_is_routed -verbose]
+  set routed_log [utl::teeStringEnd]
+  set added 0
+  foreach {match name} [regexp -all -inline {Net (\S+) is not routed} $routed_log] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "design_is_routed named $name, which is no net"
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      error "Supply net $name is not routed"
+    }
+    if {![dict exists $touched $name]} {
+      dict set touched $name $net
+      incr added
+      if {$added <= 10} {
+        puts "  $name is not routed"
+      }
+    }
+  }
+  if {!$routed && $added == 0 && [dict size $touched] == 0} {
+    error "design_is_routed found the design unrouted but named no net"
+  }
+  if {$added > 0} {
+    puts "$added unrouted nets added to the route"
+  }
+  return $touched
+}
+
 # Route the nets whose wires were cleared, after the incremental global
 # route was opened. The router can stop on a pin without access
 # (DRT-1231) on a net that the ECO did not touch. The wires of that pin's
@@ -22,6 +61,7 @@ proc eco_route {touched tag} {
   global block report_dir build_dir level
 
   global_route -end_incremental -congestion_report_file $report_dir/congestion_$tag.rpt
+  set touched [add_unrouted_nets $touched]
   for {set attempt 1} {[dict size $touched] > 0} {incr attempt} {
     set obstructions [expr {$level eq "expt_top" ? [block_partitions_m7 $block] : {}}]
     utl::teeStringBegin
@@ -552,39 +592,6 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# Nets that the router's own test finds unrouted are routed too, by the
-# names that design_is_routed lists. The release 1.1 slice's ECO swapped
-# the Vt of 49 cells after its clock pass's route in the same run, had no
-# net to reroute, and stopped on "Some nets are not routed" below; a test
-# for nets without a wire object found none there, since the check counts
-# wire segments and vias, not the object.
-utl::teeStringBegin
-set routed [design_is_routed -verbose]
-set routed_log [utl::teeStringEnd]
-set bare 0
-foreach {match name} [regexp -all -inline {Net (\S+) is not routed} $routed_log] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "design_is_routed named $name, which is no net"
-  }
-  if {[$net getSigType] in {POWER GROUND}} {
-    error "Supply net $name is not routed"
-  }
-  if {![dict exists $touched $name]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set touched $name $net
-    incr bare
-    if {$bare <= 10} {
-      puts "  $name is not routed after the edits"
-    }
-  }
-}
-if {!$routed && $bare == 0 && [dict size $touched] == 0} {
-  error "design_is_routed found the design unrouted but named no net"
-}
-puts "$bare nets that the edits left unrouted are routed with the changed ones"
 puts "Rerouting [dict size $touched] nets"
 
 # route the changed nets
