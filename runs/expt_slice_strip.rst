@@ -194,7 +194,7 @@ The release build ran the same stage (same figures) and went on at six threads, 
    markers     16301  4526   3516  504  218  122  111  59  13  1   1   0
    minutes     10.2   13.2   11.1  6.2  2.0  0.9  0.9  0.7 2.8 0.3 0.0 1.0
 
-The final stage read setup -21.4 ps at SS (TNS -77.6 ps), hold +14.9 ps at SS and +1.8 ps at FF. The ECO's clock trim read the registers at SS from 263.2 to 335.5 ps around a mean of 287.3 ps and took the delay buffer off the 5 leaves later than 317.3 ps (all of them gated words' leaves, 26.6 to 27.1 ps each); its clock pass rerouted 5 nets (200, 195, 13 and then no marker) and read the registers at 263.5 to 318.4 ps; the own window pass swapped 8 clock cells and left the own window met: -23.9 to +26.9 ps around the mean at SS and -11.8 to +20.5 ps at FF. The ECO then stopped again on "Some nets are not routed", with no net left without a wire object: ``design_is_routed`` counts a net's wire segments and vias. Commit 98b4723 added the nets that ``design_is_routed -verbose`` names before the ECO's last route; run again, the ECO named none there and stopped the same way, so the nets are left unrouted by the incremental global route's end itself, after which the ECO, with no net to route, ran no detailed route. Since commit 3e9f1c0 the ECO's route adds the nets named by that check after each incremental global route, and the slice's ECO was started again from its final stage; it had not ended when this was written.
+The final stage read setup -21.4 ps at SS (TNS -77.6 ps), hold +14.9 ps at SS and +1.8 ps at FF. The ECO's clock trim read the registers at SS from 263.2 to 335.5 ps around a mean of 287.3 ps and took the delay buffer off the 5 leaves later than 317.3 ps (all of them gated words' leaves, 26.6 to 27.1 ps each); its clock pass rerouted 5 nets (200, 195, 13 and then no marker) and read the registers at 263.5 to 318.4 ps; the own window pass swapped 8 clock cells and left the own window met: -23.9 to +26.9 ps around the mean at SS and -11.8 to +20.5 ps at FF. The ECO then stopped again on "Some nets are not routed", with no net left without a wire object: ``design_is_routed`` counts a net's wire segments and vias. Commit 98b4723 added the nets that ``design_is_routed -verbose`` names before the ECO's last route; run again, the ECO named none there and stopped the same way, so the nets are left unrouted by the incremental global route's end itself, after which the ECO, with no net to route, ran no detailed route. Since commit a90b500 the ECO's route adds the nets named by that check after each incremental global route, and the slice's ECO was started again from its final stage; it had not ended when this was written.
 
 Not done
 --------
