@@ -332,7 +332,7 @@ A register write and keys that use it
    Each written word takes effect at one point between the edge that samples its flit and the edge at which its response flit is sampled. Keys sampled before the flit see the old value, keys after the response see the new one, and a key in between sees one or the other, consistently across all the table's partitions. ``PRIORITY`` in particular ranks each key under exactly one setting.
 
 A mask or hash-key write and the class's entries
-   A write to a word of ``MASK[c]`` or ``HASH_KEY[c][w]`` is refused while class *c* is in use: while it holds an entry (installed and not deleted, expired or consumed, in the table or the stash) or while an insert or delete of class *c* is in progress (taken from the command queue and not yet completed). A refused write is answered with an error and has no effect. The class is judged at one point between the write's flit and its response. A table word whose parity has gone bad counts as free, but it holds its class until an insert writes over it or a core reset clears it. So every entry of a class is placed under the class's current mask and hash keys, and a change of either starts from an empty class.
+   A write to a word of ``MASK[c]`` or ``HASH_KEY[c][w]`` is refused while class *c* is in use: while it holds an entry (installed and not deleted, expired or consumed, in the table or the stash) or while a command whose class field is *c*, of any opcode, is in progress (taken from the command queue and not yet completed). A command whose completion is the next to be sent and waits only for a completion credit may count either way. A refused write is answered with an error and has no effect. The class is judged at one point between the write's flit and its response. A table word whose parity has gone bad counts as free, but it holds its class until an insert writes over it or a core reset clears it. So every entry of a class is placed under the class's current mask and hash keys, and a change of either starts from an empty class.
 
 A ring access during a core reset
    A request whose flit is sampled while the core is in reset, or within four ``ring_clk`` edges after ``rst_n`` is released, is answered with an error and has no effect. Every request outstanding when ``rst_n`` falls is answered with an error, unless its done response is sampled within four ``ring_clk`` edges after the fall, and may or may not have taken effect (the core reset clears every register anyway).
