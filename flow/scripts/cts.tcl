@@ -302,6 +302,77 @@ pad_clock_cells
 detailed_placement
 estimate_parasitics -placement
 
+# Far registers on a leaf of their own. Legalization can carry a leaf that
+# stood at its registers' centre over an SRAM to the free sites on one side
+# of it: in the release 1.1 slice the leaf of a hash-key word came to rest
+# at x 65.2 um, west of SRAM 1, 41 um from two of its registers east of it,
+# whose routed clock pins then saw 62.3 ps of slew at TT against the 60 ps
+# limit. A leaf's registers that still lie more than far_sink from it, now
+# that it is legal, are grouped by the side of the leaf they lie on, and
+# each group gets a buffer of the leaf's own kind at its centre, fed from
+# the leaf's input net, so that it stands at the leaf's depth of the tree.
+set split_leaves 0
+set split_sinks 0
+set far_groups {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set sink [$iterm getInst]
+  if {![string match SDFH* [[$sink getMaster] getName]] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf [$driver getInst]
+  lassign [$sink getLocation] x y
+  lassign [$leaf getLocation] lx ly
+  set dx [expr {$x - $lx}]
+  set dy [expr {$y - $ly}]
+  if {abs($dx) + abs($dy) <= $far_sink} {
+    continue
+  }
+  if {abs($dx) >= abs($dy)} {
+    set side [expr {$dx > 0 ? "east" : "west"}]
+  } else {
+    set side [expr {$dy > 0 ? "north" : "south"}]
+  }
+  dict lappend far_groups [list [$leaf getName] $side] $iterm
+}
+dict for {key iterms} $far_groups {
+  lassign $key leaf_name side
+  set leaf [$block findInst $leaf_name]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clock_split_$split_leaves]
+  set net [odb::dbNet_create $block clock_split_net_$split_leaves]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {int($center_x)}] [expr {int($center_y - $center_y % 270)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Leaf %s: %d register(s) %s of it on clock_split_%d" $leaf_name [llength $iterms] $side $split_leaves]
+  incr split_leaves
+  incr split_sinks [llength $iterms]
+}
+puts "Far registers given a leaf of their own: $split_sinks on $split_leaves new leaves"
+if {$split_leaves > 0} {
+  pad_clock_cells
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Port budgets count from the mean clock arrival once the tree is built, so
 # the SDC is read again.
 set ::clock_tree_built 1
