@@ -59,3 +59,6 @@ expt_top,expt_top_release11 route (d5f4fc1),6_final_preeco,4.7,0.0,-11.8,,0,
 expt_slice,expt_slice_strip upper levels moved (57c936c),6_final_preeco,-34.2,-53.6,-2.8,,0,
 expt_update,expt_slice_strip rail move release build ECO (5247acf),6_final,31.4,0.0,5.0,,0,
 expt_slice,expt_slice_strip gated roots beside their gates (5247acf),6_final_preeco,-21.4,-77.6,1.8,,0,
+expt_update,partitions_refusal global route repaired (8bae3b7),5_global_route,10.0,0.0,6.0,0,,
+expt_update,partitions_refusal ECO (85699fe),6_final,9.8,0.0,5.0,,0,
+expt_slice,partitions_refusal first pass ECO (85699fe),6_final,12.8,0.0,5.1,,0,

@@ -4,9 +4,11 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 ![Routed top level after its ECO](runs/expt_top_eco.png)
 
-**RTL frozen at commit 273f6fa** (latency 11 cycles). **Release 1.0 is commit f335de8.** `make signoff` in a clean clone at that commit (2026-12-27, 04:22:55 to 06:52:40) ended PASS: SIGNOFF PASS for `expt_slice` (29 checks), `expt_update` (28), `expt_top` (30) and B0, `expt_top_b0` (31, with its own 520 ps port budgets); both revisions' hand-off views built and checked; and the project's own checks passed (four-state, measure, scan shift of every chain, flat timing with core skew 68.1 ps at SS and 66.0 ps at FF). `signoff run --release` passed for all four at the same commit. The run resumed a build whose stages were taken as built where the content of their inputs matched; which stage ran where is in the run record (runs/make_signoff_release.rst): the top's route and ECO ran in a scratch copy of that build with the committed scripts, and the top's last Vt stage, B0, the hand-offs and every check ran in this run. signoff/pending is empty.
+**RTL frozen at commit 8bae3b7** (latency 11 cycles). Since that freeze the table refuses a write to `MASK` or `HASH_KEY` while its class is in use, with an error response and no effect (*Minelauva-EXPT interface*, section Where requests meet), and the interface states seven behaviours that a reader had to guess before.
 
-**Release 1.1 is in progress** and not declared. It is being built in one `build/` folder that started empty, by `make` from the committed files at six threads. The slice's IR miss (0.407% VDD, 0.470% VSS against 0.4% after its earlier ECO) came from clock drivers on row ends past the last rail via stack west of SRAM 1; the clock tree stage now moves such drivers onto the stack, keeps every upper-level clock buffer within 20 um of its loads' centre and leaves the gated trees' roots beside their clock gates, and both partitions were rebuilt from their clock tree stage. In that build the update partition passes its sign-off (SIGNOFF PASS, 28 checks at commit 5247acf; setup +31.4 ps, hold +5.0 ps, IR drop 0.221% VDD and 0.202% VSS; runs/expt_update_release11_signoff.txt). The slice's route ended with no marker after its 12th iteration (one marker after the 10th, against the target of none), and its ECO's clock and window passes met the own window (-23.9 to +26.9 ps at SS, -11.8 to +20.5 ps at FF), but the ECO stopped twice on nets left unrouted by its Vt swaps and runs again with those nets routed; the slice has no views or sign-off on this tree yet (runs/expt_slice_strip.rst). The top's ECO crash is found and fixed: it took routed cells out between two routes of one run, which the router's pin access update does not survive, and a scratch ECO with the fix ran to its end with no marker (runs/expt_top_release11.rst). The top must be rebuilt from its floorplan on the partitions' new views; B0, the hand-offs and the project's checks have not run in this build.
+**Release 1.0 is commit f335de8**, built from the RTL frozen at 273f6fa, which has no such check. In release 1.0 a `HASH_KEY` write (or a `MASK` write, which the interface then asked firmware not to make on a class with entries) left the class's entries live in buckets that lookups and commands no longer reach: they miss, a re-insert makes a second live entry of the same key, and a deleted entry hits again when the old key is written back. Release 1.0 should not be used where firmware changes a class's hash key after installing entries. `make signoff` in a clean clone at that commit (2026-12-27, 04:22:55 to 06:52:40) ended PASS: SIGNOFF PASS for `expt_slice` (29 checks), `expt_update` (28), `expt_top` (30) and B0, `expt_top_b0` (31, with its own 520 ps port budgets); both revisions' hand-off views built and checked; and the project's own checks passed (four-state, measure, scan shift of every chain, flat timing with core skew 68.1 ps at SS and 66.0 ps at FF). `signoff run --release` passed for all four at the same commit (runs/make_signoff_release.rst). Its SLVT share was counted after detailed placement only, and its hand-off SDC sources the sign-off installation's helper, so it cannot be read without that installation.
+
+**Release 1.1 is in progress** and not declared. Every level is being rebuilt from the RTL of 8bae3b7 in one `build/` folder that started empty, by `make` from the committed files at six threads. A first build of the partitions on this RTL ended with sign-off misses on one slew pin in each partition, two clock pins of the slice at 62.3 ps of slew at TT, and the slice's die width (runs/partitions_refusal.rst); the partitions' ECO now splits nets near the slew limit, the clock tree stage gives far registers a leaf of their own, and the slice keeps its frozen width. That build was lost with its machine before the fixes were laid out, and a new one has started from synthesis. The top, B0, the hand-offs with the resolved SDC, the SLVT measurement of the final layouts and the project's checks have not run on this RTL.
 
 ## Targets and results
 
@@ -49,6 +51,7 @@ Figures from `make signoff` in a clean clone at commit f335de8 (the sign-off run
 - **Core skew shares.** `make flat-timing` now holds each share of the core skew budget on its own, and it fails on the release 1.0 build although core skew is 68.1 ps. At SS every level's earliest registers sit outside the 30 ps own window (the top's 40.8 ps before its mean, the slices' 34.4 ps, the update partition's 31.8 ps), and at FF the update partition's mean is 18.1 ps after the top's, over the 15 ps balance. B0 misses the same shares, and its route moved no partition `clk` pin by more than 0.5 ps (runs/flat_timing_shares.rst). `make signoff` runs this check, so its own checks will fail on these layouts until the trees are balanced again.
 - **Hand-off models.** The earliest clock to out of an output is up to 20.4 ps earlier in the netlist than in the model (A0; 19.1 ps in B0), because a model keeps one table per output. B0's link outputs agree within 8.39 ps, near the 10 ps tolerance. The release's models ended their `clk` clock tree path arcs at a partition's pin whenever a partition held the earliest or latest register, which left out that partition's own tree (at TT 251.1 to 304.6 ps against registers at 422.4 to 535.8 ps). The hand-off script now sets the arcs from the arrivals at every level's registers and SRAMs, and `make handoff-check` compares them with the full netlist. Models written by it from the release layouts agree within 3.5 ps (A0) and 4.0 ps (B0), and the release's own A0 models fail that check on 10 arcs (runs/clock_tree_arcs.rst).
 
+- **Bench on the class-use check.** The bench judges each `MASK` or `HASH_KEY` answer only where the class is surely in use or surely idle over the whole window from flit to response, and accepts either answer in between: when the class's only entries are one-shot or due to expire, when its last entry is being deleted, and within 13 cycles of a consume or 2 of a completion. A command in progress makes a refusal required only for a persistent insert whose credit has returned, so a design that judged entries alone would probably pass; no such mutant has been tried. The bench never sends a mask write while an insert of an empty class may still wait in the queue, so the engine's masking of a command taken just before such a write lands is covered by reasoning only (*Minelauva-EXPT microarchitecture*, section Update partition). `test=overwrite` puts no entry of its class in the stash; only the random runs reach classes held through the stash. A table word whose parity has gone bad holds its class until it is written over or the core is reset.
 - **Bench after the release.** Commit 2a77c27 adds corrupted SRAM words to `test=ring` and 2,048 `FULL` completions to `test=kicks`. With it, only the sign-off's design, bench, gate-level, mutant and coverage checks have been run (on the release's netlists). The corruption is a hook in the project's own SRAM simulation model, so `test=ring` fails with any other model. `test=kicks` ends at 166 µs of simulated time against the bench's 200 µs watchdog.
 
 ## Using it
