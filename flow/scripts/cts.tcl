@@ -192,6 +192,41 @@ puts "Registers moved to a nearer leaf below the same gate: $moved_sinks"
 # the gates' ICGx1 drove 40 um to them across SRAM 1 (152 ps of slew at SS
 # once routed) and those words' registers came 34 to 58 ps after the
 # level's mean.
+# The tree builder's long-wire repair can put a buffer (wire*) between a
+# level and its loads. Its driver then has one load and stays where the
+# builder put it: in a release 1.1 slice build, clkbuf_5_20__f_clk_regs
+# stayed at x 65.2 um, y 77.0 um behind wire4472, whose 11 leaves lay
+# about 75 um away at x 135 um, and their 300 registers came 65 ps after
+# the level's mean. Such buffers are taken out, so that their driver moves
+# to its loads below; repair_design later buffers what still needs it.
+set long_wire_buffers {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match wire* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]] ||
+      $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" ||
+      [llength [[$output getNet] getBTerms]] > 0} {
+    continue
+  }
+  lappend long_wire_buffers $inst
+}
+foreach inst $long_wire_buffers {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  puts "Long-wire buffer [$inst getName] taken out, its [llength $loads] load(s) on [$input_net getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
 set upper_reach [ord::microns_to_dbu 20.0]
 set moved_upper 0
 for {set pass 1} {$pass <= 8} {incr pass} {
