@@ -417,6 +417,97 @@ report_corner_timing cts_built
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
+# Leaves with a heavy load split in two. The routed clock pins of the
+# release 1.1 slice saw up to 1.8 times the slew that this stage estimated
+# (68.4 ps at SS routed for 38.7 estimated), and sign-off allows 60 ps at
+# TT. A leaf whose registers see more than split_slew on the estimates here
+# keeps the half of its registers on its side of their median along their
+# wider spread, and a buffer of its kind, fed from its input net, takes the
+# other half at their centre; the leaf moves to its own half's centre.
+set split_slew 30.0
+set slew_splits 0
+for {set round 1} {$round <= 2} {incr round} {
+  set heavy {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set sink [$iterm getInst]
+    if {![string match SDFH* [[$sink getMaster] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[get_property $pin slew_max_rise] > $split_slew} {
+      dict set heavy [[$driver getInst] getName] 1
+    }
+  }
+  set split_now 0
+  foreach leaf_name [dict keys $heavy] {
+    set leaf [$block findInst $leaf_name]
+    set sinks {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] < 4} {
+      continue
+    }
+    set xs [lsort -integer [lmap entry $sinks {lindex $entry 1}]]
+    set ys [lsort -integer [lmap entry $sinks {lindex $entry 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    set low [lrange $ordered 0 [expr {$half - 1}]]
+    set high [lrange $ordered $half end]
+    lassign [$leaf getLocation] lx ly
+    set leaf_coord [expr {$axis == 1 ? $lx : $ly}]
+    set median [lindex [lindex $ordered $half] $axis]
+    if {$leaf_coord < $median} {
+      set keep $low
+      set move $high
+    } else {
+      set keep $high
+      set move $low
+    }
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clock_slew_split_$slew_splits]
+    set net [odb::dbNet_create $block clock_slew_split_net_$slew_splits]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach group [list $keep $move] inst [list $leaf $buffer] {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        lassign $entry iterm x y
+        incr sum_x $x
+        incr sum_y $y
+        if {$inst eq $buffer} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      set center_x [expr {$sum_x / [llength $group]}]
+      set center_y [expr {$sum_y / [llength $group]}]
+      $inst setLocation $center_x [expr {$center_y - $center_y % 270}]
+    }
+    $buffer setPlacementStatus PLACED
+    puts [format "Leaf %s split: %d register(s) kept, %d on clock_slew_split_%d" $leaf_name \
+      [llength $keep] [llength $move] $slew_splits]
+    incr slew_splits
+    incr split_now
+  }
+  if {$split_now == 0} {
+    break
+  }
+  pad_clock_cells
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Heavy leaves split for clock pin slew: $slew_splits"
+
 # Balance the leaves of the tree. The tree builder left the registers of
 # the slice spread over about 80 ps at SS (long wires to some leaf buffers
 # on the far side of the SRAM columns), while the core skew through the
