@@ -3,6 +3,14 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 6
+# Detailed routing is most of the slice's build: in a release 1.1 build at
+# six threads its route took 4 h 5 min, its first four iterations 2 h 11 min
+# with about six threads busy. Its route and ECO stages run at nine, so
+# that with the update partition at six beside them the machine's 15
+# cores are busy.
+FLOW_ROUTE_THREADS_expt_slice ?= 9
+# threads of a level's stage
+flow_threads = $(if $(filter route eco,$(2)),$(or $(FLOW_ROUTE_THREADS_$(1)),$(FLOW_THREADS)),$(FLOW_THREADS))
 FLOW_LEVELS := expt_slice expt_update
 
 # The platform overwrites DONT_USE_CELLS unless it comes from the command line.
@@ -26,7 +34,7 @@ flow_orfs = $(FLOW_RUN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 flow_stage = cd $(FLOW_ROOT) && mkdir -p build/$(1)/logs build/$(1)/reports && \
 	FLOW_LEVEL=$(1) FLOW_ROOT=$(FLOW_ROOT) FLOW_SDC=$(call flow_sdc,$(1)) \
 	FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	$(FLOW_RUN) openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+	$(FLOW_RUN) openroad -exit -no_init -no_splash -threads $(call flow_threads,$(1),$(2)) \
 	-log build/$(1)/logs/$(2).log flow/scripts/$(2).tcl
 
 flow_check = cd $(FLOW_ROOT) && CHECK_LEVEL=$(1) CHECK_INPUT=$(2) FLOW_HOME=$(FLOW_HOME) \
@@ -45,6 +53,7 @@ flow_check = cd $(FLOW_ROOT) && CHECK_LEVEL=$(1) CHECK_INPUT=$(2) FLOW_HOME=$(FL
 .PHONY: flow-always
 
 FLOW_STAMP_SETTINGS = 'threads $(FLOW_THREADS)' 'dont_use $(FLOW_DONT_USE)' 'platform $(FLOW_HOME)'
+flow_stamp_settings = 'threads $(call flow_threads,$(1),$(2))' 'dont_use $(FLOW_DONT_USE)' 'platform $(FLOW_HOME)'
 
 flow_path = $(if $(filter /%,$(1)),$(1),$(FLOW_ROOT)/$(1))
 
@@ -193,7 +202,7 @@ $(call flow_each,1_synth.v): build/%/1_synth.v: build/%/synth.hash
 # level, stage, file read, file written, other build files read
 define flow_stamped_stage
 $(call flow_stamp_rule,$(1),build/$(1)/stamps/$(2).hash,build/$(1)/$(4),\
-	$$(call flow_stage_reads,$(1),$(2),build/$(1)/$(3) $(5)),$$(FLOW_STAMP_SETTINGS),build/$(1)/$(3))
+	$$(call flow_stage_reads,$(1),$(2),build/$(1)/$(3) $(5)),$$(call flow_stamp_settings,$(1),$(2)),build/$(1)/$(3))
 
 build/$(1)/$(4): build/$(1)/stamps/$(2).hash
 	$$(call flow_stage,$(1),$(2))
@@ -232,7 +241,7 @@ $(call flow_each,6_final_preeco.odb): build/%/6_final_preeco.odb: build/%/stamps
 	$(call flow_built,$<)
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stamp_rule,$(level),build/$(level)/stamps/eco.hash,build/$(level)/6_final.odb,\
-	$$(call flow_stage_reads,$(level),eco,build/$(level)/6_final_preeco.odb build/$(level)/6_final_preeco.spef),$$(FLOW_STAMP_SETTINGS),\
+	$$(call flow_stage_reads,$(level),eco,build/$(level)/6_final_preeco.odb build/$(level)/6_final_preeco.spef),$$(call flow_stamp_settings,$(level),eco),\
 	build/$(level)/6_final_preeco.odb)))
 
 $(call flow_each,6_final.odb): build/%/6_final.odb: build/%/stamps/eco.hash
