@@ -175,90 +175,6 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "Registers moved to a nearer leaf below the same gate: $moved_sinks"
 
-# Clock gates on the far side of an SRAM from their leaf. The tree
-# builder clusters the clock gates' CLK pins as sinks of the ungated tree,
-# and in the release 1.1 slice it gave clkbuf_leaf_3_clk, at x 106 um,
-# two gates at x 65 um west of the middle SRAM pair. Its routed wire went
-# 95 um for a 41 um span, and those gates' registers came 50 ps later than
-# this stage had estimated, 70 ps after the level's mean, while the gates
-# whose leaf stood on their own side kept within 10 ps of their estimate.
-# A clock gate whose leaf lies across an SRAM (the box between the two
-# overlaps the SRAM's) is moved to the nearest buffer of the same tree
-# that drives clock gates and lies on its side.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-proc crosses_macro {x1 y1 x2 y2} {
-  foreach box $::macro_boxes {
-    lassign $box bx1 by1 bx2 by2
-    if {min($x1, $x2) < $bx2 && max($x1, $x2) > $bx1 && min($y1, $y2) < $by2 && max($y1, $y2) > $by1} {
-      return 1
-    }
-  }
-  return 0
-}
-set gate_leaves_by_root {}
-set gate_leaf_root {}
-foreach inst [$block getInsts] {
-  set output [$inst findITerm Y]
-  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  if {[[$output getNet] getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set root [clock_tree_root $inst]
-      dict lappend gate_leaves_by_root $root $inst
-      dict set gate_leaf_root [$inst getName] $root
-      break
-    }
-  }
-}
-set moved_gates 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set iterm [$gate findITerm CLK]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![dict exists $gate_leaf_root [[$driver getInst] getName]]} {
-    continue
-  }
-  lassign [$gate getLocation] x y
-  lassign [[$driver getInst] getLocation] dx dy
-  if {![crosses_macro $x $y $dx $dy]} {
-    continue
-  }
-  set distance 1e12
-  set from [[$driver getInst] getName]
-  set best ""
-  foreach leaf [dict get $gate_leaves_by_root [dict get $gate_leaf_root $from]] {
-    lassign [$leaf getLocation] lx ly
-    set leaf_distance [expr {abs($x - $lx) + abs($y - $ly)}]
-    if {$leaf_distance < $distance && ![crosses_macro $x $y $lx $ly]} {
-      set best $leaf
-      set distance $leaf_distance
-    }
-  }
-  if {$best ne ""} {
-    $iterm disconnect
-    $iterm connect [[$best findITerm Y] getNet]
-    puts [format "Clock gate %s moved from %s to %s, %.1f um away" [$gate getName] $from \
-      [$best getName] [ord::dbu_to_microns $distance]]
-    incr moved_gates
-  }
-}
-puts "Clock gates moved to a leaf on their side of the SRAMs: $moved_gates"
-
 # Upper levels near their loads
 # The moves above leave the tree's upper levels where the builder put
 # them. In the release 1.1 slice, the level-5 drivers stood in a column at
@@ -489,6 +405,95 @@ puts "Far registers given a leaf of their own: $split_sinks on $split_leaves new
 if {$split_leaves > 0} {
   pad_clock_cells
   detailed_placement
+  estimate_parasitics -placement
+}
+
+# Clock gates on the far side of an SRAM from their leaf. The tree
+# builder clusters the clock gates' CLK pins as sinks of the ungated tree,
+# and in the release 1.1 slice it gave clkbuf_leaf_3_clk, at x 106 um,
+# two gates at x 65 um west of the middle SRAM pair. Its routed wire went
+# 95 um for a 41 um span, and those gates' registers came 50 ps later than
+# this stage had estimated, 70 ps after the level's mean, while the gates
+# whose leaf stood on their own side kept within 10 ps of their estimate.
+# Once the tree is legal, a clock gate whose leaf lies across an SRAM (the
+# box between the two overlaps the SRAM's) is moved to the nearest buffer
+# of the same tree that drives clock gates and lies on its side. Before
+# legalization the leaf can still stand over the SRAM, where the upper
+# levels' move put it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc crosses_macro {x1 y1 x2 y2} {
+  foreach box $::macro_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {min($x1, $x2) < $bx2 && max($x1, $x2) > $bx1 && min($y1, $y2) < $by2 && max($y1, $y2) > $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+set gate_leaves_by_root {}
+set gate_leaf_root {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  if {[[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set root [clock_tree_root $inst]
+      dict lappend gate_leaves_by_root $root $inst
+      dict set gate_leaf_root [$inst getName] $root
+      break
+    }
+  }
+}
+set moved_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set iterm [$gate findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![dict exists $gate_leaf_root [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  lassign [[$driver getInst] getLocation] dx dy
+  if {![crosses_macro $x $y $dx $dy]} {
+    continue
+  }
+  set distance 1e12
+  set from [[$driver getInst] getName]
+  set best ""
+  foreach leaf [dict get $gate_leaves_by_root [dict get $gate_leaf_root $from]] {
+    lassign [$leaf getLocation] lx ly
+    set leaf_distance [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$leaf_distance < $distance && ![crosses_macro $x $y $lx $ly]} {
+      set best $leaf
+      set distance $leaf_distance
+    }
+  }
+  if {$best ne ""} {
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "Clock gate %s moved from %s to %s, %.1f um away" [$gate getName] $from \
+      [$best getName] [ord::dbu_to_microns $distance]]
+    incr moved_gates
+  }
+}
+puts "Clock gates moved to a leaf on their side of the SRAMs: $moved_gates"
+if {$moved_gates > 0} {
   estimate_parasitics -placement
 }
 
