@@ -62,3 +62,10 @@ expt_slice,expt_slice_strip gated roots beside their gates (5247acf),6_final_pre
 expt_update,partitions_refusal global route repaired (8bae3b7),5_global_route,10.0,0.0,6.0,0,,
 expt_update,partitions_refusal ECO (85699fe),6_final,9.8,0.0,5.0,,0,
 expt_slice,partitions_refusal first pass ECO (85699fe),6_final,12.8,0.0,5.1,,0,
+expt_slice,partitions_release11 first tree global route repaired (2382dd3),5_global_route,3.0,0.0,-4.3,0,,
+expt_update,partitions_release11 global route repaired (2382dd3),5_global_route,0.5,0.0,5.8,0,,
+expt_slice,partitions_release11 first tree route (2382dd3),6_final_preeco,-24.1,-29.2,-7.0,,0,
+expt_update,partitions_release11 route (2382dd3),6_final_preeco,-10.1,-37.2,3.1,,0,
+expt_update,partitions_release11 ECO (2382dd3),6_final,10.1,0.0,4.6,,0,
+expt_update,partitions_release11 sign-off (538d192),6_final,7.4,0.0,4.6,,0,
+expt_slice,partitions_release11 second tree global route repaired (538d192),5_global_route,7.7,0.0,6.0,0,,

@@ -42,15 +42,15 @@ expt_top_b0,synth_cells,5511
 expt_top_b0,timed_endpoints,9200
 expt_top_b0,wire_length_um,183139
 expt_update,bench_lookups_per_kcycle,600
-expt_update,cell_area_um2,3487.17
+expt_update,cell_area_um2,3471.26
 expt_update,core_area_um2,4743.05
 expt_update,die_area_um2,4881.6
 expt_update,excepted_endpoints,0
 expt_update,exceptions,2
-expt_update,hold_slack_ns,0.005019
+expt_update,hold_slack_ns,0.004606
 expt_update,period_ns,1
-expt_update,power_mw,4.53326
-expt_update,setup_slack_ns,0.028792
-expt_update,synth_cells,18969
-expt_update,timed_endpoints,18972
-expt_update,wire_length_um,156459
+expt_update,power_mw,4.4909
+expt_update,setup_slack_ns,0.007394
+expt_update,synth_cells,17960
+expt_update,timed_endpoints,19020
+expt_update,wire_length_um,151957

@@ -1,6 +1,7 @@
 # Picture of a level's database after its routed ECO, for the run records.
 # Writes runs/LEVEL_eco.png from build/LEVEL/6_final.odb (or PICTURE_DIR).
-# make pictures runs it for the slice and the top.
+# make pictures runs it for the slice and the top. PICTURE_WIDTH sets the
+# width in pixels (600 by default); the narrow update partition takes 300.
 set level $::env(PICTURE_LEVEL)
 set root [file normalize [file join [file dirname [info script]] ..]]
 set dir [expr {[info exists ::env(PICTURE_DIR)] ? $::env(PICTURE_DIR) : "$root/build/$level"}]
@@ -16,7 +17,8 @@ foreach part {expt_slice expt_update} {
   }
 }
 read_db $dir/6_final.odb
-save_image -width 600 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 600}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $root/runs/${level}_eco.png

@@ -1,0 +1,144 @@
+Partitions of release 1.1 from an empty build
+=============================================
+
+Both partitions were built from synthesis of the RTL frozen at commit 8bae3b7, in a ``build/`` folder that started empty on a new machine, by ``make final-expt_slice`` and ``make final-expt_update`` at six threads each, side by side. The build started at commit d6074b2 on 2026-12-29 at 03:53 UTC. Synthesis, floorplan, scan and placement ran once; the clock tree stage was changed twice after reading its results (below), and both partitions were rerun from it each time, since its script is shared.
+
+Clock tree stage
+----------------
+
+Figures from ``build/LEVEL/logs/cts.log``, on the stage's placement estimates at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, commit of ``cts.tcl``
+     - Registers before balancing
+     - Registers and SRAMs around their mean
+     - Port register skew
+     - Worst clock pin slew
+   * - 3c2a8a0 (far registers on a leaf of their own)
+     - 258.0 to 387.0 ps
+     - -20.5 to +65.6 ps (mean 322.2 ps)
+     - 84.8 ps
+     - 42.4 ps
+   * - e0c8916 (the builder's long-wire buffers taken out)
+     - 258.0 to 322.8 ps
+     - -19.7 to +13.3 ps (mean 321.3 ps)
+     - 23.7 ps
+     - 42.4 ps
+   * - 2382dd3 (heavy leaves split)
+     - 258.0 to 322.8 ps
+     - -19.7 to +13.3 ps (mean 321.3 ps)
+     - 23.8 ps
+     - 38.0 ps (an SRAM clock pin; registers 27.9 ps)
+
+- At 3c2a8a0 the stage gave 30 registers of the slice 17 new leaves, since legalization had left them more than 20 um from their leaf (3 registers on 3 leaves in the update partition). The 300 latest registers (387 ps) hung on 11 leaves at x 132 to 145 um, y 3 to 30 um, below ``clkbuf_5_20__f_clk_regs``, which stood at x 65.2 um, y 77.0 um. The tree builder's long-wire repair had put ``wire4472`` between that driver and its leaves, so the driver had one load and the upper-level move, which passes over single-load buffers, left it there.
+- At e0c8916 the stage takes such buffers out before the move. The driver then moved to its leaves, and the latest registers came to 322.8 ps before balancing.
+- The worst estimated clock pin slew was 42.4 ps, on the registers of hash-key word 3.1 around a leaf at x 58.0 um, y 34.6 um. The slice's first build had read 38.7 ps here and 68.4 ps at SS on the routed layout. At 2382dd3 a leaf whose registers see more than 30 ps is split: 12 splits in two rounds, all in hash-key words. Registers then read at most 27.9 ps; the four SRAM clock pins read 36.4 to 38.0 ps, as in earlier builds, whose routed SRAM pins passed sign-off's clock slew limit.
+- The update partition's figures were the same at all three commits: registers -21.4 to +15.1 ps around their mean of 314.5 ps, port register skew 34.7 ps, worst clock pin slew 24.0 ps; no heavy leaf.
+- The rail move found 33 clock drivers of the slice past the last via stack of a rail and moved 33 in one round; in the update partition 106 and 116 in three rounds, none left.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Overflow
+     - Wire length
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - Slice, repaired
+     - 0
+     - 380,877 um
+     - +3.0 ps
+     - +10.0 ps
+     - -4.3 ps
+   * - Update partition, repaired
+     - 0
+     - 188,164 um
+     - +0.5 ps
+     - +16.8 ps
+     - +5.8 ps
+
+Both worst setup paths end at a clock gate's enable: the slice's at ``u_regs.g_hash_key[2].g_word[2].u_gate.u_icg``, the update partition's from ``cmd_valid`` at ``u_queue.g_entry[3].u_gate.u_icg``. The slice's hold miss at FF is a scan path from ``u_regs.g_mask[1].g_word[0].value[9]`` to ``u_regs.g_mask[1].g_word[2].value[9]``, whose capture clock is 33.8 ps later than its launch clock; the routed ECO mends hold by Vt.
+
+Detailed route
+--------------
+
+Figures from ``build/LEVEL/logs/route.log``. Both partitions ended with no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Time
+     - Markers after each iteration (0, 1, 2, ...)
+   * - Update partition
+     - 2 h 27 min (04:29 to 06:56), iterations 0 to 3 1 h 44 min
+     - 9365, 1532, 1041, 57, 15, 13, 13, 0
+   * - Slice
+     - 4 h 5 min (04:31 to 08:36), iterations 0 to 3 2 h 11 min
+     - 18576, 6277, 5176, 1113, 638, 418, 347, 208, 137, 136, 45, 26, 24, 24, 1, 1, 0
+
+The slice missed the aim of no marker after its tenth iteration (136 after iteration 9, 45 after iteration 10). Its early iterations kept about six threads busy (iteration 0: 3 h 16 min of processor time in 33 min), its late ones about two. Iteration 14 took 31 minutes for 24 markers in the strip by the bus pins.
+
+Routed ECO
+----------
+
+Figures from ``build/LEVEL/logs/eco.log``, on the routed parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, step
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - Update partition, before
+     - -10.1 ps
+     - +16.1 ps
+     - +3.1 ps
+   * - Update partition, after
+     - +10.1 ps
+     - +16.9 ps
+     - +4.6 ps
+   * - Slice, before
+     - -24.1 ps
+     - -12.6 ps
+     - -7.0 ps
+   * - Slice, after its clock pass
+     - -23.5 ps
+     - -5.0 ps
+     - -6.1 ps
+
+- Update partition: no leaf lost a delay buffer and the own window held without a swap (-26.2 to +19.0 ps at SS, -13.3 to +10.9 ps at FF around the means). The setup and hold passes swapped 17 cells to a slower Vt and 1 to a faster one (``command_class[0]`` to ``stash_match[3]``), and the slew pass split one net. Rerouting its 2 nets ran the whole block's detailed route again, 1 h 12 min (06:58 to 08:10). The GDS and the views followed. Its sign-off run (next section) passes every check but ``record``.
+- Slice: the routed registers sat at 275.4 to 378.8 ps at SS around their mean of 305.2 ps. The leaves later than the window lost 34 delay buffers, all below the clock gates of hash-key words 2.0, 2.2, 2.3, 3.0 and 3.1 and mask words 1.2 and 1.3. Routing their 15 nets again ran the whole block's route: iteration 0 took 23 min (805 markers), iteration 1 24 min (411), and the route ended at 10:06, 85 minutes after it began. The own window pass then swapped 41 clock cells and left -26.7 to +42.8 ps at SS and -12.6 to +40.4 ps at FF, a miss of the 30 ps own window at both corners. The hold pass swapped 26 cells and the slew pass split one net, whose reroute began another whole-block route; the build's machine was stopped during it, so no slice layout of this build has a final database, views or a sign-off run.
+- The slice's worst setup path before the ECO ends at the enable of ``u_regs.g_hash_key[2].g_word[2].u_gate.u_icg``, whose clock arrives at 147.4 ps against 301.6 ps at the launching register (the gate stands at the head of its word's tree).
+
+Update partition sign-off
+-------------------------
+
+``signoff run signoff/expt_update.toml -j 4`` on this build's layout (2026-12-29, 14:53 to 15:42 UTC): 27 checks pass and ``record`` fails, because three figures moved from those recorded for release 1.0: setup slack 7.4 ps (recorded 28.8 ps), synthesized cells 17,960 (18,969; this is the RTL of 8bae3b7) and wire length 151,960 um (156,460 um). The run with ``--record`` (15:40 to 16:39) ended SIGNOFF PASS with 27 checks, and wrote the figures to ``runs/signoff.csv``: setup +7.4 ps (SS), hold +4.6 ps (FF, a scan path), worst slew 291.1 ps at FF, clock pin slew 21.7 ps at TT, port register skew 22.5 ps at SS, IR drop 0.238% on VDD and 0.270% on VSS (excerpt in ``runs/partitions_release11_update_signoff.txt``, picture ``runs/expt_update_eco.png``). ``make measure-slvt`` on its final database: 2,295 of 22,138 cells SLVT, 10.37% against the 28% limit.
+
+Why the slice's gated words came out late
+-----------------------------------------
+
+The clock arrival at every clock cell's output was read three ways at SS: on the clock tree stage's placement estimates (``8_cts.odb``, clock wires at M5's resistance), on a global route of the same database (``estimate_parasitics -global_routing``) and on the routed database with its extracted parasitics (``6_final_preeco``). Over the 1,074 clock cell outputs the routed arrivals were 12.8 ps earlier than the estimates on average (standard deviation 17.1 ps). The late outliers, 44 to 52 ps after the average shift, were all the cells below the clock gates of hash-key words 2.0 and 3.0 and their delay buffers:
+
+- ``clkbuf_leaf_3_clk`` at x 106 um clocked those two gates at x 65 um, on the other side of the middle SRAM pair. Its routed net ran 95 um (24 um on M3, 41 um on M4, 27 um on M5) for a 41 um span, and the gates' outputs came 52 ps later than estimated, 30 ps of it across that net. The leaf's own input net, from ``clkbuf_1_1__f_clk`` at x 65 um, crossed the pair too and added 28 ps.
+- Every gate whose leaf stood on its own side came within 10 ps of its estimate.
+- The global route read the same outliers (its arrivals against the routed ones: standard deviation 19.9 ps, the same cells latest), so balancing the tree at global route would not have found them.
+
+The clock tree stage now moves a clock gate whose leaf lies across an SRAM to the nearest buffer of its tree that drives gates on its own side (commits a6e2cce and 538d192). On the update partition, which has no SRAM, the stage's output is unchanged (same ``8_cts.odb`` content), so its later stages stand. The slice's route and ECO stages now run at nine threads (commit 7f267b0), since its early route iterations kept all six busy.
+
+Second slice build
+------------------
+
+The slice was run again from its clock tree stage at commit 538d192 (route and ECO at nine threads), in the same build folder, from 15:35 UTC.
+
+- Clock tree: 4 clock gates moved to a leaf on their side of the SRAM pair; registers and SRAMs -19.8 to +13.3 ps around their mean of 321.4 ps at SS on the stage's estimates, port register skew 23.7 ps, worst clock pin slew 38.0 ps (an SRAM clock pin). After repair: setup +11.2 ps, hold +9.0 ps at SS and +5.1 ps at FF.
+- Global route: no overflow, 392,447 um; repaired setup +7.7 ps, hold +12.7 ps at SS and +6.0 ps at FF (the first tree: +3.0, +10.0 and -4.3 ps).
+- Detailed route: SLICE2_ROUTE

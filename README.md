@@ -8,7 +8,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 **Release 1.0 is commit f335de8**, built from the RTL frozen at 273f6fa, which has no such check. In release 1.0 a `HASH_KEY` write (or a `MASK` write, which the interface then asked firmware not to make on a class with entries) left the class's entries live in buckets that lookups and commands no longer reach: they miss, a re-insert makes a second live entry of the same key, and a deleted entry hits again when the old key is written back. Release 1.0 should not be used where firmware changes a class's hash key after installing entries. `make signoff` in a clean clone at that commit (2026-12-27, 04:22:55 to 06:52:40) ended PASS: SIGNOFF PASS for `expt_slice` (29 checks), `expt_update` (28), `expt_top` (30) and B0, `expt_top_b0` (31, with its own 520 ps port budgets); both revisions' hand-off views built and checked; and the project's own checks passed (four-state, measure, scan shift of every chain, flat timing with core skew 68.1 ps at SS and 66.0 ps at FF). `signoff run --release` passed for all four at the same commit (runs/make_signoff_release.rst). Its SLVT share was counted after detailed placement only, and its hand-off SDC sources the sign-off installation's helper, so it cannot be read without that installation.
 
-**Release 1.1 is in progress** and not declared. Every level is being rebuilt from the RTL of 8bae3b7 in one `build/` folder that started empty, by `make` from the committed files at six threads. A first build of the partitions on this RTL ended with sign-off misses on one slew pin in each partition, two clock pins of the slice at 62.3 ps of slew at TT, and the slice's die width (runs/partitions_refusal.rst); the partitions' ECO now splits nets near the slew limit, the clock tree stage gives far registers a leaf of their own, and the slice keeps its frozen width. That build was lost with its machine before the fixes were laid out, and a new one has started from synthesis. The top, B0, the hand-offs with the resolved SDC, the SLVT measurement of the final layouts and the project's checks have not run on this RTL.
+**Release 1.1 is in progress** and not declared. Every level is being rebuilt from the RTL of 8bae3b7 in one `build/` folder that started empty, by `make` from the committed files (six threads; the slice's route and ECO stages nine). In that build the update partition is complete and signed off (SIGNOFF PASS, 27 checks, with its figures recorded; setup +7.4 ps, hold +4.6 ps, IR 0.270%; 10.37% SLVT on its final layout). The slice's first layout there missed the specification's 30 ps own window late after its routed ECO (+42.8 ps at SS), because the clock tree had clocked two hash-key clock gates across the middle SRAM pair, and every ECO reroute ran the whole block's detailed route again; the clock tree stage now keeps clock gates on their side of an SRAM, and the slice is being routed again from its clock tree (runs/partitions_release11.rst). The slice's final layout, the top, B0, the hand-offs with the resolved SDC, the SLVT measurement of the other levels' final layouts and the project's checks have not run on this RTL.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Figures from `make signoff` in a clean clone at commit f335de8 (the sign-off run
 | Update partition cells | about 19,000 | 18,969 at synthesis | runs/signoff.csv |
 | Top cells of its own | 5,500 (corrected from 10,000, see the specification) | 5,511 at synthesis | runs/signoff.csv |
 | Placed cells, all levels | about 117,000 | 157,847: four slices of 31,463, the update partition's 22,464 and the top's 9,531 (A0; B0 9,654), standard cells of the final databases without tap and fill cells | release build, `6_final.odb` of each level |
-| SLVT cells | at most 28% of each level's cells | not measured yet on the release 1.1 layouts (release 1.0's `make measure` counted them after detailed placement only); counted over each level's own standard cells, without fill, decap and tap cells, SRAMs or partitions | `make measure-slvt`, `6_final.odb` of each level and B0 |
+| SLVT cells | at most 28% of each level's cells | update partition 10.37% on its release 1.1 final layout (runs/partitions_release11.rst); the slice, the top and B0 not measured yet on final layouts (release 1.0's `make measure` counted them after detailed placement only); counted over each level's own standard cells, without fill, decap and tap cells, SRAMs or partitions | `make measure-slvt`, `6_final.odb` of each level and B0 |
 | Outline | frozen: top 433.46 x 214.11, slice 173.45 x 100, update 48.82 x 100 um | as frozen | sign-off `goals` |
 | Update partition utilization | 58% at start | 58.0% at start, 74.1% routed (scan flops, clock tree, hold buffers) | runs/partitions_balanced.rst, sign-off `placement` |
 | Slice utilization | 54% at start | 54.3% at start, 57.9% routed | runs/partitions_balanced.rst, sign-off `placement` |
@@ -72,7 +72,7 @@ You need the installed tools that the project runs: OpenROAD-flow-scripts with O
 
 Build output goes to `build/`, which is not committed.
 
-The release run of `make signoff` (commit f335de8) took 2 h 30 min, with the top's partition clock Vt stage, B0, the hand-offs, the four sign-off runs and the checks redone and the earlier stages taken as built; the clean clone's run of 2026-12-26, from the partitions' routed databases on, took 4 h 11 min in two invocations (runs/make_signoff_clean.rst, runs/make_signoff_release.rst). A `make signoff` from an empty `build/` takes about nine hours on this machine (15 cores), estimated from the stages' own runs: the slice about 4 hours at six threads (detailed routing 2.5 to 3.5 hours; its routed ECO now takes minutes, since it reroutes nothing there), with the update partition (about 2 hours) beside it; the top about 2 hours; B0 about 40 minutes; the partitions' sign-off runs about 25 minutes and then the top's and B0's about 80 minutes, the hand-offs beside them; the project's checks about 25 minutes. Each stage records the content of what it read, so a `make signoff` that is stopped resumes at the first stage whose inputs changed or that did not finish.
+The release run of `make signoff` (commit f335de8) took 2 h 30 min, with the top's partition clock Vt stage, B0, the hand-offs, the four sign-off runs and the checks redone and the earlier stages taken as built; the clean clone's run of 2026-12-26, from the partitions' routed databases on, took 4 h 11 min in two invocations (runs/make_signoff_clean.rst, runs/make_signoff_release.rst). A `make signoff` from an empty `build/` takes about ten hours on this machine (15 cores), estimated from the stages' own runs: in the release 1.1 build the slice's detailed route took 4 h 5 min at six threads (its route and ECO stages now run at nine), and the update partition's 2 h 27 min beside it, each starting about 35 minutes after synthesis. A routed ECO that changes a net runs the whole block's detailed route again (1 h 12 min in the update partition, 85 minutes in the slice), and one that only swaps cells takes minutes; the top about 2 hours; B0 about 40 minutes; the partitions' sign-off runs about 25 minutes and then the top's and B0's about 80 minutes, the hand-offs beside them; the project's checks about 25 minutes. Each stage records the content of what it read, so a `make signoff` that is stopped resumes at the first stage whose inputs changed or that did not finish.
 
 ## Where things are
 
