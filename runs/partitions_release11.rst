@@ -141,4 +141,6 @@ The slice was run again from its clock tree stage at commit 538d192 (route and E
 
 - Clock tree: 4 clock gates moved to a leaf on their side of the SRAM pair; registers and SRAMs -19.8 to +13.3 ps around their mean of 321.4 ps at SS on the stage's estimates, port register skew 23.7 ps, worst clock pin slew 38.0 ps (an SRAM clock pin). After repair: setup +11.2 ps, hold +9.0 ps at SS and +5.1 ps at FF.
 - Global route: no overflow, 392,447 um; repaired setup +7.7 ps, hold +12.7 ps at SS and +6.0 ps at FF (the first tree: +3.0, +10.0 and -4.3 ps).
-- Detailed route: SLICE2_ROUTE
+- Detailed route at nine threads: 2 h 0 min (15:51 to 17:51), no marker after iteration 9 (markers after iterations 0 to 9: 18597, 5205, 3842, 446, 150, 38, 3, 2, 2, 0), so the aim of none after the tenth iteration is met. Iterations 0 to 3 took 91 minutes (131 at six threads in the first build; CI ran beside this one for part of the time). Wire length 334,357 um.
+- Routed ECO, before: setup -24.5 ps at SS, hold -9.3 ps at SS and -7.5 ps at FF. Registers at SS 269.2 to 347.4 ps around their mean of 299.1 ps (-29.9 to +48.3 ps; the first tree: -29.8 to +73.6 ps). The latest leaves, ``clock_slew_split_4``, ``_10`` and ``_11`` and ``clock_split_16`` at 346.4 to 347.3 ps, lost their delay buffers (about 28 ps each), so the clock pass reroutes 4 nets, which runs the whole block's detailed route again. The four leaves are below the clock gates of hash-key word 3.1 (``clock_slew_split_4``, ``_10``, ``_11``) and mask word 1.1 (``clock_split_16``). Word 3.1's gate is one of the two east of the SRAM pair that the new step moved onto ``clkbuf_leaf_3_clk``, whose own input net from ``clkbuf_1_1__f_clk`` at x 65 um crosses the pair and had added 28 ps in the first build; mask word 1.1's gate stands west of the pair and its tree's first net crosses it. So the step took the west gates' crossing away and gave the east gates the one above them. A tree for the gates east of the pair that does not cross it below the SRAMs' bottom edge is the next step.
+SLICE2_ECO
