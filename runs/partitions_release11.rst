@@ -143,4 +143,9 @@ The slice was run again from its clock tree stage at commit 538d192 (route and E
 - Global route: no overflow, 392,447 um; repaired setup +7.7 ps, hold +12.7 ps at SS and +6.0 ps at FF (the first tree: +3.0, +10.0 and -4.3 ps).
 - Detailed route at nine threads: 2 h 0 min (15:51 to 17:51), no marker after iteration 9 (markers after iterations 0 to 9: 18597, 5205, 3842, 446, 150, 38, 3, 2, 2, 0), so the aim of none after the tenth iteration is met. Iterations 0 to 3 took 91 minutes (131 at six threads in the first build; CI ran beside this one for part of the time). Wire length 334,357 um.
 - Routed ECO, before: setup -24.5 ps at SS, hold -9.3 ps at SS and -7.5 ps at FF. Registers at SS 269.2 to 347.4 ps around their mean of 299.1 ps (-29.9 to +48.3 ps; the first tree: -29.8 to +73.6 ps). The latest leaves, ``clock_slew_split_4``, ``_10`` and ``_11`` and ``clock_split_16`` at 346.4 to 347.3 ps, lost their delay buffers (about 28 ps each), so the clock pass reroutes 4 nets, which runs the whole block's detailed route again. The four leaves are below the clock gates of hash-key word 3.1 (``clock_slew_split_4``, ``_10``, ``_11``) and mask word 1.1 (``clock_split_16``). Word 3.1's gate is one of the two east of the SRAM pair that the new step moved onto ``clkbuf_leaf_3_clk``, whose own input net from ``clkbuf_1_1__f_clk`` at x 65 um crosses the pair and had added 28 ps in the first build; mask word 1.1's gate stands west of the pair and its tree's first net crosses it. So the step took the west gates' crossing away and gave the east gates the one above them. A tree for the gates east of the pair that does not cross it below the SRAMs' bottom edge is the next step.
-SLICE2_ECO
+- Clock pass: its route of the 4 nets ran the whole block again, 52 minutes (18:07 to 18:59; markers 222, 219, 219, 6, 4, 4, 0). Registers at SS then 268.7 to 331.2 ps; setup -24.3 ps, hold -10.1 ps at SS and -8.1 ps at FF. The own window pass swapped 22 clock cells to another Vt in one round and left -21.0 to +26.9 ps at SS and -12.1 to +22.9 ps at FF around the means, inside the 30 ps own window at both corners. The hold and setup passes swapped 23 cells to a slower Vt and 4 to a faster one; the slew pass split ``net4005`` (``eco_slew_1`` takes 6 of its 11 loads), whose 2 nets start another whole-block route at 19:01.
+- That route ended with no marker after 6 iterations (1134, 88, 38, 12, 12, 0) and the ECO at 20:05: setup +5.5 ps at SS, hold +13.8 ps at SS and +2.7 ps at FF on the routed parasitics, wire length 334,378 um. The GDS and the views of the three corners followed by 20:08. The ECO took 2 h 1 min, almost all of it in its two whole-block routes.
+- ``make measure-slvt`` on its final database: 5,294 of 31,818 cells SLVT, 16.64% against the 28% limit. Picture: ``runs/expt_slice_eco.png``.
+- Its sign-off run (``signoff run signoff/expt_slice.toml --record -j 6``) started at 20:22.
+
+A scratch copy of this slice, from the same clock tree database, was routed with the clock nets kept to M5 and M6 (``set_routing_layers -clock M5-M6`` in its global and detailed route), to see whether a crossing of the middle SRAM pair then follows its estimate; its global route had no overflow (repaired setup +10.5 ps, hold +22.0 ps at SS and +5.4 ps at FF). It is not part of the build.

@@ -8,7 +8,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 **Release 1.0 is commit f335de8**, built from the RTL frozen at 273f6fa, which has no such check. In release 1.0 a `HASH_KEY` write (or a `MASK` write, which the interface then asked firmware not to make on a class with entries) left the class's entries live in buckets that lookups and commands no longer reach: they miss, a re-insert makes a second live entry of the same key, and a deleted entry hits again when the old key is written back. Release 1.0 should not be used where firmware changes a class's hash key after installing entries. `make signoff` in a clean clone at that commit (2026-12-27, 04:22:55 to 06:52:40) ended PASS: SIGNOFF PASS for `expt_slice` (29 checks), `expt_update` (28), `expt_top` (30) and B0, `expt_top_b0` (31, with its own 520 ps port budgets); both revisions' hand-off views built and checked; and the project's own checks passed (four-state, measure, scan shift of every chain, flat timing with core skew 68.1 ps at SS and 66.0 ps at FF). `signoff run --release` passed for all four at the same commit (runs/make_signoff_release.rst). Its SLVT share was counted after detailed placement only, and its hand-off SDC sources the sign-off installation's helper, so it cannot be read without that installation.
 
-**Release 1.1 is in progress** and not declared. Every level is being rebuilt from the RTL of 8bae3b7 in one `build/` folder that started empty, by `make` from the committed files (six threads; the slice's route and ECO stages nine). In that build the update partition is complete and signed off (SIGNOFF PASS, 27 checks, with its figures recorded; setup +7.4 ps, hold +4.6 ps, IR 0.270%; 10.37% SLVT on its final layout). The slice's first layout there missed the specification's 30 ps own window late after its routed ECO (+42.8 ps at SS), because the clock tree had clocked two hash-key clock gates across the middle SRAM pair, and every ECO reroute ran the whole block's detailed route again; the clock tree stage now keeps clock gates on their side of an SRAM, and the slice is being routed again from its clock tree (runs/partitions_release11.rst). The slice's final layout, the top, B0, the hand-offs with the resolved SDC, the SLVT measurement of the other levels' final layouts and the project's checks have not run on this RTL.
+**Release 1.1 is in progress** and not declared. Every level is being rebuilt from the RTL of 8bae3b7 in one `build/` folder that started empty, by `make` from the committed files (six threads; the slice's route and ECO stages nine). In that build both partitions now have final layouts and views. The update partition is signed off (SIGNOFF PASS, 27 checks, with its figures recorded; setup +7.4 ps, hold +4.6 ps, IR 0.270%, 10.37% SLVT on its final layout). The slice's first layout there missed the specification's 30 ps own window late (+42.8 ps at SS after its ECO), because the clock tree had clocked two hash-key clock gates across the middle SRAM pair; with the gates kept on their side of an SRAM, the slice routed with no marker after 10 iterations in 2 hours, and its ECO brought every register inside the own window (-21.0 to +26.9 ps at SS, -12.1 to +22.9 ps at FF; setup +5.5 ps, hold +2.7 ps at FF in the flow; 16.64% SLVT). Its sign-off run has not ended at this writing (runs/partitions_release11.rst). Each of its ECO's two reroutes ran the whole block's detailed route again (52 minutes and 1 hour). The top, B0, the hand-offs with the resolved SDC and the project's checks have not run on this RTL.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Figures from `make signoff` in a clean clone at commit f335de8 (the sign-off run
 | Update partition cells | about 19,000 | 18,969 at synthesis | runs/signoff.csv |
 | Top cells of its own | 5,500 (corrected from 10,000, see the specification) | 5,511 at synthesis | runs/signoff.csv |
 | Placed cells, all levels | about 117,000 | 157,847: four slices of 31,463, the update partition's 22,464 and the top's 9,531 (A0; B0 9,654), standard cells of the final databases without tap and fill cells | release build, `6_final.odb` of each level |
-| SLVT cells | at most 28% of each level's cells | update partition 10.37% on its release 1.1 final layout (runs/partitions_release11.rst); the slice, the top and B0 not measured yet on final layouts (release 1.0's `make measure` counted them after detailed placement only); counted over each level's own standard cells, without fill, decap and tap cells, SRAMs or partitions | `make measure-slvt`, `6_final.odb` of each level and B0 |
+| SLVT cells | at most 28% of each level's cells | update partition 10.37%, slice 16.64% on their release 1.1 final layouts (runs/partitions_release11.rst); the top and B0 not measured yet on final layouts (release 1.0's `make measure` counted them after detailed placement only); counted over each level's own standard cells, without fill, decap and tap cells, SRAMs or partitions | `make measure-slvt`, `6_final.odb` of each level and B0 |
 | Outline | frozen: top 433.46 x 214.11, slice 173.45 x 100, update 48.82 x 100 um | as frozen | sign-off `goals` |
 | Update partition utilization | 58% at start | 58.0% at start, 74.1% routed (scan flops, clock tree, hold buffers) | runs/partitions_balanced.rst, sign-off `placement` |
 | Slice utilization | 54% at start | 54.3% at start, 57.9% routed | runs/partitions_balanced.rst, sign-off `placement` |
