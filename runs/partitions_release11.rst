@@ -146,6 +146,6 @@ The slice was run again from its clock tree stage at commit 538d192 (route and E
 - Clock pass: its route of the 4 nets ran the whole block again, 52 minutes (18:07 to 18:59; markers 222, 219, 219, 6, 4, 4, 0). Registers at SS then 268.7 to 331.2 ps; setup -24.3 ps, hold -10.1 ps at SS and -8.1 ps at FF. The own window pass swapped 22 clock cells to another Vt in one round and left -21.0 to +26.9 ps at SS and -12.1 to +22.9 ps at FF around the means, inside the 30 ps own window at both corners. The hold and setup passes swapped 23 cells to a slower Vt and 4 to a faster one; the slew pass split ``net4005`` (``eco_slew_1`` takes 6 of its 11 loads), whose 2 nets start another whole-block route at 19:01.
 - That route ended with no marker after 6 iterations (1134, 88, 38, 12, 12, 0) and the ECO at 20:05: setup +5.5 ps at SS, hold +13.8 ps at SS and +2.7 ps at FF on the routed parasitics, wire length 334,378 um. The GDS and the views of the three corners followed by 20:08. The ECO took 2 h 1 min, almost all of it in its two whole-block routes.
 - ``make measure-slvt`` on its final database: 5,294 of 31,818 cells SLVT, 16.64% against the 28% limit. Picture: ``runs/expt_slice_eco.png``.
-- Its sign-off run (``signoff run signoff/expt_slice.toml --record -j 6``) started at 20:22.
+- Its sign-off run (``signoff run signoff/expt_slice.toml --record -j 6``, 20:22 to 21:12) ended SIGNOFF FAIL: 27 checks pass, among them ``slack`` (setup +5.5 ps at SS, hold +2.7 ps at FF), ``clocks`` (port register skew 19.7 ps, clock pin slew 30.4 ps at TT), ``ir`` (0.151% VDD, 0.150% VSS, against 0.41% and 0.47% in this RTL's first slice), ``routing`` and ``drc``; ``electrical`` fails on one pin, ``u_regs.g_mask[1].g_word[3].u_gate.u_icg/ENA`` at 323.2 ps against 320 ps at SS. The ECO's slew pass splits only nets with two loads or more, and this enable net has one, the clock gate across the SRAM pair from its driver. Excerpt in ``runs/partitions_release11_slice_signoff.txt``; the figures that the run wrote to ``runs/signoff.csv`` are not committed, since the layout is not signed off.
 
-A scratch copy of this slice, from the same clock tree database, was routed with the clock nets kept to M5 and M6 (``set_routing_layers -clock M5-M6`` in its global and detailed route), to see whether a crossing of the middle SRAM pair then follows its estimate; its global route had no overflow (repaired setup +10.5 ps, hold +22.0 ps at SS and +5.4 ps at FF). It is not part of the build.
+A scratch copy of this slice, from the same clock tree database, was routed with the clock nets kept to M5 and M6 (``set_routing_layers -clock M5-M6`` in its global and detailed route), to see whether a crossing of the middle SRAM pair then follows its estimate; its global route had no overflow (repaired setup +10.5 ps, hold +22.0 ps at SS and +5.4 ps at FF). It is not part of the build; at the session's end it had run 2 iterations (19021 and 6350 markers, against 18597 and 5205 in the build), with the machine shared, and was stopped.
