@@ -410,8 +410,35 @@ checks: fourstate measure measure-slvt scan-shift flat-timing
 checks-bad: fourstate-bad bench-bad measure-bad scan-shift-bad scan-shift-top-bad flat-timing-bad handoff-check-bad \
 	handoff-check-arc-bad handoff-check-view-arc-bad handoff-check-sdc-bad rc-correlation-bad
 
+# The ECO's slew split (flow/scripts/slew_split.tcl) on a small placed
+# block with an SRAM: it must split a one-load net, a four-load net and a
+# port net that cross the SRAM, and take them under its threshold. A copy
+# that passes over nets of one load, as the split did before, must fail.
+SLEW_SMALL := $(CHECKS_BUILD)/slew_split
+.PHONY: slew-split-small slew-split-bad
+
+slew-split-small:
+	rm -rf $(SLEW_SMALL)/good
+	mkdir -p $(SLEW_SMALL)
+	SLEW_SMALL_DIR=$(SLEW_SMALL)/good FLOW_HOME=$(FLOW_HOME) \
+	  $(checks_openroad) tests/cases/slew_split_small.tcl > $(SLEW_SMALL)/good.log 2>&1; \
+	status=$$?; cat $(SLEW_SMALL)/good/result.txt 2>/dev/null || tail -n 20 $(SLEW_SMALL)/good.log; exit $$status
+
+slew-split-bad:
+	rm -rf $(SLEW_SMALL)/bad
+	mkdir -p $(SLEW_SMALL)/bad/flow/scripts
+	cp flow/scripts/slew_split.tcl $(SLEW_SMALL)/bad/flow/scripts/
+	patch -s -d $(SLEW_SMALL)/bad -p1 < tests/cases/slew_split_bad.patch
+	SLEW_SMALL_DIR=$(SLEW_SMALL)/bad SLEW_SPLIT_SCRIPT=$(SLEW_SMALL)/bad/flow/scripts/slew_split.tcl FLOW_HOME=$(FLOW_HOME) \
+	  $(checks_openroad) tests/cases/slew_split_small.tcl > $(SLEW_SMALL)/bad.log 2>&1; \
+	status=$$?; cat $(SLEW_SMALL)/bad/result.txt; test $$status -eq 1
+	@grep -q '^FAIL u_one_load is driven by a new buffer' $(SLEW_SMALL)/bad/result.txt || \
+	  { echo "FAIL slew-split-bad: the test did not fail on the one-load net"; exit 1; }
+	@echo "PASS slew-split-bad: the test rejected the split that passes over one-load nets"
+
 # What CI runs: the checks that need no layout from the flow
-ci-checks: fourstate fourstate-bad bench-bad scan-shift-small scan-shift-bad flat-timing-bad flat-timing-small handoff-check-sdc-bad
+ci-checks: fourstate fourstate-bad bench-bad scan-shift-small scan-shift-bad flat-timing-bad flat-timing-small handoff-check-sdc-bad \
+	slew-split-small slew-split-bad
 
 # Pictures of the slice and the top after their ECO, for the run records
 # (the update partition's picture is over 1 MB)

@@ -10,6 +10,7 @@ if {$::env(FLOW_LEVEL) eq "expt_top"} {
 }
 source [file join [file dirname [info script]] rail_relief.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
+source [file join [file dirname [info script]] slew_split.tcl]
 set ::clock_tree_built 1
 
 # Nets that design_is_routed lists as unrouted, added to the dict of nets
@@ -551,66 +552,12 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
 }
 puts "Inserted $hold_count hold buffers"
 
-# split the nets over the slew limit on routed parasitics
-# The earlier stages repair slew on estimates. A buffer driving 97 loads
-# over 20 um in the update partition and one driving 25 loads over 115 um
-# in the slice still came out at 322 to 328 ps once routed, and both
-# drivers were SLVT already, so the slew stage had no twin left. Each such
-# net gets a buffer at the centre of the half of its loads farthest from
-# the driver. Nets within 5% of the limit are split too, as a margin for
+# split the nets over the slew limit on routed parasitics (slew_split.tcl)
+# Nets within 5% of the 320 ps limit are split too, as a margin for
 # sign-off's own extraction.
-if {$level ne "expt_top"} {
-  set_max_transition 304 [current_design]
-  report_check_types -max_slew -violators -digits 1 > $report_dir/eco_slew_violators.txt
-  set input [open $report_dir/eco_slew_violators.txt]
-  set report [read $input]
-  close $input
-  set slew_nets {}
-  foreach {-> pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
-    if {[$net getSigType] eq "SIGNAL"} {
-      dict set slew_nets [$net getName] $net
-    }
-  }
-  set slew_splits 0
-  dict for {name net} $slew_nets {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        lappend loads $iterm
-      }
-    }
-    if {$driver eq "" || [llength $loads] < 2} {
-      continue
-    }
-    lassign [$driver getLocation] driver_x driver_y
-    set distances {}
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend distances [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
-    }
-    set far [lrange [lsort -integer -index 0 $distances] [expr {[llength $distances] / 2}] end]
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-      lassign $entry distance iterm x y
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      incr sum_x $x
-      incr sum_y $y
-    }
-    incr slew_splits
-    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -location $location \
-      -buffer_name eco_slew_$slew_splits -net_name eco_slew_net_$slew_splits
-    puts [format "  eco_slew_%d takes %d of the %d loads of %s at (%.1f %.1f)" $slew_splits [llength $far] \
-      [llength $loads] $name {*}$location]
-  }
-  puts "Split $slew_splits nets over the slew limit"
-}
+set eco_slew_threshold 304
+lassign [split_slew_nets $block $eco_slew_threshold $report_dir/eco_slew_violators.txt BUFx6f_ASAP7_75t_L eco_slew] \
+  slew_buffers slew_unsplit
 
 # legalize new and resized cells only
 set changed {}
@@ -686,24 +633,62 @@ foreach net [$block getNets] {
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
-save_stage 6_final
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+proc eco_save_and_time {} {
+  global build_dir platform corner_names report_dir
+  save_stage 6_final
+  write_def $build_dir/6_final.def
+  write_verilog $build_dir/6_final.v
 
-# extract and time again
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-foreach corner $corner_names {
-  read_spef -corner $corner $build_dir/6_final.spef
+  # extract and time again
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/6_final.spef
+  foreach corner $corner_names {
+    read_spef -corner $corner $build_dir/6_final.spef
+  }
+  read_flow_sdc
+  report_corner_timing eco_after
+  report_check_types -max_slew -violators > $report_dir/eco_after_electrical.txt
 }
-read_flow_sdc
-report_corner_timing eco_after
-report_check_types -max_slew -violators > $report_dir/eco_after_electrical.txt
+eco_save_and_time
+
+# The split's buffers were placed on the parasitics of the old wires. A net
+# that still reaches the threshold on the route's own parasitics is split
+# once more, and the block is routed, saved and timed again. The router's
+# patches, which the extraction dropped, are made again by that route.
+# The threshold set by the split stays in force, since the constraints set
+# no slew limit of their own (the 320 ps is the cell views').
+set slew_left [sta::max_slew_violation_count]
+set slew_second {}
+set slew_second_unsplit {}
+if {$slew_left > 0} {
+  puts "$slew_left pins reach $eco_slew_threshold ps on the ECO's routed parasitics; splitting again"
+  remove_fillers
+  global_route -start_incremental
+  lassign [split_slew_nets $block $eco_slew_threshold $report_dir/eco_slew2_violators.txt BUFx6f_ASAP7_75t_L eco_slew2] \
+    slew_second slew_second_unsplit
+  set cells {}
+  foreach name $slew_second {
+    lappend cells [$block findInst $name]
+  }
+  if {[llength $cells] > 0} {
+    legalize_only $block $cells
+  }
+  eco_route [clear_cell_nets $cells {}] eco_slew
+  if {![design_is_routed]} {
+    error "Some nets are not routed after the second slew split"
+  }
+  eco_fill
+  eco_save_and_time
+}
 
 # summary for the run records
 set summary [open $report_dir/eco_summary.txt w]
 puts $summary "[llength $changed] cells new, resized or moved ($resized resized, $hold_count hold buffers, [llength $rail_cells] clock drivers past a rail's last via stack left in place), [dict size $touched] nets rerouted"
+puts $summary "Slew split at $eco_slew_threshold ps: [llength $slew_buffers] nets split before the route, [llength $slew_second] after it ($slew_left pins at the threshold on its parasitics)"
+foreach entry [concat $slew_unsplit $slew_second_unsplit] {
+  puts $summary "Slew split: [lindex $entry 0] not split ([lindex $entry 1])"
+}
 foreach {corner kind} {SS max SS min FF min} {
   set scene [sta::find_scene $corner]
   puts $summary [format "%-5s %-2s %-5s worst slack %7.1f ps  TNS %8.1f ps" \
