@@ -1,25 +1,22 @@
 # Slew split on routed parasitics
 #
-# The earlier stages repair slew on estimates. A buffer driving 97 loads
-# over 20 um in the update partition and one driving 25 loads over 115 um
-# in the slice still came out at 322 to 328 ps once routed, and both
-# drivers were SLVT already, so the slew stage had no twin left. A clock
-# gate's enable in the slice, one load driven from across the middle SRAM
-# pair, came out at 323.2 ps in sign-off.
+# The earlier stages repair slew on estimates; this pass works on the
+# routed parasitics that the caller has read. Every net but a clock or
+# supply net whose slew reaches the threshold is split, a net with one
+# load included. A buffer takes the half of the net's loads farthest from
+# its driver (the one load of a one-load net) and stands halfway along the
+# line from the driver to the centre of those loads, so that the driver
+# and the buffer each drive about half the wire. Where that point lies on
+# a macro or a placement blockage, the buffer moves along the line to the
+# nearest clear point. A net with a port among its loads is split like
+# any other, the port among the loads that the buffer may take.
 #
-# Every net but a clock or supply net whose slew reaches the threshold is
-# split, a net with one load included. A buffer takes the half of the net's loads farthest
-# from its driver (the one load of a one-load net) and stands halfway
-# along the line from the driver to the centre of those loads, so that
-# the driver and the buffer each drive about half the wire. Where that
-# point lies on a macro or a placement blockage, the buffer moves along
-# the line to the nearest clear point. A buffer at the centre of the far
-# loads, as before, left the driver the whole wire: on a small block with
-# two of four loads 140 um away it took their slew from 274 ps to 21 ps
-# but left 273 ps at its own input.
 # The buffers are placed for the legalizer, and the caller reroutes their
-# nets. A net that cannot be split (no driver, or a load that is a port) is
-# named in the returned list, never passed over in silence.
+# nets. A violation that is not split is named in the returned list with
+# its reason, never passed over in silence: a clock net (left to the clock
+# pass), a pin with no net, or a net with no driver or no load. An
+# unparsed report line, a violation on a supply net or on a name that is
+# no pin or port stops the caller with an error.
 
 # Location of an ITerm or BTerm in database units
 proc slew_split_xy {term} {

@@ -8,7 +8,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 **Release 1.0 is commit f335de8**, built from the RTL frozen at 273f6fa, which has no such check. In release 1.0 a `HASH_KEY` write (or a `MASK` write, which the interface then asked firmware not to make on a class with entries) left the class's entries live in buckets that lookups and commands no longer reach: they miss, a re-insert makes a second live entry of the same key, and a deleted entry hits again when the old key is written back. Release 1.0 should not be used where firmware changes a class's hash key after installing entries. `make signoff` in a clean clone at that commit (2026-12-27, 04:22:55 to 06:52:40) ended PASS: SIGNOFF PASS for `expt_slice` (29 checks), `expt_update` (28), `expt_top` (30) and B0, `expt_top_b0` (31, with its own 520 ps port budgets); both revisions' hand-off views built and checked; and the project's own checks passed (four-state, measure, scan shift of every chain, flat timing with core skew 68.1 ps at SS and 66.0 ps at FF). `signoff run --release` passed for all four at the same commit (runs/make_signoff_release.rst). Its SLVT share was counted after detailed placement only, and its hand-off SDC sources the sign-off installation's helper, so it cannot be read without that installation.
 
-**Release 1.1 is in progress** and not declared. Every level is being rebuilt from the RTL of 8bae3b7 in one `build/` folder that started empty, by `make` from the committed files (six threads; the slice's route and ECO stages nine). In that build both partitions now have final layouts and views. The update partition is signed off (SIGNOFF PASS, 27 checks, with its figures recorded; setup +7.4 ps, hold +4.6 ps, IR 0.270%, 10.37% SLVT on its final layout). The slice's first layout there missed the specification's 30 ps own window late (+42.8 ps at SS after its ECO), because the clock tree had clocked two hash-key clock gates across the middle SRAM pair; with the gates kept on their side of an SRAM, the slice routed with no marker after 10 iterations in 2 hours, and its ECO brought every register inside the own window (-21.0 to +26.9 ps at SS, -12.1 to +22.9 ps at FF; setup +5.5 ps, hold +2.7 ps at FF in the flow; 16.64% SLVT). Its sign-off run fails on one pin: the enable of a clock gate at 323.2 ps of slew against 320 ps at SS, a single-load net that the ECO's slew pass does not split; every other check passes, IR drop 0.151% (runs/partitions_release11.rst). Each of its ECO's two reroutes ran the whole block's detailed route again (52 minutes and 1 hour). The top, B0, the hand-offs with the resolved SDC and the project's checks have not run on this RTL.
+**Release 1.1 is in progress** and not declared, so the last finished layout is release 1.0 (commit f335de8), which lacks the refusal of `MASK` and `HASH_KEY` writes, a hand-off SDC that reads without the sign-off installation, and an SLVT share judged on its final layouts. Release 1.1 rebuilds every level from the RTL of 8bae3b7 by `make` from the committed files (six threads; the slice's route and ECO stages nine). In the last partition build that finished (runs/partitions_release11.rst), the update partition is signed off (SIGNOFF PASS, 27 checks; setup +7.4 ps, hold +4.6 ps, IR 0.270%, 10.37% SLVT on its final layout), and the slice's sign-off run fails on one pin alone: the enable of a clock gate, a one-load net driven from across the middle SRAM pair, at 323.2 ps of slew against 320 ps at SS (setup +5.5 ps, hold +2.7 ps at FF in the flow, IR drop 0.151%, 16.64% SLVT). The ECO's slew pass (`flow/scripts/slew_split.tcl`, commit 2291c0c) now splits every signal net that reaches 304 ps on the routed parasitics, one-load nets included; neither partition has a layout made with it yet. The top, B0, the hand-offs with the resolved SDC and the project's own checks have not run on this RTL.
 
 ## Targets and results
 
