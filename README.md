@@ -44,10 +44,10 @@ Figures from `make signoff` in a clean clone at commit f335de8 (the sign-off run
 ## Open items and weaknesses
 
 - **How release 1.0 was built.** No `make signoff` has run from an empty `build/`. The release run resumed the clean clone's build: the partitions' stages ran in that clone over several invocations, and the top's route, ECO and GDS ran in a scratch copy of the build with the committed scripts (commit f8c40a1, whose stage scripts match the release's except the top's last Vt stage) and were copied in with their content stamps. Runs repeat at the pinned thread count, but no second build has been compared with this one.
-- **Crowded interface strip in the slice.** In release 1.0, along the bus pins (x 80 to 110 um, y 0 to 12 um), `XNOR2x2`, `XOR2x2` and `OR3x1` cells take 72% of the cell area, beside the gated configuration words' clock cells, and the slice's detailed route needed 17 iterations and 3 h 25 min, the late ones 25 minutes each with one thread busy (100 markers after the tenth). Release 1.1 aims at no marker after the tenth iteration. A first attempt, with no cells in the strip under the middle SRAM pair and the pins spread along the edge, routed in 13 iterations and 1 h 23 min with 10 markers after the tenth, but split the gated words across the strip (137 ps of clock slew, setup -55.5 ps). A second, with the hash cells a site apart and no blockage, left 130 markers after the tenth. The third combines both with leaf buffers moved to their registers, and its route ended with no marker after its eighth iteration, in 46 minutes; with far registers also moved to a nearer leaf of their gate, after the sixth, in 41 minutes. That slice missed the own window late (+31.1 ps at SS, +33.9 ps at FF on its views) and hold at SS by 6.0 ps after its ECO; the ECO now swaps the Vt of the late leaves' drivers and pads and repairs hold at SS too, which closes both without rerouting a net (runs/expt_slice_strip.rst). Its IR drop misses (see Thin margins).
+- **Slice routing.** The slice's interface strip along the bus pins (x 80 to 110 um, y 0 to 12 um) is its most crowded area. In release 1.0 its detailed route needed 17 iterations and 3 h 25 min, the late ones 25 minutes each with one thread busy. The placement and clock tree measures that release 1.1 takes against it are in flow/README.rst; in the last finished release 1.1 slice build the route ended with no marker after iteration 9, in 2 hours at nine threads (runs/partitions_release11.rst). An ECO route that changes any net runs the whole block's detailed route again (52 minutes and 1 hour in that slice's ECO, 1 h 12 min in the update partition's), so an ECO with two routes takes about two hours.
 - **Placed cells.** The requirements estimate about 117,000 placed cells. Release 1.0 places 157,847, a third more, mostly because the slice synthesizes to 28.7k cells against the 22,000 planned and grows to 31.5k with scan, the clock tree and hold buffers. The specification's planned sizes of the slice and the top are corrected to their synthesized counts.
-- **Thin margins.** Release 1.0's slice passes with IR drop 0.384% on VDD against 0.4%, at `clkbuf_5_21__f_clk_regs`, and with 5 clock cells on rail ends left 0.08 to 0.40 um beyond the via stacks' half pitch. Its hold at FF is +3.1 ps, and flat timing's worst hold at FF (+3.1 ps) is that slice path in slice 1. In release 1.1's slice the same kind of drivers missed the share (0.407% VDD at `clkbuf_5_22__f_clk_regs`, 0.470% VSS at `clkbuf_5_20__f_clk_regs`, both at x 67.39 um, 1.75 um past the last rail via stack west of SRAM 1, where half the drop lay on the last 1.9 um of rail). The clock tree stage now moves every clock driver past the last stack of one of its rails onto it; on the update partition that took its IR drop from 0.330% to 0.221%, and the slice's drop has not been read on such a layout yet.
-- **Partition clocks at the top.** In release 1.0 the top's delay chains to all five partitions hang on one leaf net with about 100 ps of slew, so every reroute near it moves their clock pins (by up to 20 ps after the ECO's last route). A stage after the ECO sets them back by Vt, judged at SS; at FF the update partition's registers stay 18.1 ps after the top's mean (flat timing), and the same stage gives the top's data cells on paths into a partition a slower Vt for hold (2 cells in the release). B0, which may change no clock-tree cell, relies on its small route not moving them (its sign-off passes). The top's clock tree stage now feeds the pins from a branch of its own, balanced at SS and FF. In a rebuild of the top from its clock tree, the ECO moved no pin by more than 0.3 ps, every partition ended within 6.2 ps of the top's mean at both corners, and the stage after the ECO kept every chain (runs/expt_top_clock_feed.rst). The release's layouts do not have the branch yet, and the rebuilt top has not been through a whole sign-off run.
+- **Thin margins.** Release 1.0's slice passes with IR drop 0.384% on VDD against 0.4%, at `clkbuf_5_21__f_clk_regs`, with 5 clock cells on rail ends left 0.08 to 0.40 um beyond the via stacks' half pitch, and with hold +3.1 ps at FF, which is also flat timing's worst hold at FF (slice 1). In release 1.1 the clock tree stage moves every clock driver past the last via stack of one of its rails onto it, and the last finished partitions read IR drop 0.151% (slice) and 0.270% (update partition); their hold at FF is +2.7 ps (slice, in the flow) and +4.6 ps (update partition, sign-off), thin beside the top's flat timing, which has not run on them (runs/partitions_release11.rst).
+- **Partition clocks at the top.** In release 1.0 the top's delay chains to all five partitions hang on one leaf net with about 100 ps of slew, so every reroute near it moves their clock pins (by up to 20 ps after the ECO's last route); a stage after the ECO sets them back by Vt, judged at SS, and at FF the update partition's registers stay 18.1 ps after the top's mean (flat timing). B0, which may change no clock-tree cell, relies on its small route not moving them. The top's clock tree stage now feeds the pins from a branch of its own, balanced at SS and FF: in a rebuild of the top from its clock tree the ECO moved no pin by more than 0.3 ps and every partition ended within 6.2 ps of the top's mean at both corners (runs/expt_top_clock_feed.rst). No top with the branch has been through a sign-off run.
 - **Core skew shares.** `make flat-timing` now holds each share of the core skew budget on its own, and it fails on the release 1.0 build although core skew is 68.1 ps. At SS every level's earliest registers sit outside the 30 ps own window (the top's 40.8 ps before its mean, the slices' 34.4 ps, the update partition's 31.8 ps), and at FF the update partition's mean is 18.1 ps after the top's, over the 15 ps balance. B0 misses the same shares, and its route moved no partition `clk` pin by more than 0.5 ps (runs/flat_timing_shares.rst). `make signoff` runs this check, so its own checks will fail on these layouts until the trees are balanced again.
 - **Hand-off models.** The earliest clock to out of an output is up to 20.4 ps earlier in the netlist than in the model (A0; 19.1 ps in B0), because a model keeps one table per output. B0's link outputs agree within 8.39 ps, near the 10 ps tolerance. The release's models ended their `clk` clock tree path arcs at a partition's pin whenever a partition held the earliest or latest register, which left out that partition's own tree (at TT 251.1 to 304.6 ps against registers at 422.4 to 535.8 ps). The hand-off script now sets the arcs from the arrivals at every level's registers and SRAMs, and `make handoff-check` compares them with the full netlist. Models written by it from the release layouts agree within 3.5 ps (A0) and 4.0 ps (B0), and the release's own A0 models fail that check on 10 arcs (runs/clock_tree_arcs.rst).
 
