@@ -46,7 +46,7 @@ Figures from `make signoff` in a clean clone at commit f335de8 (the sign-off run
 - **How release 1.0 was built.** No `make signoff` has run from an empty `build/`. The release run resumed the clean clone's build: the partitions' stages ran in that clone over several invocations, and the top's route, ECO and GDS ran in a scratch copy of the build with the committed scripts (commit f8c40a1, whose stage scripts match the release's except the top's last Vt stage) and were copied in with their content stamps. Runs repeat at the pinned thread count, but no second build has been compared with this one.
 - **Slice routing.** The slice's interface strip along the bus pins (x 80 to 110 um, y 0 to 12 um) is its most crowded area. In release 1.0 its detailed route needed 17 iterations and 3 h 25 min, the late ones 25 minutes each with one thread busy. The placement and clock tree measures that release 1.1 takes against it are in flow/README.rst; in the last finished release 1.1 slice build the route ended with no marker after iteration 9, in 2 hours at nine threads (runs/partitions_release11.rst). An ECO route that changes any net runs the whole block's detailed route again (52 minutes and 1 hour in that slice's ECO, 1 h 12 min in the update partition's), so an ECO with two routes takes about two hours.
 - **Placed cells.** The requirements estimate about 117,000 placed cells. Release 1.0 places 157,847, a third more, mostly because the slice synthesizes to 28.7k cells against the 22,000 planned and grows to 31.5k with scan, the clock tree and hold buffers. The specification's planned sizes of the slice and the top are corrected to their synthesized counts.
-- **Thin margins.** Release 1.0's slice passes with IR drop 0.384% on VDD against 0.4%, at `clkbuf_5_21__f_clk_regs`, with 5 clock cells on rail ends left 0.08 to 0.40 um beyond the via stacks' half pitch, and with hold +3.1 ps at FF, which is also flat timing's worst hold at FF (slice 1). In release 1.1 the clock tree stage moves every clock driver past the last via stack of one of its rails onto it, and the last finished partitions read IR drop 0.151% (slice) and 0.270% (update partition); their hold at FF is +2.7 ps (slice, in the flow) and +4.6 ps (update partition, sign-off), thin beside the top's flat timing, which has not run on them (runs/partitions_release11.rst).
+- **Thin margins.** Release 1.0's slice passes with IR drop 0.384% on VDD against 0.4%, at `clkbuf_5_21__f_clk_regs`, with 5 clock cells on rail ends left 0.08 to 0.40 um beyond the via stacks' half pitch, and with hold +3.1 ps at FF, which is also flat timing's worst hold at FF (slice 1). In release 1.1 the clock tree stage moves every clock driver past the last via stack of one of its rails onto it, and the last finished partitions read IR drop 0.151% (slice) and 0.270% (update partition); their hold at FF is +2.7 ps (slice, in the flow) and +4.6 ps (update partition, sign-off), and flat timing across the levels has not run on them (runs/partitions_release11.rst).
 - **Partition clocks at the top.** In release 1.0 the top's delay chains to all five partitions hang on one leaf net with about 100 ps of slew, so every reroute near it moves their clock pins (by up to 20 ps after the ECO's last route); a stage after the ECO sets them back by Vt, judged at SS, and at FF the update partition's registers stay 18.1 ps after the top's mean (flat timing). B0, which may change no clock-tree cell, relies on its small route not moving them. The top's clock tree stage now feeds the pins from a branch of its own, balanced at SS and FF: in a rebuild of the top from its clock tree the ECO moved no pin by more than 0.3 ps and every partition ended within 6.2 ps of the top's mean at both corners (runs/expt_top_clock_feed.rst). No top with the branch has been through a sign-off run.
 - **Core skew shares.** `make flat-timing` now holds each share of the core skew budget on its own, and it fails on the release 1.0 build although core skew is 68.1 ps. At SS every level's earliest registers sit outside the 30 ps own window (the top's 40.8 ps before its mean, the slices' 34.4 ps, the update partition's 31.8 ps), and at FF the update partition's mean is 18.1 ps after the top's, over the 15 ps balance. B0 misses the same shares, and its route moved no partition `clk` pin by more than 0.5 ps (runs/flat_timing_shares.rst). `make signoff` runs this check, so its own checks will fail on these layouts until the trees are balanced again.
 - **Hand-off models.** The earliest clock to out of an output is up to 20.4 ps earlier in the netlist than in the model (A0; 19.1 ps in B0), because a model keeps one table per output. B0's link outputs agree within 8.39 ps, near the 10 ps tolerance. The release's models ended their `clk` clock tree path arcs at a partition's pin whenever a partition held the earliest or latest register, which left out that partition's own tree (at TT 251.1 to 304.6 ps against registers at 422.4 to 535.8 ps). The hand-off script now sets the arcs from the arrivals at every level's registers and SRAMs, and `make handoff-check` compares them with the full netlist. Models written by it from the release layouts agree within 3.5 ps (A0) and 4.0 ps (B0), and the release's own A0 models fail that check on 10 arcs (runs/clock_tree_arcs.rst).
