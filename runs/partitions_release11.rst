@@ -149,3 +149,14 @@ The slice was run again from its clock tree stage at commit 538d192 (route and E
 - Its sign-off run (``signoff run signoff/expt_slice.toml --record -j 6``, 20:22 to 21:12) ended SIGNOFF FAIL: 27 checks pass, among them ``slack`` (setup +5.5 ps at SS, hold +2.7 ps at FF), ``clocks`` (port register skew 19.7 ps, clock pin slew 30.4 ps at TT), ``ir`` (0.151% VDD, 0.150% VSS, against 0.41% and 0.47% in this RTL's first slice), ``routing`` and ``drc``; ``electrical`` fails on one pin, ``u_regs.g_mask[1].g_word[3].u_gate.u_icg/ENA`` at 323.2 ps against 320 ps at SS. The ECO's slew pass splits only nets with two loads or more, and this enable net has one, the clock gate across the SRAM pair from its driver. Excerpt in ``runs/partitions_release11_slice_signoff.txt``; the figures that the run wrote to ``runs/signoff.csv`` are not committed, since the layout is not signed off.
 
 A scratch copy of this slice, from the same clock tree database, was routed with the clock nets kept to M5 and M6 (``set_routing_layers -clock M5-M6`` in its global and detailed route), to see whether a crossing of the middle SRAM pair then follows its estimate; its global route had no overflow (repaired setup +10.5 ps, hold +22.0 ps at SS and +5.4 ps at FF). It is not part of the build; at the session's end it had run 2 iterations (19021 and 6350 markers, against 18597 and 5205 in the build), with the machine shared, and was stopped.
+
+Third build, from empty, with the split of every slow net
+---------------------------------------------------------
+
+Both partitions were built again from synthesis of the RTL of 8bae3b7, in an empty ``build/`` folder on a new machine (the earlier build was lost with its machine), by ``make route-expt_slice`` and ``make route-expt_update`` side by side from 2026-12-30 22:22 UTC, then ``make final-expt_slice`` and ``make final-expt_update``. The build started at commit 2291c0c; the stage scripts that it read are those of commit 00a2929, whose only change to them is the header comment of ``slew_split.tcl``, made before the ECO stages started. Thread counts as in the second slice build (slice route and ECO nine, the rest six). CI ran at low priority beside the routes until 23:27.
+
+- Global route: the same figures as the second build, to the tenth of a picosecond. Slice: repaired setup +7.7 ps, hold +12.7 ps at SS and +6.0 ps at FF. Update partition: setup +0.5 ps, hold +16.8 ps at SS and +5.8 ps at FF.
+- Detailed route: the same marker counts in every iteration as the second build. Slice: 22:52 to 00:58 (2 h 6 min), markers after iterations 0 to 9: 18597, 5205, 3842, 446, 150, 38, 3, 2, 2, 0. Update partition: 22:45 to 01:25 (2 h 40 min at six threads), 9365, 1532, 1041, 57, 15, 13, 13, 0; wire length 151,934 um.
+- Slice ECO (01:02 to 03:06, 2 h 4 min): before it, the same figures as the second build (setup -24.5 ps, hold -9.3 ps at SS and -7.5 ps at FF). The clock pass rerouted the same 4 nets (markers 222, 219, 219, 6, 4, 4, 0), and the own window pass swapped the same 22 clock cells and left -21.0 to +26.9 ps at SS and -12.1 to +22.9 ps at FF around the means. The slew split at 304 ps, with one-load nets now included, split 2 nets: ``u_regs.g_mask[1].g_word[3].u_gate.open_gate``, the one-load enable net of the clock gate that failed the second build's sign-off (``eco_slew_15990`` takes its one load, moved to 0.20 of the way from the driver to the load, the nearest clear point on that line beside the middle SRAM pair), and ``net4005`` (``eco_slew_25991`` takes 6 of its 11 loads, at 0.65 of the way). The route of their 4 nets ran the whole block again and ended with no marker after 6 iterations (1016, 76, 30, 11, 11, 0). After the route: setup +7.0 ps, hold +13.9 ps at SS and +2.8 ps at FF on the routed parasitics; no pin at 304 ps or more, so the second split round did not run (``eco_summary.txt``: "2 nets split before the route, 0 after it (0 pins at the threshold on its parasitics)").
+- Update partition ECO (01:27 to 02:53, 1 h 26 min): the clock pass rerouted no net and swapped no cell; the slew split took ``net1716`` (``eco_slew_14462`` takes 49 of its 97 loads), as in the first build. After its route: setup +10.1 ps, hold +16.9 ps at SS and +4.6 ps at FF, no pin at 304 ps, no second round.
+- ``make measure-slvt`` on both final databases: slice 5,294 of 31,819 cells SLVT, 16.64%; update partition 2,295 of 22,138, 10.37%; both against the 28% limit. Pictures: ``runs/expt_slice_eco.png`` and ``runs/expt_update_eco.png``.

@@ -71,3 +71,7 @@ expt_update,partitions_release11 sign-off (538d192),6_final,7.4,0.0,4.6,,0,
 expt_slice,partitions_release11 second tree global route repaired (538d192),5_global_route,7.7,0.0,6.0,0,,
 expt_slice,partitions_release11 second tree route (538d192),6_final_preeco,-24.5,-25.1,-7.5,,0,
 expt_slice,partitions_release11 second tree ECO (538d192),6_final,5.5,0.0,2.7,,0,
+expt_slice,partitions_release11 third build global route repaired (2291c0c),5_global_route,7.7,0.0,6.0,0,,
+expt_update,partitions_release11 third build global route repaired (2291c0c),5_global_route,0.5,0.0,5.8,0,,
+expt_slice,partitions_release11 third build ECO with slew split of one-load nets (00a2929),6_final,7.0,0.0,2.8,,0,
+expt_update,partitions_release11 third build ECO (00a2929),6_final,10.1,0.0,4.6,,0,
