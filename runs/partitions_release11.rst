@@ -160,3 +160,7 @@ Both partitions were built again from synthesis of the RTL of 8bae3b7, in an emp
 - Slice ECO (01:02 to 03:06, 2 h 4 min): before it, the same figures as the second build (setup -24.5 ps, hold -9.3 ps at SS and -7.5 ps at FF). The clock pass rerouted the same 4 nets (markers 222, 219, 219, 6, 4, 4, 0), and the own window pass swapped the same 22 clock cells and left -21.0 to +26.9 ps at SS and -12.1 to +22.9 ps at FF around the means. The slew split at 304 ps, with one-load nets now included, split 2 nets: ``u_regs.g_mask[1].g_word[3].u_gate.open_gate``, the one-load enable net of the clock gate that failed the second build's sign-off (``eco_slew_15990`` takes its one load, moved to 0.20 of the way from the driver to the load, the nearest clear point on that line beside the middle SRAM pair), and ``net4005`` (``eco_slew_25991`` takes 6 of its 11 loads, at 0.65 of the way). The route of their 4 nets ran the whole block again and ended with no marker after 6 iterations (1016, 76, 30, 11, 11, 0). After the route: setup +7.0 ps, hold +13.9 ps at SS and +2.8 ps at FF on the routed parasitics; no pin at 304 ps or more, so the second split round did not run (``eco_summary.txt``: "2 nets split before the route, 0 after it (0 pins at the threshold on its parasitics)").
 - Update partition ECO (01:27 to 02:53, 1 h 26 min): the clock pass rerouted no net and swapped no cell; the slew split took ``net1716`` (``eco_slew_14462`` takes 49 of its 97 loads), as in the first build. After its route: setup +10.1 ps, hold +16.9 ps at SS and +4.6 ps at FF, no pin at 304 ps, no second round.
 - ``make measure-slvt`` on both final databases: slice 5,294 of 31,819 cells SLVT, 16.64%; update partition 2,295 of 22,138, 10.37%; both against the 28% limit. Pictures: ``runs/expt_slice_eco.png`` and ``runs/expt_update_eco.png``.
+- Slice sign-off: ``signoff run signoff/expt_slice.toml --record -j 10`` (2026-12-31, 03:09 to 03:32 UTC) ended SIGNOFF PASS with 28 checks: setup +7.0 ps at SS (into the enable of hash-key word 3.1's clock gate), hold +13.9 ps at SS and +2.8 ps at FF (scan paths), worst slew 290.7 ps at SS (``electrical`` passes; the clock gate enable is no longer among the worst), clock pin slew 30.4 ps at TT, port register skew 19.7 ps at SS, IR drop 0.151% on VDD and 0.151% on VSS; ``routing``, ``drc``, ``lvs``, ``equiv``, ``bench``, ``gatesim``, ``mutants`` and ``coverage`` pass (excerpt in ``runs/partitions_release11_slice_signoff.txt``).
+- Update partition sign-off: ``signoff run signoff/expt_update.toml --record -j 4`` (02:55 to 03:42) ended SIGNOFF PASS with 27 checks: setup +9.7 ps at SS, hold +16.9 ps at SS and +4.6 ps at FF, worst slew 291.1 ps at FF, clock pin slew 21.7 ps at TT, port register skew 22.5 ps at SS, IR drop 0.238% on VDD and 0.270% on VSS (excerpt in ``runs/partitions_release11_update_signoff.txt``).
+- Both runs wrote their figures to ``runs/signoff.csv``; they are committed with this record, as the partitions of release 1.1 are signed off.
+- The ECO's incremental global route writes its congestion report to a file with an unreadable name in the folder where the stage runs (the repository's root), instead of ``reports/congestion_eco.rpt``: a 556-byte list of congestion markers appeared there at 01:28, when the update partition's ECO route began. The file was deleted by hand; the named report is not written. The stage passes the name through ``global_route -end_incremental -congestion_report_file``, and the cause was not traced further in this build.

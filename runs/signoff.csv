@@ -1,17 +1,17 @@
 name,figure,value
 expt_slice,bench_lookups_per_kcycle,600
-expt_slice,cell_area_um2,4248.74
+expt_slice,cell_area_um2,4304.23
 expt_slice,core_area_um2,17126.5
 expt_slice,die_area_um2,17344.8
 expt_slice,excepted_endpoints,0
 expt_slice,exceptions,3
-expt_slice,hold_slack_ns,0.003135
+expt_slice,hold_slack_ns,0.002774
 expt_slice,period_ns,1
-expt_slice,power_mw,49.0771
-expt_slice,setup_slack_ns,0.012294
-expt_slice,synth_cells,28716
-expt_slice,timed_endpoints,15850
-expt_slice,wire_length_um,274004
+expt_slice,power_mw,48.6275
+expt_slice,setup_slack_ns,0.007046
+expt_slice,synth_cells,28909
+expt_slice,timed_endpoints,15862
+expt_slice,wire_length_um,334344
 expt_top,bench_lookups_per_kcycle,600
 expt_top,cell_area_um2,1368.73
 expt_top,core_area_um2,91413.6
@@ -47,10 +47,10 @@ expt_update,core_area_um2,4743.05
 expt_update,die_area_um2,4881.6
 expt_update,excepted_endpoints,0
 expt_update,exceptions,2
-expt_update,hold_slack_ns,0.004606
+expt_update,hold_slack_ns,0.004618
 expt_update,period_ns,1
-expt_update,power_mw,4.4909
-expt_update,setup_slack_ns,0.007394
+expt_update,power_mw,4.4908
+expt_update,setup_slack_ns,0.009739
 expt_update,synth_cells,17960
 expt_update,timed_endpoints,19020
-expt_update,wire_length_um,151957
+expt_update,wire_length_um,151956
