@@ -8,7 +8,7 @@ Minelauva-EXPT is the related-flow expectation table of one packet pipeline in a
 
 **Release 1.0 is commit f335de8**, built from the RTL frozen at 273f6fa, which has no such check. In release 1.0 a `HASH_KEY` write (or a `MASK` write, which the interface then asked firmware not to make on a class with entries) left the class's entries live in buckets that lookups and commands no longer reach: they miss, a re-insert makes a second live entry of the same key, and a deleted entry hits again when the old key is written back. Release 1.0 should not be used where firmware changes a class's hash key after installing entries. `make signoff` in a clean clone at that commit (2026-12-27, 04:22:55 to 06:52:40) ended PASS: SIGNOFF PASS for `expt_slice` (29 checks), `expt_update` (28), `expt_top` (30) and B0, `expt_top_b0` (31, with its own 520 ps port budgets); both revisions' hand-off views built and checked; and the project's own checks passed (four-state, measure, scan shift of every chain, flat timing with core skew 68.1 ps at SS and 66.0 ps at FF). `signoff run --release` passed for all four at the same commit (runs/make_signoff_release.rst). Its SLVT share was counted after detailed placement only, and its hand-off SDC sources the sign-off installation's helper, so it cannot be read without that installation.
 
-**Release 1.1 is in progress** and not declared, so the last finished layout is release 1.0 (commit f335de8), which lacks the refusal of `MASK` and `HASH_KEY` writes, a hand-off SDC that reads without the sign-off installation, and an SLVT share judged on its final layouts. Release 1.1 rebuilds every level from the RTL of 8bae3b7 by `make` from the committed files (six threads; the slice's route and ECO stages nine). In the last partition build that finished (runs/partitions_release11.rst), the update partition is signed off (SIGNOFF PASS, 27 checks; setup +7.4 ps, hold +4.6 ps, IR 0.270%, 10.37% SLVT on its final layout), and the slice's sign-off run fails on one pin alone: the enable of a clock gate, a one-load net driven from across the middle SRAM pair, at 323.2 ps of slew against 320 ps at SS (setup +5.5 ps, hold +2.7 ps at FF in the flow, IR drop 0.151%, 16.64% SLVT). The ECO's slew pass (`flow/scripts/slew_split.tcl`, commit 2291c0c) now splits every signal net that reaches 304 ps on the routed parasitics, one-load nets included; neither partition has a layout made with it yet. The top, B0, the hand-offs with the resolved SDC and the project's own checks have not run on this RTL.
+**Release 1.1 is in progress** and not declared, so the last finished layout is release 1.0 (commit f335de8), which lacks the refusal of `MASK` and `HASH_KEY` writes, a hand-off SDC that reads without the sign-off installation, and an SLVT share judged on its final layouts. Release 1.1 rebuilds every level from the RTL of 8bae3b7 by `make` from the committed files (six threads; the slice's route and ECO stages nine). Both partitions have final layouts from a build that started from an empty `build/` folder, with the stage scripts of commit 00a2929, and both are signed off (runs/partitions_release11.rst, section Third build): the slice with SIGNOFF PASS, 28 checks (setup +7.0 ps at SS, hold +2.8 ps at FF, worst slew 290.7 ps, IR drop 0.151%, 16.64% SLVT), its ECO's slew pass having split the one-load clock gate enable that had failed `electrical` at 323.2 ps in the build before; the update partition with SIGNOFF PASS, 27 checks (setup +9.7 ps, hold +4.6 ps at FF, IR drop 0.270%, 10.37% SLVT). The A0 top on these partitions' views, B0 and its equivalence to the RTL of 8bae3b7, both hand-offs with the resolved SDC, and the project's own checks (four-state, measure, scan shift, flat timing) have not run to an end on this RTL, so `make signoff` has not ended PASS for release 1.1.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ Figures from `make signoff` in a clean clone at commit f335de8 (the sign-off run
 | Update partition cells | about 19,000 | 18,969 at synthesis | runs/signoff.csv |
 | Top cells of its own | 5,500 (corrected from 10,000, see the specification) | 5,511 at synthesis | runs/signoff.csv |
 | Placed cells, all levels | about 117,000 | 157,847: four slices of 31,463, the update partition's 22,464 and the top's 9,531 (A0; B0 9,654), standard cells of the final databases without tap and fill cells | release build, `6_final.odb` of each level |
-| SLVT cells | at most 28% of each level's cells | update partition 10.37%, slice 16.64% on their release 1.1 final layouts (runs/partitions_release11.rst); the top and B0 not measured yet on final layouts (release 1.0's `make measure` counted them after detailed placement only); counted over each level's own standard cells, without fill, decap and tap cells, SRAMs or partitions | `make measure-slvt`, `6_final.odb` of each level and B0 |
+| SLVT cells | at most 28% of each level's cells | update partition 10.37%, slice 16.64% on their release 1.1 final layouts (runs/partitions_release11.rst, section Third build); the top and B0 not measured yet on final layouts (release 1.0's `make measure` counted them after detailed placement only); counted over each level's own standard cells, without fill, decap and tap cells, SRAMs or partitions | `make measure-slvt`, `6_final.odb` of each level and B0 |
 | Outline | frozen: top 433.46 x 214.11, slice 173.45 x 100, update 48.82 x 100 um | as frozen | sign-off `goals` |
 | Update partition utilization | 58% at start | 58.0% at start, 74.1% routed (scan flops, clock tree, hold buffers) | runs/partitions_balanced.rst, sign-off `placement` |
 | Slice utilization | 54% at start | 54.3% at start, 57.9% routed | runs/partitions_balanced.rst, sign-off `placement` |
@@ -44,9 +44,9 @@ Figures from `make signoff` in a clean clone at commit f335de8 (the sign-off run
 ## Open items and weaknesses
 
 - **How release 1.0 was built.** No `make signoff` has run from an empty `build/`. The release run resumed the clean clone's build: the partitions' stages ran in that clone over several invocations, and the top's route, ECO and GDS ran in a scratch copy of the build with the committed scripts (commit f8c40a1, whose stage scripts match the release's except the top's last Vt stage) and were copied in with their content stamps. Runs repeat at the pinned thread count, but no second build has been compared with this one.
-- **Slice routing.** The slice's interface strip along the bus pins (x 80 to 110 um, y 0 to 12 um) is its most crowded area. In release 1.0 its detailed route needed 17 iterations and 3 h 25 min, the late ones 25 minutes each with one thread busy. The placement and clock tree measures that release 1.1 takes against it are in flow/README.rst; in the last finished release 1.1 slice build the route ended with no marker after iteration 9, in 2 hours at nine threads (runs/partitions_release11.rst). An ECO route that changes any net runs the whole block's detailed route again (52 minutes and 1 hour in that slice's ECO, 1 h 12 min in the update partition's), so an ECO with two routes takes about two hours.
+- **Slice routing.** The slice's interface strip along the bus pins (x 80 to 110 um, y 0 to 12 um) is its most crowded area. In release 1.0 its detailed route needed 17 iterations and 3 h 25 min, the late ones 25 minutes each with one thread busy. The placement and clock tree measures that release 1.1 takes against it are in flow/README.rst; in the third release 1.1 build the slice's route ended with no marker after iteration 9, in 2 hours at nine threads (runs/partitions_release11.rst). An ECO route that changes any net runs the whole block's detailed route again, so the slice's ECO, with two such routes, took 2 h 4 min in the third release 1.1 build.
 - **Placed cells.** The requirements estimate about 117,000 placed cells. Release 1.0 places 157,847, a third more, mostly because the slice synthesizes to 28.7k cells against the 22,000 planned and grows to 31.5k with scan, the clock tree and hold buffers. The specification's planned sizes of the slice and the top are corrected to their synthesized counts.
-- **Thin margins.** Release 1.0's slice passes with IR drop 0.384% on VDD against 0.4%, at `clkbuf_5_21__f_clk_regs`, with 5 clock cells on rail ends left 0.08 to 0.40 um beyond the via stacks' half pitch, and with hold +3.1 ps at FF, which is also flat timing's worst hold at FF (slice 1). In release 1.1 the clock tree stage moves every clock driver past the last via stack of one of its rails onto it, and the last finished partitions read IR drop 0.151% (slice) and 0.270% (update partition); their hold at FF is +2.7 ps (slice, in the flow) and +4.6 ps (update partition, sign-off), and flat timing across the levels has not run on them (runs/partitions_release11.rst).
+- **Thin margins.** Release 1.0's slice passes with IR drop 0.384% on VDD against 0.4%, at `clkbuf_5_21__f_clk_regs`, with 5 clock cells on rail ends left 0.08 to 0.40 um beyond the via stacks' half pitch, and with hold +3.1 ps at FF, which is also flat timing's worst hold at FF (slice 1). In release 1.1 the clock tree stage moves every clock driver past the last via stack of one of its rails onto it, and the last finished partitions read IR drop 0.151% (slice) and 0.270% (update partition); their hold at FF in sign-off is +2.8 ps (slice) and +4.6 ps (update partition), and flat timing across the levels has not run on them (runs/partitions_release11.rst).
 - **Partition clocks at the top.** In release 1.0 the top's delay chains to all five partitions hang on one leaf net with about 100 ps of slew, so every reroute near it moves their clock pins (by up to 20 ps after the ECO's last route); a stage after the ECO sets them back by Vt, judged at SS, and at FF the update partition's registers stay 18.1 ps after the top's mean (flat timing). B0, which may change no clock-tree cell, relies on its small route not moving them. The top's clock tree stage now feeds the pins from a branch of its own, balanced at SS and FF: in a rebuild of the top from its clock tree the ECO moved no pin by more than 0.3 ps and every partition ended within 6.2 ps of the top's mean at both corners (runs/expt_top_clock_feed.rst). No top with the branch has been through a sign-off run.
 - **Core skew shares.** `make flat-timing` now holds each share of the core skew budget on its own, and it fails on the release 1.0 build although core skew is 68.1 ps. At SS every level's earliest registers sit outside the 30 ps own window (the top's 40.8 ps before its mean, the slices' 34.4 ps, the update partition's 31.8 ps), and at FF the update partition's mean is 18.1 ps after the top's, over the 15 ps balance. B0 misses the same shares, and its route moved no partition `clk` pin by more than 0.5 ps (runs/flat_timing_shares.rst). `make signoff` runs this check, so its own checks will fail on these layouts until the trees are balanced again.
 - **Hand-off models.** The earliest clock to out of an output is up to 20.4 ps earlier in the netlist than in the model (A0; 19.1 ps in B0), because a model keeps one table per output. B0's link outputs agree within 8.39 ps, near the 10 ps tolerance. The release's models ended their `clk` clock tree path arcs at a partition's pin whenever a partition held the earliest or latest register, which left out that partition's own tree (at TT 251.1 to 304.6 ps against registers at 422.4 to 535.8 ps). The hand-off script now sets the arcs from the arrivals at every level's registers and SRAMs, and `make handoff-check` compares them with the full netlist. Models written by it from the release layouts agree within 3.5 ps (A0) and 4.0 ps (B0), and the release's own A0 models fail that check on 10 arcs (runs/clock_tree_arcs.rst).
@@ -72,7 +72,7 @@ You need the installed tools that the project runs: OpenROAD-flow-scripts with O
 
 Build output goes to `build/`, which is not committed.
 
-The release run of `make signoff` (commit f335de8) took 2 h 30 min, with the top's partition clock Vt stage, B0, the hand-offs, the four sign-off runs and the checks redone and the earlier stages taken as built; the clean clone's run of 2026-12-26, from the partitions' routed databases on, took 4 h 11 min in two invocations (runs/make_signoff_clean.rst, runs/make_signoff_release.rst). A `make signoff` from an empty `build/` takes about ten hours on this machine (15 cores), estimated from the stages' own runs: in the release 1.1 build the slice's detailed route took 4 h 5 min at six threads (its route and ECO stages now run at nine), and the update partition's 2 h 27 min beside it, each starting about 35 minutes after synthesis. A routed ECO that changes a net runs the whole block's detailed route again (1 h 12 min in the update partition, 85 minutes in the slice), and one that only swaps cells takes minutes; the top about 2 hours; B0 about 40 minutes; the partitions' sign-off runs about 25 minutes and then the top's and B0's about 80 minutes, the hand-offs beside them; the project's checks about 25 minutes. Each stage records the content of what it read, so a `make signoff` that is stopped resumes at the first stage whose inputs changed or that did not finish.
+The release run of `make signoff` (commit f335de8) took 2 h 30 min, with the top's partition clock Vt stage, B0, the hand-offs, the four sign-off runs and the checks redone and the earlier stages taken as built; the clean clone's run of 2026-12-26, from the partitions' routed databases on, took 4 h 11 min in two invocations (runs/make_signoff_clean.rst, runs/make_signoff_release.rst). A `make signoff` from an empty `build/` takes about ten hours on this machine (15 cores), estimated from the stages' own runs. In the third release 1.1 partition build, both partitions reached the end of global route within 30 minutes of the start of synthesis; the slice's detailed route then took 2 h 6 min at nine threads and the update partition's 2 h 40 min at six beside it; their ECOs 2 h 4 min and 1 h 26 min, since an ECO route that changes any net runs the whole block's detailed route again (one that only swaps cells takes minutes); and their sign-off runs 23 minutes (slice, ten threads) and 47 minutes (update partition, four). After them, from earlier runs: the top about 2 hours; B0 about 40 minutes; the top's and B0's sign-off runs about 80 minutes, the hand-offs beside them; the project's checks about 25 minutes. Each stage records the content of what it read, so a `make signoff` that is stopped resumes at the first stage whose inputs changed or that did not finish.
 
 ## Where things are
 
